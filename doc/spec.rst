@@ -132,7 +132,7 @@ LMAP, QMAP
    (LMAP) or 6 bits (QMAP) into the thread's label or QoS index. A word number
    of 7 breaks a rule and writes nothing. For the top label of an untagged MPLS
    packet, bytes 14 to 17, the program uses ``k`` = 1 and ``r`` = 60. With one
-   VLAN tag the label is at bytes 18 to 21, and ``k`` = 2 with ``r`` = 60 reads
+   VLAN tag the label is at bytes 18 to 21, and ``k`` = 2 with ``r`` = 92 reads
    it.
 
 NOP
@@ -161,7 +161,9 @@ descriptor are cleared to zero. A program that breaks any rule below raises
    uses the highest window byte under the mask of any RMM on pairs 0 to 3
    (for a mask whose lowest bit is ``b``, byte ``16p + (127-b)/8``, rounded
    down). It is made once, after the last instruction.
-7. Reserved opcodes, RMM pairs 5 to 7 and map words 7 break a rule.
+7. Reserved opcodes, RMM pairs 5 to 7 and map words 7 break a rule. A map
+   instruction in its slot with word 7 writes no index, but its request is
+   still sent, with the cleared index 0.
 
 When ``hdr_out_error`` is high the realigner is bypassed. ``hdr_out_data`` then
 carries the 64 window bytes as the program left them, ``hdr_out_len`` and
