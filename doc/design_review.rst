@@ -1,0 +1,142 @@
+Design review
+=============
+
+The header editor array edits the first 64 bytes of every packet of one 800G
+port, with eight hardened edit tiles under a top that holds the dispatcher, the
+microcode store, the label and QoS maps, the collector and the AXI4-Lite port.
+Its plan was reviewed against the requirements before design work started. The
+reviewers worked concrete cases through it at limits, errors, resets and mode
+changes, recomputed its budgets, and reported only faults that they could show
+with a failing case.
+
+Every finding was fixed in the specification. DR-11 to DR-13 came from later
+work on the program rules and the AXI clocking and were reviewed in the same
+way. The last column names the testbench runs by their ``+test=`` value and the
+other checks by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The AXI port had neither ``axi_clk`` nor its phase at the boundary. A
+       master that divides ``clk`` on the other phase launches ``AWVALID``
+       with no slack left at the top's capture edge and samples the responses
+       half a period early.
+     - serious
+     - ``axi_phase``, a ``clk`` register, is high in each cycle that ends on
+       an ``axi_clk`` edge and is the master's clock enable. Its budget is
+       420 ps against ``clk``.
+     - axi, reset_axi (both release phases), sign-off timing of ``axi_phase``
+       and ``s_axi_*`` in ``func``
+   * - DR-2
+     - The divider's phase flip-flop had no workable reset. Left unreset it is
+       unknown in a four-state simulation, and so are ``axi_clk`` and every
+       AXI output. Reset by the core reset, ``axi_clk`` stops during a core
+       reset and the AXI registers are never cleared when ``axi_rst_n`` is
+       released first.
+     - serious
+     - Only the synchronized AXI reset clears the divider, and the gate is
+       held open while it is asserted. The core reset never touches it.
+     - four-state simulation, reset_core, reset_axi
+   * - DR-3
+     - An AXI reset during a starved access left the access pending. Under
+       full traffic a microcode write that waits for a free SRAM cycle
+       survives the reset, is performed later, and its completion answers an
+       unrelated access.
+     - serious
+     - The AXI reset drops an access that is not yet performed. An access
+       that finds no free SRAM cycle within 1,024 core cycles ends with SLVERR
+       and has no effect.
+     - starve, reset_axi
+   * - DR-4
+     - A map index that crosses a pair boundary could not be read. The low 11
+       bits of the top label of an untagged MPLS packet (bytes 14 to 17) lie
+       in bytes 15 and 16, which are in pairs 0 and 1, and ``LMAP`` read one
+       aligned pair.
+     - serious
+     - ``LMAP`` and ``QMAP`` read any two adjacent words ``k`` and ``k+1``.
+     - maps, vectors (labels at bytes 14 and 18, both maps)
+   * - DR-5
+     - The map slots held only if the index is written at the end of S2. With
+       ``w`` = 3 an index written in S3 or S4 reaches the request pins after
+       the label slot in tile cycle 8, and the header merges a stale label.
+     - serious
+     - The index is written from the rotator at the end of S2, and the request
+       port register loads at the end of tile cycles 7 and 11 with four
+       threads.
+     - workload (every program reads both maps, so ``w`` takes every value)
+   * - DR-6
+     - The realigner's length rules broke at the end of the window. Four
+       pushes at offset 60 lose three labels and bytes 60 to 63, and
+       ``hdr_out_used`` = 48 makes the traffic manager repeat bytes 48 to 59.
+       Two pops at offset 60 remove bytes 56 to 59.
+     - serious
+     - A program must keep offset + 4 x max(pushes, pops) within 64 bytes. A
+       program that does not, or that breaks another rule, raises
+       ``hdr_out_error`` and leaves with defined bytes.
+     - stack, vectors (offsets 48, 52 and 60 with one to four pushes and pops)
+   * - DR-7
+     - The three-thread tile latency was given as 28. With ``w`` = 2
+       instruction 7 loads R at the end of cycle 27, so the realigner runs in
+       cycle 28 and the header leaves in cycle 29.
+     - minor
+     - L = 9 x ``THREADS`` + 2 (38 or 29), and the top adds 4.
+     - every testbench run (latency of each header), vectors with both
+       ``THREADS`` values
+   * - DR-8
+     - A status bit for a waiting AXI access could never be read, because the
+       read waits behind the starved access.
+     - minor
+     - The bit was removed. A starved access ends by the limit of DR-3.
+     - starve
+   * - DR-9
+     - The top's estimate did not add up. Counted from the plan, its own
+       cells are nearer 16,000 than 14,000 (repeaters 6,000, collector 4,700,
+       registers 1,800, SRAM hold buffers 1,400, AXI and maps 800).
+     - minor
+     - The plan states the corrected count. The ceiling of the top's limit is
+       unchanged.
+     - the first synthesis count of both levels
+   * - DR-10
+     - M7 runs north to south, so it cannot carry west-east links over the
+       tiles.
+     - minor
+     - West-east links use the channels, where they take about 355 of 770
+       horizontal tracks. M7 over the tiles carries north-south runs and the
+       supply straps.
+     - the top's global-route congestion map
+   * - DR-11
+     - With more pushes than pops, the realigner shifts the last window bytes
+       out, so an edit there was lost without an error. One ``PUSH`` at
+       offset 14 gives ``hdr_out_used`` = 60, and an ``RMM`` on byte 62 never
+       reaches the output.
+     - serious
+     - Program rule 6 raises ``hdr_out_error`` when the highest byte under the
+       mask of any ``RMM`` on pairs 0 to 3 is at or beyond ``hdr_out_used``.
+     - stack, vectors
+   * - DR-12
+     - While the AXI reset held the clock gate open, ``axi_phase`` was high in
+       consecutive cycles, so a master on ``clk`` that uses it as its clock
+       enable ran at twice the ``axi_clk`` rate.
+     - serious
+     - ``axi_phase`` is low while the AXI reset is in effect and is never high
+       in two consecutive cycles (the specification, section "Memories and
+       the AXI4-Lite port").
+     - reset_axi, reset_both
+   * - DR-13
+     - A thread kept its push area and map results from its previous packet.
+       A ``PUSH`` with no ``RMM`` into the push area inserted old labels, and
+       an ``RMM`` that read a map result before it arrived got the old or the
+       new value depending on ``w``.
+     - serious
+     - Every header starts with a clean context, in which the push area, map
+       indices, map results and stack descriptor are cleared at load. Under
+       program rule 5 a map result used before its first usable instruction
+       reads as zero and raises ``hdr_out_error``.
+     - context, maps, vectors
