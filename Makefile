@@ -1,0 +1,226 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or its settings change, not their dates. Each stage has a stamp
+# that holds the settings and a hash of every input; it is rewritten only when that text changes, and the stage's
+# outputs depend on it. The stamp's rule runs every time, after the earlier stage is brought up to date.
+# $(call stamp,STAMP,INPUT FILES,SETTINGS)
+stamp = mkdir -p $(dir $(1)) && { echo '$(strip $(3))'; sha256sum $(2); } > $(1).new && \
+    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE
+FORCE:
+
+# TILE SOURCES
+export TILE_DIR := $(BUILD)/tile
+TILE := $(TILE_DIR)
+TILE_DESIGN := designs/hed_tile.json
+ifndef TILE_RTL
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_DESIGN)"))["files"]))')
+endif
+TILE_FUNC_SDC := constraints/hed_tile.func.sdc
+SS_LIBS := $(shell echo 'source flow/common.tcl; puts [corner_libs SS]' | tclsh)
+
+# TILE SYNTHESIS
+$(TILE)/synth.stamp: FORCE
+	@$(call stamp,$@,$(TILE_RTL) $(TILE_FUNC_SDC) flow/common.tcl tools/synth_tile.tcl,$(TOOL_VERSIONS))
+
+$(TILE)/1_synth.v: $(TILE)/synth.stamp
+	rm -rf $(TILE)/stages
+	$(call synthesize,hed_tile,$(TILE_RTL),$(TILE_FUNC_SDC),$(TILE),tools/synth_tile.tcl)
+	@echo "hed_tile: $$($(call cell_count,$(TILE)/logs/1_synth.log))"
+
+# TILE FLOORPLAN, SCAN SWAP AND GRID
+export TILE_UTILIZATION := 0.56
+export TILE_ASPECT := 1.2
+
+TILE_FLOORPLAN_SCRIPTS := $(addprefix flow/tile/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+
+$(TILE)/floorplan.stamp: FORCE | $(TILE)/1_synth.v
+	@$(call stamp,$@,$(TILE)/1_synth.v $(TILE_FUNC_SDC) flow/common.tcl $(TILE_FLOORPLAN_SCRIPTS),\
+	    $(TOOL_VERSIONS) $(TILE_UTILIZATION) $(TILE_ASPECT))
+
+$(TILE)/2_floorplan.odb $(TILE)/2_floorplan.def &: $(TILE)/floorplan.stamp
+	$(call layout,flow/tile/floorplan.tcl,$(TILE)/logs/2_floorplan.log)
+
+# TILE PLACEMENT
+export TILE_DENSITY := 0.66
+export TILE_TOP_LAYER := M6
+
+TILE_PLACE_SCRIPTS := $(addprefix flow/tile/,setup.tcl place.tcl scan_stitch.tcl report.tcl)
+
+$(TILE)/place.stamp: FORCE | $(TILE)/2_floorplan.odb
+	@$(call stamp,$@,$(TILE)/2_floorplan.def $(TILE_FUNC_SDC) flow/common.tcl $(TILE_PLACE_SCRIPTS),\
+	    $(TOOL_VERSIONS) $(TILE_DENSITY) $(TILE_TOP_LAYER))
+
+$(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/3_place.v &: $(TILE)/place.stamp
+	$(call layout,flow/tile/place.tcl,$(TILE)/logs/3_place.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,$$p' $(TILE)/reports/place_summary.txt; exit $$status
+
+# TILE VIEWS FOR THE TOP
+# Each corner's timing view is written in a session of its own, from a copy of the functional constraints without
+# the driving cells, which would otherwise be counted into every arc.
+export TILE_LEF := $(TILE)/views/hed_tile.lef
+export TILE_LIB := $(TILE)/views/hed_tile_SS.lib
+export TILE_LIB_TT := $(TILE)/views/hed_tile_TT.lib
+export TILE_LIB_FF := $(TILE)/views/hed_tile_FF.lib
+TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
+
+$(TILE)/abstract.stamp: FORCE | $(TILE)/3_place.odb
+	@$(call stamp,$@,$(TILE)/3_place.def $(TILE_FUNC_SDC) flow/common.tcl flow/tile/setup.tcl flow/tile/abstract.tcl,\
+	    $(TOOL_VERSIONS))
+
+$(TILE_VIEWS) &: $(TILE)/abstract.stamp
+	mkdir -p $(TILE)/views
+	grep -v set_driving_cell $(TILE_FUNC_SDC) > $(TILE)/views/hed_tile.views.sdc
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(call layout,flow/tile/abstract.tcl,$(TILE)/logs/4_abstract_$$corner.log) || exit 1; \
+	done
+
+# TILE EQUIVALENCE
+# The last netlist of the flow against the RTL. Scan shift is held off, and the scan outputs, which the RTL ties
+# low, are left out of both sides.
+TILE_LAST_NETLIST := $(TILE)/3_place.v
+
+$(TILE)/eq.stamp: FORCE | $(TILE_LAST_NETLIST)
+	@$(call stamp,$@,$(TILE_LAST_NETLIST) $(TILE_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
+
+$(TILE)/eq/equivalent: $(TILE)/eq.stamp
+	rm -f $@
+	$(call reference,hed_tile,$(TILE_RTL),$(SS_LIBS),$(TILE)/ref/hed_tile.ref.v,scan_out)
+	$(call equivalence,hed_tile,$(TILE)/ref/hed_tile.ref.v,$(TILE_LAST_NETLIST),$(TILE)/stages,$(SS_LIBS),\
+	    clk,scan_en=0,scan_out,$(TILE)/eq)
+	touch $@
+
+# THREE THREADS
+# A copy of the RTL with the tile's THREADS default set to 3, for its cell count and its testbench run.
+THREADS3 := $(BUILD)/flow_tile/threads3
+
+$(THREADS3)/rtl.stamp: FORCE
+	@$(call stamp,$@,rtl/*.sv,)
+
+$(THREADS3)/rtl/hed_tile.sv: $(THREADS3)/rtl.stamp
+	rm -rf $(THREADS3)/rtl && mkdir -p $(THREADS3)/rtl
+	cp rtl/*.sv $(THREADS3)/rtl/
+	sed -i 's/\(parameter\s\+\(int\s\+\)\?THREADS\s*=\s*\)4\b/\13/' $@
+	grep -q 'THREADS\s*=\s*3' $@
+
+$(THREADS3)/1_synth.v: $(THREADS3)/rtl/hed_tile.sv
+	$(call synthesize,hed_tile,$(subst rtl/,$(THREADS3)/rtl/,$(TILE_RTL)),$(TILE_FUNC_SDC),$(THREADS3),tools/synth_tile.tcl)
+
+$(TILE)/reports/cell_counts.txt: $(TILE)/1_synth.v $(THREADS3)/1_synth.v
+	{ echo "THREADS=4: $$($(call cell_count,$(TILE)/logs/1_synth.log))"; \
+	  echo "THREADS=3: $$($(call cell_count,$(THREADS3)/logs/1_synth.log))"; } > $@
+	cat $@
+
+# The top's testbench with the tile's RTL taken from the copy, and the simulation models of the clock gate and SRAMs.
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+
+sim-threads3: $(THREADS3)/rtl/hed_tile.sv
+	python3 -c 'import json; design = json.load(open("design.json")); \
+	    [print(f.replace("rtl/", "$(THREADS3)/rtl/", 1)) for f in design["files"]]; \
+	    [print(f) for f in design["bench"]["files"]]' > $(THREADS3)/bench.f
+	ls sim/*.v >> $(THREADS3)/bench.f
+	$(call simulate,$(THREADS3)/bench.f,$(BENCH_TOP),1,--timescale 1ns/1ps +threads=3,$(THREADS3)/bench.log); \
+	    status=$$?; tail -3 $(THREADS3)/bench.log; exit $$status
+	grep -q '^BENCH PASS' $(THREADS3)/bench.log
+
+# TILE CHECKS
+# The placed tile against the floorplan and scan targets, and once against a case that breaks them, which must fail.
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+check-floorplan-tile: $(TILE)/3_place.def
+	$(CHECK_FLOORPLAN) --level tile --def $< --utilization $(TILE_UTILIZATION) --aspect $(TILE_ASPECT) \
+	    --top-layer $(TILE_TOP_LAYER)
+
+check-floorplan-bad:
+	if $(CHECK_FLOORPLAN) --level tile --def tests/cases/hed_tile_bad.def --utilization $(TILE_UTILIZATION) \
+	    --aspect $(TILE_ASPECT) --top-layer M7 > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "the bad floorplan passed" >&2; exit 1; fi
+	cat $(BUILD)/check_floorplan_bad.log
+	for kind in aspect pins scan layers utilization; do \
+	    grep -q "^FAIL $$kind" $(BUILD)/check_floorplan_bad.log || { echo "no $$kind failure found" >&2; exit 1; }; \
+	done
+
+early-tile: $(TILE)/3_place.def
+	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --early $< --out $(BUILD)/signoff/early-tile
+
+picture-tile: $(TILE)/3_place.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/hed_tile_placed.png \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+# MODEL AND TESTBENCH
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+bench-top:
+	signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+
+# The tile is tested where it stands, so its design file must name the top's testbench, files and runs.
+bench-tile:
+	python3 -c 'import json; top = json.load(open("design.json")); tile = json.load(open("$(TILE_DESIGN)")); \
+	    same = [tile["bench"][key] == top["bench"][key] for key in ("top", "data", "plusargs")]; \
+	    same.append(sorted(tile["files"] + tile["bench"]["files"]) == sorted(top["files"] + top["bench"]["files"])); \
+	    exit(0 if all(same) else "$(TILE_DESIGN) and design.json name different testbench runs or files")'
+	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench-tile
+
+bench: bench-top bench-tile
+
+# TILE TARGETS
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+place-tile: $(TILE)/3_place.odb
+abstract-tile: $(TILE_VIEWS)
+eq-tile: $(TILE)/eq/equivalent
+count-tile: $(TILE)/reports/cell_counts.txt
+
+clean-tile:
+	rm -rf $(TILE) $(THREADS3)
+
+.PHONY: synth-tile floorplan-tile place-tile abstract-tile eq-tile count-tile early-tile picture-tile clean-tile \
+    check-floorplan-tile check-floorplan-bad sim-threads3 test-model bench bench-top bench-tile
+
+# TOP
+# The top's own targets, with TOP_ALL and TOP_CI_STEPS naming what 'make' and the continuous integration run of it.
+# Its early sign-off check is one of them.
+-include flow/top.mk
+
+# ALL
+all: abstract-tile picture-tile $(TOP_ALL)
+
+# CONTINUOUS INTEGRATION
+# Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
+# each level with the shorter checks. The top follows the tile, whose views it reads. Each step is a make call of its
+# own, so that one failure leaves the others to run, and the summary counts them.
+CI_DIR := $(BUILD)/ci
+CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile abstract-tile $(TOP_CI_STEPS)
+CI_TOP_STEPS := bench-top test-model
+CI_TILE_STEPS := bench-tile check-floorplan-bad
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@run_line() { for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=pass; else result=fail; fi; \
+	    echo "$$result $$step $$(( $$(date +%s) - start ))s" | tee -a $(CI_DIR)/results.txt; \
+	done; }; \
+	run_line $(CI_FLOW_STEPS) & run_line $(CI_TOP_STEPS) & run_line $(CI_TILE_STEPS) & wait
+	@for log in $(CI_DIR)/*.log; do \
+	    grep -q "^fail $$(basename $$log .log) " $(CI_DIR)/results.txt && { echo "==== $$log"; tail -25 $$log; }; \
+	done; true
+	@passed=$$(grep -c '^pass' $(CI_DIR)/results.txt); failed=$$(grep -c '^fail' $(CI_DIR)/results.txt); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+.PHONY: all ci

@@ -1,0 +1,104 @@
+set reports $tile_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# TIMING
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/place_hold_paths.txt
+set setup_wns [sta::worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+
+# CELLS
+set cells 0
+set slvt 0
+set flops 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+    if {[string match SDF* [$master getName]]} {
+        incr flops
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set die [$block getDieArea]
+
+# CHECKS
+# Each check names what it found, and any finding fails the stage.
+set findings {}
+
+set unconstrained [with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -verbose }]
+if {[string trim $text] ne ""} {
+    lappend findings "constraints: [string trim $text]"
+}
+
+foreach line [split $sdc_messages "\n"] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+        lappend findings "constraint matches nothing: $line"
+    }
+}
+
+set macros 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macros
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+            || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend findings "illegal macro: [$inst getName] is unplaced or outside the die"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        lappend findings "illegal macro: [$inst getName] is turned [$inst getOrient]"
+    }
+}
+
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend findings "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend findings "supply $net: $message"
+    }
+}
+
+# SUMMARY
+set summary [open $reports/place_summary.txt w]
+puts $summary "setup_wns_ps [format %.1f $setup_wns]"
+puts $summary "setup_tns_ps [format %.1f $setup_tns]"
+puts $summary "hold_wns_ps [format %.1f $hold_wns]"
+puts $summary "cells $cells"
+puts $summary "scan_flops $flops"
+puts $summary "slvt_cells $slvt"
+puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
+puts $summary "cell_area_um2 [format %.1f $cell_area]"
+puts $summary "core_um [format %.3f $core_width] [format %.3f $core_height]"
+puts $summary "die_um [format %.3f [expr {double([$die dx]) / $dbu}]] [format %.3f [expr {double([$die dy]) / $dbu}]]"
+puts $summary "utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]"
+puts $summary "macros $macros"
+puts $summary "findings [llength $findings]"
+foreach finding $findings {
+    puts $summary "finding $finding"
+}
+close $summary
+puts [read [open $reports/place_summary.txt]]
+
+if {[llength $findings]} {
+    exit 1
+}
