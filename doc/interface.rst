@@ -183,6 +183,11 @@ and have no effect. Every other access ends with OKAY (``00``).
      - SLVERR
      - headers sent on ``hdr_out_*`` since the core reset, modulo 2^32
 
+The headers-in counter steps one cycle after a header is accepted and the
+headers-out counter in the cycle in which ``hdr_out_valid`` is high, so a read
+in the same cycle as a header may or may not count it. The order is free
+within those two cycles.
+
 A write to staging alone (microcode words 0 to 6, label word 0) and every
 access to the ``0x9000`` registers takes no SRAM cycle. The staging registers
 are not reset. A microcode or label entry should be written in full, low words
@@ -240,6 +245,11 @@ cycle ``r`` the first cycle at the new level, the ports behave as below.
    * - both
      - Both of the above. The AXI port takes a transfer at the first
        ``axi_clk`` edge at which neither synchronized reset is asserted.
+
+Every accepted access, staging and register accesses included, is handed to
+the engine. A core reset ends each one that is not yet performed with SLVERR.
+A read that the engine has performed completes with OKAY during a core reset,
+and is dropped with no response by an AXI reset.
 
 The minimum lengths are 5 ``clk`` cycles for ``rst_n`` and 3 ``axi_clk``
 periods (6 ``clk`` cycles) for ``axi_rst_n``. SRAM contents and staging
