@@ -1,0 +1,24 @@
+module fakeram7_256x256 (
+  output reg [255:0] rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] memory [0:255];
+
+  // A read during a write returns the old entry, and a cycle without ce_in leaves rd_out unknown.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
