@@ -204,7 +204,9 @@ it raises ``s_axi_arready`` in the next cycle. A write that arrives in the
 same cycle as a read goes first. A write address without its data is not
 accepted until the data arrives.
 
-The access then goes to the memory engine. The engine performs an SRAM access
+The slave hands the access to the memory engine in the cycle in which it
+raises the readies, so the engine may perform it within that cycle, before the
+handshake has completed. The engine performs an SRAM access
 in the first ``clk`` cycle, counted from the cycle in which it sees the access,
 in which the datapath does not use that SRAM. If none of 1,024 consecutive
 cycles is free, the access ends with SLVERR and no effect. ``s_axi_bvalid`` or
