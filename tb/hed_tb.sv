@@ -1887,9 +1887,10 @@ module hed_tb;
     foreach (words[j]) words[j] = junk(ins_nop());
     rules.push_back(pack(words));
 
+    // Each rule case on every tile and thread, since each copy has its own rule logic
     foreach (rules[i]) begin
       load_program(entry, rules[i], 0);
-      send_some(entry, 3);
+      send_some(entry, 8 * threads);
       entry++;
     end
     drain();
