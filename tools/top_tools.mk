@@ -1,3 +1,7 @@
+# TOP LAYOUT HOOKS
+# The router's own commands that the top's layout scripts call by name.
+export TOP_HOOKS := tools/top_hooks.tcl
+
 # TOP SYNTHESIS
 # The synthesis script of the top, written into the build folder by the rule
 # that runs it. The tiles stay black boxes, known from their slow Liberty

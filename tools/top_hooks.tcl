@@ -1,0 +1,40 @@
+# LAYOUT HOOKS OF THE TOP
+# The top's layout scripts call these by name, through the hook procedure of flow/top/setup.tcl, for what only
+# this router offers. Without this file the scripts run the plain commands instead.
+
+# PLACEMENT
+# The repair also buffers long nets and nets into or over hardened blocks against crosstalk from their
+# neighbours, which no limit asks for. At the top that cut every net along the column into pieces of 86 um and
+# took about 17,000 buffers, so it is turned off. The long nets keep to M4 to M7 in estimates and in routing.
+proc hook_place {long_nets} {
+  set_signoff_parts -noise_cures 0
+  set_net_routing -layers M4-M7 [get_nets $long_nets]
+}
+
+proc hook_place_again {long_nets} {
+  set signals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend signals [$net getName]
+    }
+  }
+  set_net_routing -reset [get_nets $signals]
+  set_net_routing -layers M4-M7 [get_nets $long_nets]
+}
+
+# ROUTING
+proc hook_route {long_nets} {
+  hook_place_again $long_nets
+  set_net_routing -layers M3-M7 [get_nets $long_nets]
+}
+
+# CLOCK TREE
+proc hook_cts {root_buffer buffers max_skew sink_slew} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_sink_slew $sink_slew \
+    -apply_ndr none
+}
+
+# ROUTING CHECKS
+proc hook_wiring {} {
+  check_wiring
+}
