@@ -66,24 +66,78 @@ $(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/3_place.v &: $(TILE)/place.stamp
 	$(call layout,flow/tile/place.tcl,$(TILE)/logs/3_place.log); status=$$?; \
 	    sed -n '/^setup_wns_ps/,$$p' $(TILE)/reports/place_summary.txt; exit $$status
 
-# TILE VIEWS FOR THE TOP
-# Each corner's timing view is written in a session of its own, from a copy of the functional constraints without
-# the driving cells, which would otherwise be counted into every arc.
+# TILE CLOCK TREE
+# Repair runs with the slow and fast corners loaded, setup at SS and hold at FF. Hold inside a block reads 4 to 6 ps
+# worse in flat timing than alone, so data pins keep 10 ps and scan chain links 6. Port paths keep 2 ps, since at
+# the top a register and its wire come before every input.
+export TILE_GATE_SINKS := 16
+export TILE_CTS_MAX_SKEW := 20
+export TILE_CTS_MAX_SLEW := 50
+export TILE_SETUP_MARGIN := 5
+export TILE_HOLD_MARGIN := 10
+export TILE_CHAIN_HOLD_MARGIN := 6
+export TILE_PORT_HOLD_MARGIN := 2
+TILE_REPAIR_CORNERS := SS FF
+TILE_MARGINS := $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_CHAIN_HOLD_MARGIN) $(TILE_PORT_HOLD_MARGIN)
+
+TILE_CTS_SCRIPTS := $(addprefix flow/tile/,setup.tcl cts.tcl clock_gates.tcl scan_paths.tcl repair.tcl report.tcl \
+    clock_report.tcl)
+
+$(TILE)/cts.stamp: FORCE | $(TILE)/3_place.odb
+	@$(call stamp,$@,$(TILE)/3_place.def $(TILE_FUNC_SDC) flow/common.tcl $(TILE_CTS_SCRIPTS),\
+	    $(TOOL_VERSIONS) $(TILE_GATE_SINKS) $(TILE_CTS_MAX_SKEW) $(TILE_CTS_MAX_SLEW) $(TILE_MARGINS) \
+	    $(TILE_REPAIR_CORNERS))
+
+$(TILE)/4_cts.odb $(TILE)/4_cts.def &: $(TILE)/cts.stamp
+	CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile/cts.tcl,$(TILE)/logs/4_cts.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,$$p' $(TILE)/reports/cts_summary.txt; exit $$status
+
+# TILE ROUTING
+export TILE_LAYER_ADJUSTMENT := 0.25
+
+TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,setup.tcl route.tcl scan_paths.tcl repair.tcl report.tcl clock_report.tcl)
+
+$(TILE)/route.stamp: FORCE | $(TILE)/4_cts.odb
+	@$(call stamp,$@,$(TILE)/4_cts.def $(TILE_FUNC_SDC) flow/common.tcl $(TILE_ROUTE_SCRIPTS),\
+	    $(TOOL_VERSIONS) $(TILE_TOP_LAYER) $(TILE_LAYER_ADJUSTMENT) $(TILE_MARGINS) $(TILE_REPAIR_CORNERS))
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/route.stamp
+	CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile/route.tcl,$(TILE)/logs/5_route.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,$$p' $(TILE)/reports/route_summary.txt; exit $$status
+
+# TILE GDS
+# KLayout streams the final DEF with the platform's layer map and places the kit's cells as instances.
+TILE_CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TILE)/gds.stamp: FORCE | $(TILE)/6_final.odb
+	@$(call stamp,$@,$(TILE)/6_final.def flow/tile/gds.py $(TILE_CELL_GDS),$(shell klayout -v))
+
+$(TILE)/6_final.gds: $(TILE)/gds.stamp
+	klayout -zz -r flow/tile/gds.py -rd def_file=$(TILE)/6_final.def -rd gds=$@ > $(TILE)/logs/6_gds.log 2>&1; \
+	    status=$$?; tail -1 $(TILE)/logs/6_gds.log; exit $$status
+
+# TILE VIEWS
+# Each corner's timing view and SPEF are written in a session of their own, from a copy of the functional
+# constraints without the driving cells, which would otherwise be counted into every arc.
 export TILE_LEF := $(TILE)/views/hed_tile.lef
 export TILE_LIB := $(TILE)/views/hed_tile_SS.lib
 export TILE_LIB_TT := $(TILE)/views/hed_tile_TT.lib
 export TILE_LIB_FF := $(TILE)/views/hed_tile_FF.lib
-TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF)
+TILE_SPEF := $(foreach corner,SS TT FF,$(TILE)/views/hed_tile_$(corner).spef)
+TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TILE_SPEF) $(TILE)/views/hed_tile.v \
+    $(TILE)/views/hed_tile.func.sdc $(TILE)/views/hed_tile.shift.sdc
 
-$(TILE)/abstract.stamp: FORCE | $(TILE)/3_place.odb
-	@$(call stamp,$@,$(TILE)/3_place.def $(TILE_FUNC_SDC) flow/common.tcl flow/tile/setup.tcl flow/tile/abstract.tcl,\
-	    $(TOOL_VERSIONS))
+$(TILE)/views.stamp: FORCE | $(TILE)/6_final.odb
+	@$(call stamp,$@,$(TILE)/6_final.def constraints/hed_tile.func.sdc constraints/hed_tile.shift.sdc \
+	    flow/common.tcl flow/tile/setup.tcl flow/tile/views.tcl flow/tile/clock_report.tcl,$(TOOL_VERSIONS))
 
-$(TILE_VIEWS) &: $(TILE)/abstract.stamp
+$(TILE_VIEWS) &: $(TILE)/views.stamp
 	mkdir -p $(TILE)/views
+	cp constraints/hed_tile.func.sdc constraints/hed_tile.shift.sdc $(TILE)/views/
 	grep -v set_driving_cell $(TILE_FUNC_SDC) > $(TILE)/views/hed_tile.views.sdc
 	for corner in SS TT FF; do \
-	    CORNER=$$corner $(call layout,flow/tile/abstract.tcl,$(TILE)/logs/4_abstract_$$corner.log) || exit 1; \
+	    CORNER=$$corner $(call layout,flow/tile/views.tcl,$(TILE)/logs/7_views_$$corner.log) || exit 1; \
+	    echo "$$corner: $$(tr '\n' ' ' < $(TILE)/reports/views_clock_$$corner.txt)"; \
 	done
 
 # TILE EQUIVALENCE
@@ -160,6 +214,11 @@ picture-tile: $(TILE)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/hed_tile_placed.png \
 	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture.log 2>&1
 
+picture-tile-routed: $(TILE)/6_final.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/hed_tile_routed.png \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(TILE)/logs/picture_routed.log 2>&1
+
 # MODEL AND TESTBENCH
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -177,19 +236,39 @@ bench-tile:
 
 bench: bench-top bench-tile
 
+# Mutants of each level, with the testbench that passes
+mutants-top:
+	signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --only mutants --out $(BUILD)/signoff/mutants-top
+
+mutants-tile:
+	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --only mutants --out $(BUILD)/signoff/mutants-tile
+
+# TILE SIGN-OFF
+# One whole sign-off run at a time on this machine, whichever level it is for.
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+
+signoff-tile: $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/1_synth.v
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --out $(BUILD)/signoff/hed_tile \
+	    > $(BUILD)/signoff/hed_tile.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/hed_tile.log; exit $$status
+
 # TILE TARGETS
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
-abstract-tile: $(TILE_VIEWS)
+cts-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/6_final.odb
+gds-tile: $(TILE)/6_final.gds
+views-tile: $(TILE_VIEWS)
+handoff-tile: $(TILE_VIEWS) $(TILE)/6_final.gds
 eq-tile: $(TILE)/eq/equivalent
 count-tile: $(TILE)/reports/cell_counts.txt
 
 clean-tile:
 	rm -rf $(TILE) $(THREADS3)
 
-.PHONY: synth-tile floorplan-tile place-tile abstract-tile eq-tile count-tile early-tile picture-tile clean-tile \
-    check-floorplan-tile check-floorplan-bad sim-threads3 test-model bench bench-top bench-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile handoff-tile signoff-tile \
+    eq-tile count-tile early-tile picture-tile picture-tile-routed clean-tile check-floorplan-tile \
+    check-floorplan-bad sim-threads3 test-model bench bench-top bench-tile mutants-top mutants-tile
 
 # TOP
 # The top's own targets, with TOP_ALL and TOP_CI_STEPS naming what 'make' and the continuous integration run of it.
@@ -197,16 +276,16 @@ clean-tile:
 -include flow/top.mk
 
 # ALL
-all: abstract-tile picture-tile $(TOP_ALL)
+all: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
 
 # CONTINUOUS INTEGRATION
 # Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
 # each level with the shorter checks. The top follows the tile, whose views it reads. Each step is a make call of its
 # own, so that one failure leaves the others to run, and the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile abstract-tile $(TOP_CI_STEPS)
-CI_TOP_STEPS := bench-top test-model
-CI_TILE_STEPS := bench-tile check-floorplan-bad
+CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS)
+CI_TOP_STEPS := bench-top test-model mutants-top
+CI_TILE_STEPS := bench-tile check-floorplan-bad mutants-tile
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)

@@ -37,7 +37,8 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/floorplan.stamp
 	TOP_NETLIST=$(TOP)/1_synth.v $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 # TOP PLACEMENT
-TOP_PLACE_SCRIPTS := $(addprefix flow/top/,setup.tcl place.tcl scan_stitch.tcl report.tcl)
+TOP_PLACE_SCRIPTS := $(addprefix flow/top/,setup.tcl place.tcl collector_chain.tcl wire_room.tcl long_nets.tcl \
+    scan_stitch.tcl report.tcl) $(TOP_HOOKS)
 
 $(TOP)/place.stamp: FORCE | $(TOP)/2_floorplan.odb
 	@$(call stamp,$@,$(TOP)/2_floorplan.def $(TILE_LIB) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_PLACE_SCRIPTS),\
@@ -46,6 +47,104 @@ $(TOP)/place.stamp: FORCE | $(TOP)/2_floorplan.odb
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/place.stamp
 	TOP_DB=$(TOP)/2_floorplan.odb $(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log); status=$$?; \
 	    sed -n '/^setup_wns_ps/,$$p' $(TOP)/reports/place_summary.txt; exit $$status
+
+# TOP CLOCK TREE
+# The slow corner for setup and the fast one for hold.
+TOP_CTS_SCRIPTS := $(addprefix flow/top/,setup.tcl cts.tcl report.tcl) $(TOP_HOOKS)
+
+$(TOP)/cts.stamp: FORCE | $(TOP)/3_place.odb
+	@$(call stamp,$@,$(TOP)/3_place.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_CTS_SCRIPTS),\
+	    $(TOOL_VERSIONS))
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/cts.stamp
+	TOP_DB=$(TOP)/3_place.odb TOP_CORNERS="SS FF" $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/cts_summary.txt; exit $$status
+
+# TOP ROUTING
+TOP_ROUTE_SCRIPTS := $(addprefix flow/top/,setup.tcl route.tcl long_nets.tcl report.tcl) $(TOP_HOOKS)
+
+$(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
+	@$(call stamp,$@,$(TOP)/4_cts.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_ROUTE_SCRIPTS),\
+	    $(TOOL_VERSIONS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/route.stamp
+	TOP_DB=$(TOP)/4_cts.odb TOP_CORNERS="SS FF" $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/route_summary.txt; exit $$status
+
+# TOP GDS
+# The cells and the tile come from their own GDS. The kit ships no layout of
+# its fakerams, so they stay empty cells that sign-off takes as their LEF pins.
+TILE_GDS := $(TILE)/6_final.gds
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)
+TOP_GDS_CELLS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TOP)/gds.stamp: FORCE | $(TOP)/6_final.def
+	@$(call stamp,$@,$(TOP)/6_final.def $(TILE_GDS) $(TILE_LEF) scripts/merge_gds.py,)
+
+$(TOP)/6_final.gds: $(TOP)/gds.stamp
+	python3 scripts/merge_gds.py --def $(TOP)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS) $(TILE_GDS)) \
+	    --black-box 'fakeram7_*' --out $@ > $(TOP)/logs/6_gds.log 2>&1; status=$$?; tail -4 $(TOP)/logs/6_gds.log; \
+	    exit $$status
+
+# TOP VIEWS FOR HAND-OFF
+# Each corner's timing model and parasitics come from a session of their own,
+# with the functional constraints less the driving cells. The SDC is the one
+# that the routed session read, with the port budgets resolved.
+TOP_VIEW_DIR := $(TOP)/views
+TOP_VIEWS := $(TOP_VIEW_DIR)/hed_top.lef $(TOP_VIEW_DIR)/hed_top.v $(TOP_VIEW_DIR)/hed_top.sdc \
+    $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/hed_top_$(corner).lib $(TOP_VIEW_DIR)/hed_top_$(corner).spef)
+
+$(TOP)/views.stamp: FORCE | $(TOP)/6_final.odb
+	@$(call stamp,$@,$(TOP)/6_final.def $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl \
+	    flow/top/setup.tcl flow/top/views.tcl,$(TOOL_VERSIONS))
+
+$(TOP_VIEWS) &: $(TOP)/views.stamp
+	mkdir -p $(TOP_VIEW_DIR)
+	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(TOP_VIEW_DIR)/hed_top.views.sdc
+	cp $(TOP)/6_final.v $(TOP_VIEW_DIR)/hed_top.v
+	cp $(TOP)/6_final.sdc $(TOP_VIEW_DIR)/hed_top.sdc
+	for corner in SS TT FF; do \
+	    TOP_DB=$(TOP)/6_final.odb TOP_CORNERS=$$corner TOP_SDC=$(TOP_VIEW_DIR)/hed_top.views.sdc TOP_VIEWS=$(TOP_VIEW_DIR) \
+	        $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$$corner.log) || exit 1; \
+	done
+
+# TOP STATIC DROP
+# The drop of each rail at every tile instance and at the top's own cells, at
+# 1.25 times the peak power. The cells take the workload's power from the
+# sign-off run where it has one, and a vectorless activity of 0.2 otherwise.
+# The tile takes its own run's power, or else a vectorless estimate of its
+# latest database.
+TOP_IR := $(TOP)/ir
+IR_ACTIVITY := 0.2
+TOP_POWER_TABLE := $(BUILD)/signoff/hed_top/power/instances.tsv
+TILE_RUN_REPORT := $(BUILD)/signoff/hed_tile/report.json
+TILE_LATEST_DB = $(firstword $(wildcard $(TILE)/6_final.odb) $(TILE)/3_place.odb)
+
+$(TOP)/ir.stamp: FORCE | $(TOP)/6_final.odb
+	@$(call stamp,$@,$(TOP)/6_final.def $(wildcard $(TOP_POWER_TABLE) $(TILE_RUN_REPORT)) flow/top/ir.tcl \
+	    flow/top/tile_power.tcl scripts/ir_report.py scripts/tracks.py scripts/bumps.py,$(TOOL_VERSIONS) $(IR_ACTIVITY))
+
+$(TOP_IR)/ir_report.txt: $(TOP)/ir.stamp
+	mkdir -p $(TOP_IR)
+	TILE_POWER_DB=$(TILE_LATEST_DB) TILE_POWER_SDC=$(TILE_FUNC_SDC) TILE_POWER_JSON=$(TOP_IR)/tile_power.json \
+	    IR_ACTIVITY=$(IR_ACTIVITY) $(call layout,flow/top/tile_power.tcl,$(TOP)/logs/8_tile_power.log)
+	python3 scripts/ir_report.py prepare --def $(TOP)/6_final.def --out $(TOP_IR) --tile-report $(TILE_RUN_REPORT) \
+	    --tile-estimate $(TOP_IR)/tile_power.json --activity $(IR_ACTIVITY) --power-table $(TOP_POWER_TABLE) \
+	    > $(TOP_IR)/macro_power.txt
+	TOP_DB=$(TOP)/6_final.odb TOP_CORNERS=SS IR_OUT=$(TOP_IR) IR_MACRO_POWER="$$(cat $(TOP_IR)/macro_power.txt)" \
+	    IR_SUPPLY=0.63 IR_ACTIVITY=$(IR_ACTIVITY) IR_POWER_TABLE=$(TOP_IR)/instance_power.tsv \
+	    $(call layout,flow/top/ir.tcl,$(TOP)/logs/8_ir.log)
+	python3 scripts/ir_report.py report --dir $(TOP_IR) --def $(TOP)/6_final.def
+
+# TOP SIGN-OFF
+# One whole sign-off run at a time on this machine, so each waits for the lock.
+SIGNOFF_LOCK := /var/cache/bernina-hed/signoff.lock
+
+signoff-top: $(TOP)/6_final.def $(TOP)/6_final.gds
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --out $(BUILD)/signoff/hed_top
 
 # TOP CHECKS AND PICTURE
 # The feed points of the sign-off configuration must lie on this die's bumps.
@@ -63,12 +162,24 @@ picture-top: $(TOP)/3_place.def
 	    PICTURE_LEFS="$(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
+picture-top-routed: $(TOP)/6_final.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/hed_top_routed.png \
+	    PICTURE_LEFS="$(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)" \
+	    openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+
 picture: picture-top
 
 # TOP TARGETS
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+views-top: $(TOP_VIEWS)
+handoff-top: $(TOP_VIEWS) $(TOP)/6_final.gds
+ir-top: $(TOP_IR)/ir_report.txt
 
 clean-top:
 	rm -rf $(TOP)
@@ -76,4 +187,5 @@ clean-top:
 TOP_ALL := picture-top early-top
 TOP_CI_STEPS := early-top
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top early-top picture-top picture clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top views-top handoff-top ir-top signoff-top \
+    picture-top-routed check-floorplan-top early-top picture-top picture clean-top

@@ -48,3 +48,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan and are stitched into chains after the first placement; the RTL ties scan_out low"
+
+# Bits 22:21 of every instruction are ignored by every opcode (specification, Instruction set).
+[[allow]]
+what = "unread_input"
+names = ["prog_data[21]", "prog_data[22]", "prog_data[53]", "prog_data[54]", "prog_data[85]", "prog_data[86]", "prog_data[117]", "prog_data[118]", "prog_data[149]", "prog_data[150]", "prog_data[181]", "prog_data[182]", "prog_data[213]", "prog_data[214]", "prog_data[245]", "prog_data[246]"]
+reason = "bits 22:21 of each of the eight instructions are ignored by every opcode"
+
+# Both lengths are 64 bytes less a whole number of 4-byte labels (specification, Output length).
+[[allow]]
+what = "constant_output"
+names = ["hdr_out_len[0]", "hdr_out_len[1]", "hdr_out_used[0]", "hdr_out_used[1]"]
+reason = "hdr_out_len and hdr_out_used are multiples of 4, so their two low bits are always zero"

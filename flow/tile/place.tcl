@@ -13,6 +13,7 @@ buffer_ports -inputs -outputs
 # FIRST PLACEMENT AND CHAINS
 global_placement -density $::env(TILE_DENSITY)
 source flow/tile/scan_stitch.tcl
+global_connect
 write_db $tile_dir/3_1_stitch.odb
 
 # TIMING-DRIVEN PLACEMENT
@@ -32,4 +33,7 @@ estimate_parasitics -placement
 write_db $tile_dir/3_place.odb
 write_def $tile_dir/3_place.def
 write_verilog $tile_dir/3_place.v
+
+set stage place
+set stage_lines {}
 source flow/tile/report.tcl

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # TIMING
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/place_hold_paths.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/${stage}_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/${stage}_hold_paths.txt
 set setup_wns [sta::worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
@@ -33,6 +33,8 @@ set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set die [$block getDieArea]
+
+source flow/tile/clock_report.tcl
 
 # CHECKS
 # Each check names what it found, and any finding fails the stage.
@@ -79,7 +81,7 @@ foreach net {VDD VSS} {
 }
 
 # SUMMARY
-set summary [open $reports/place_summary.txt w]
+set summary [open $reports/${stage}_summary.txt w]
 puts $summary "setup_wns_ps [format %.1f $setup_wns]"
 puts $summary "setup_tns_ps [format %.1f $setup_tns]"
 puts $summary "hold_wns_ps [format %.1f $hold_wns]"
@@ -92,12 +94,15 @@ puts $summary "core_um [format %.3f $core_width] [format %.3f $core_height]"
 puts $summary "die_um [format %.3f [expr {double([$die dx]) / $dbu}]] [format %.3f [expr {double([$die dy]) / $dbu}]]"
 puts $summary "utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]"
 puts $summary "macros $macros"
+foreach line [concat $clock_lines $stage_lines] {
+    puts $summary $line
+}
 puts $summary "findings [llength $findings]"
 foreach finding $findings {
     puts $summary "finding $finding"
 }
 close $summary
-puts [read [open $reports/place_summary.txt]]
+puts [read [open $reports/${stage}_summary.txt]]
 
 if {[llength $findings]} {
     exit 1

@@ -39,6 +39,7 @@ proc pin_net {bterm name} {
     return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set released {}
 for {set chain 0} {$chain < 4} {incr chain} {
     set quarter [lrange $flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
@@ -62,12 +63,17 @@ for {set chain 0} {$chain < 4} {incr chain} {
         }
     }
 
+    # The chain ends in a buffer of its own at the port, since the last QN also feeds logic.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {[$scan_out getNet] ne "NULL"} {
         lappend released [[$scan_out getNet] getName]
         $scan_out disconnect
     }
-    $scan_out connect $previous
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
     puts "scan chain $chain: [llength $order] flip-flops"
 }
 

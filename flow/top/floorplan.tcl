@@ -14,14 +14,19 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 proc floor_to {value step} { expr {floor($value / $step + 1e-6) * $step} }
 proc ceil_to {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
-# Channels may not be wider than 12 um, so the tile pitch is rounded down to
-# whole rows and every channel comes out a little under 12 um.
+# Every tile stands where the top's tracks meet its pins: on a 0.192 um step
+# in y, where the M4 and M6 tracks repeat, and a 0.048 um step in x for the M5
+# tracks of the south pins. The router finds no access to a pin off its
+# track. Channels may not be wider than 12 um, so the tile pitch is rounded
+# down to that step and every channel comes out a little under 12 um.
+set pin_step_y 0.192
+set pin_step_x 0.048
 set channel_limit 12.0
-set tile_pitch [floor_to [expr {$tile_height + $channel_limit}] $row_height]
-set first_channel [floor_to $channel_limit $row_height]
+set tile_pitch [floor_to [expr {$tile_height + $channel_limit}] $pin_step_y]
+set first_channel [floor_to $channel_limit $pin_step_y]
 set channel [expr {$tile_pitch - $tile_height}]
 
-set west_spine [ceil_to 45.0 $site_width]
+set west_spine [ceil_to 45.0 $pin_step_x]
 set east_spine [ceil_to 20.0 $site_width]
 set tile_halo [expr {4 * $row_height}]
 
@@ -47,9 +52,11 @@ source flow/top/macros.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
 
-# PINS AND GRID
-source flow/top/pins.tcl
+# GRID AND PINS
+# The grid comes first, so that no pin is placed under a strap of its layer,
+# where the router could not reach it.
 source flow/top/grid.tcl
+source flow/top/pins.tcl
 
 # SAVE
 write_db $::env(TOP_BUILD)/2_floorplan.odb

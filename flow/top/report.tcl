@@ -1,3 +1,6 @@
+if {![info exists stage]} {
+  set stage place
+}
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -6,11 +9,16 @@ proc microns {value} { expr {double($value) / $::dbu} }
 
 # TIMING AT SS
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {cap slew fanout} \
-  > $reports/place_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/place_hold_paths.txt
+  > $reports/${stage}_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/${stage}_hold_paths.txt
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end \
-  > $reports/place_setup_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+  > $reports/${stage}_setup_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+set clock_lines {}
+if {$stage ne "place"} {
+  report_clock_skew > $reports/${stage}_clock_skew.txt
+  lappend clock_lines "clock_skew_ps [format %.1f [worst_clock_skew -setup]]"
+}
 set setup_wns [sta::worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
@@ -52,10 +60,51 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set name [$master getName]
-  if {[regexp {^(BUF|INV)x} $name]} { incr buffers }
+  if {[regexp {^(BUF|INV)x|^HB} $name]} { incr buffers }
   if {[string match *_SL $name]} { incr slvt }
   if {[string match SDF* $name]} { incr flops }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# BUFFERS BY SOURCE
+# Each buffer and inverter is put down to the first cell, macro or port ahead
+# of its chain: the dispatch register that drives the tiles, a tile output
+# that feeds the collector, or the rest.
+proc is_repeater {inst} {
+  regexp {^(BUF|INV)x|^HB} [[$inst getMaster] getName]
+}
+proc source_of {inst} {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    return hold
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out ne "NULL" && [$out getSigType] eq "CLOCK"} {
+    return clock
+  }
+  while {[is_repeater $inst]} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set inst $driver
+  }
+  set name [$inst getName]
+  if {[string match {u_dispatch.tile_*} $name]} { return broadcast }
+  if {[string match u_tile_* $name]} { return collector }
+  if {[[$inst getMaster] isBlock]} { return sram }
+  return other
+}
+array set repeaters {broadcast 0 collector 0 port 0 sram 0 clock 0 hold 0 other 0}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [is_repeater $inst]} {
+    incr repeaters([source_of $inst])
+  }
 }
 
 # MACROS
@@ -160,16 +209,27 @@ foreach net {VDD VSS} {
 }
 
 # SUMMARY
-set summary [open $reports/place_summary.txt w]
+set summary [open $reports/${stage}_summary.txt w]
 puts $summary "setup_wns_ps [format %.1f $setup_wns]"
 puts $summary "setup_tns_ps [format %.1f $setup_tns]"
 puts $summary "hold_wns_ps [format %.1f $hold_wns]"
+foreach line $clock_lines {
+  puts $summary $line
+}
+if {[info exists stage_lines]} {
+  foreach line $stage_lines {
+    puts $summary $line
+  }
+}
 foreach kind [lsort [array names by_structure]] {
   set slacks $by_structure($kind)
   puts $summary [format "worst_ends %s %d, worst %.1f ps" $kind [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
 }
 puts $summary "cells $cells"
 puts $summary "buffers_and_inverters $buffers"
+foreach kind {broadcast collector port sram clock hold other} {
+  puts $summary "buffers_from_$kind $repeaters($kind)"
+}
 puts $summary "scan_flops $flops"
 puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
@@ -185,7 +245,7 @@ foreach finding $findings {
   puts $summary "finding $finding"
 }
 close $summary
-puts [read [open $reports/place_summary.txt]]
+puts [read [open $reports/${stage}_summary.txt]]
 
 if {[llength $findings]} {
   exit 1
