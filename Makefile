@@ -80,7 +80,7 @@ export TILE_PORT_HOLD_MARGIN := 2
 TILE_REPAIR_CORNERS := SS FF
 TILE_MARGINS := $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_CHAIN_HOLD_MARGIN) $(TILE_PORT_HOLD_MARGIN)
 
-TILE_CTS_SCRIPTS := $(addprefix flow/tile/,setup.tcl cts.tcl clock_gates.tcl scan_paths.tcl repair.tcl report.tcl \
+TILE_CTS_SCRIPTS := $(addprefix flow/tile/,setup.tcl cts.tcl clock_gates.tcl repair.tcl report.tcl \
     clock_report.tcl)
 
 $(TILE)/cts.stamp: FORCE | $(TILE)/3_place.odb
@@ -95,7 +95,7 @@ $(TILE)/4_cts.odb $(TILE)/4_cts.def &: $(TILE)/cts.stamp
 # TILE ROUTING
 export TILE_LAYER_ADJUSTMENT := 0.25
 
-TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,setup.tcl route.tcl scan_paths.tcl repair.tcl report.tcl clock_report.tcl)
+TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,setup.tcl route.tcl repair.tcl report.tcl clock_report.tcl)
 
 $(TILE)/route.stamp: FORCE | $(TILE)/4_cts.odb
 	@$(call stamp,$@,$(TILE)/4_cts.def $(TILE_FUNC_SDC) flow/common.tcl $(TILE_ROUTE_SCRIPTS),\

@@ -65,6 +65,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
+# scan_en holds every scan flip-flop on its D input here, so no SI pin is
+# ever sampled. The chains were stitched by place, across clk and axi_clk and
+# across clock gates, and their links are timed in shift mode, where every
+# flip-flop takes the one clock.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+set_false_path -to $scan_data_pins
+
 # RESETS
 # Both resets are asynchronous at the pins and enter two-flop synchronizers on
 # clk. The bound keeps the wire to the first stage within one period, and hold

@@ -9,5 +9,23 @@ tile-cts-4,2026-12-23,tile,cts,-0.1,-0.2,6.2,,,29685,4744.2,no useful skew; hdr_
 tile-route-2,2026-12-23,tile,route,3.5,0.0,0.4,4,0,30204,4792.6,hold counts ports at shift mode's 0 ps
 tile-signoff-2,2026-12-23,tile,signoff,2.4,,4.1,,0,30205,4792.6,FAIL on stale pending rows only; mutants 83.3%
 tile-cts-5,2026-12-23,tile,cts,0.4,0.0,6.1,,,29868,4761.2,useful skew kept; hdr_in_valid in its slot; hold in three rounds
-tile-route-3,2026-12-23,tile,route,12.6,0.0,5.0,2,0,30425,4775.6,final layout; port registers 26.0 ps from the mean arrival at SS
+tile-route-3,2026-12-23,tile,route,12.6,0.0,5.0,2,0,30425,4775.6,layout of tile-signoff-3 and -4; port registers 26.0 ps from the mean arrival at SS
 tile-signoff-3,2026-12-23,tile,signoff,4.6,,4.7,,0,30426,4775.7,FAIL on stale pending rows only; mutants 83.3%; no recorded figures
+tile-signoff-4,2026-12-23,tile,signoff,4.6,,4.7,,0,30426,4775.7,OPEN: mutants 83.3% and record; 25 checks passed
+tile-cts-6,2026-12-23,tile,cts,0.7,0.0,5.8,,,29848,4771.0,scan_en stays under the SDC's case analysis; otherwise as tile-cts-5
+tile-route-4,2026-12-23,tile,route,17.1,0.0,3.9,2,0,30587,4800.0,final layout; port registers 26.4 ps from the mean arrival at SS
+tile-signoff-5,2026-12-23,tile,signoff,9.0,,5.7,,0,30588,4800.0,OPEN: mutants 83.3% and record; 25 checks passed; final
+top-place-1,2026-12-23,top,place,-4.0,-4.0,10.6,,,41946,4614.1,committed placement; 36229 buffers and inverters; 14682 on the broadcast and 14133 behind tile outputs
+top-place-2,2026-12-23,top,place,55.8,0.0,10.8,,,20786,,trial: crosstalk cure off; M4 and M7 wire estimate; long nets on M4-M7; 15025 buffers
+top-place-3,2026-12-23,top,place,110.1,0.0,10.6,,,19347,2405.5,collector rebuilt as two chains per bit; 11790 buffers; 301 behind tile outputs
+top-route-1,2026-12-23,top,route,,,,,,,,global route failed: 3484 nets across the east spine by tiles 3 and 4 against 1999 tracks (before the collector chains)
+top-cts-1,2026-12-23,top,cts,45.9,0.0,-41.3,,,28291,,SRAM clocks on the nearest leaf; hold repair with buffers stopped at its cap of 7195
+top-cts-2,2026-12-23,top,cts,27.2,0.0,-76.0,,,28260,,SRAM clocks on the leaf of most source registers picked a gated leaf; discarded
+top-cts-3,2026-12-23,top,cts,48.0,0.0,6.3,,,24535,,SRAM clocks on the ungated leaf nearest the source registers' arrival; HB delay cells for hold; 3378 hold cells
+top-route-2,2026-12-23,top,route,,,,,,,,global route failed: 2079 nets out of the gap beside the SRAMs against 1791 tracks; then 1632 through the channel mouth under tile 4 against 1194
+top-route-3,2026-12-23,top,route,,,,,,,,detailed route stopped: 11225 macro pins off the track grid (DRT-0073)
+top-route-5,2026-12-23,top,route,,,,1319,282316,,,router rested after one pass; long nets on M4-M7 left 1319 gcell edges short
+top-route-6,2026-12-23,top,route,,,,,1073,,,long nets on M3-M7; detailed route at 1073 violations after 19 minutes when stopped for the grid and constraint changes
+top-place-4,2026-12-23,top,place,84.7,0.0,10.9,,,19968,2434.3,final floorplan: tiles and SRAMs on the track grid; pins after the grid; gap and channel density held during global placement
+top-cts-4,2026-12-23,top,cts,36.7,0.0,9.6,,,22998,2780.0,SI pins false in functional mode; 3125 hold cells
+tile-signoff-6,2026-12-23,tile,signoff,9.0,,5.7,,0,30588,4800.0,with --record on the layout of tile-route-4; runs/signoff.csv written; open on mutants only

@@ -34,9 +34,8 @@ every register to 226 to 238 ps at SS. It failed on two paths only, and by far
 registers. Its 640 ps outside delay counts from the mean register arrival, but
 the gate's own clock pin sits above its subtree: the gate and three levels of
 buffers over the whole west edge put it 152 ps before the last register
-(``CTS-0927``). The port
-budget of 175 ps is then spent before the enable arrives. The program gate
-missed by 47.9 ps the same way.
+(``CTS-0927``). The port budget of 175 ps is then spent before the enable
+arrives. The program gate missed by 47.9 ps the same way.
 
 We fixed it in ``flow/tile/clock_gates.tcl`` and ``cts.tcl``:
 
@@ -46,7 +45,7 @@ We fixed it in ``flow/tile/clock_gates.tcl`` and ``cts.tcl``:
 - every other gate becomes an LVT ``ICGx2`` (10 ps faster and 12 ps less setup
   than the RTL's RVT ``ICGx1``);
 - each copy is clocked through one ``BUFx2``, about 20 ps after the tree
-  balanced it, so its registers lie up to 26 ps after the mean arrival.
+  balanced it, so its registers lie up to 26.4 ps after the mean arrival.
 
 Copies of 32 registers (``tile-cts-2``) still missed by 11.7 ps and left a
 clock slew of 95.3 ps at SS at their registers, so the copies were halved.
@@ -86,12 +85,20 @@ flow had repaired hold with the functional port delays only.
 
 ``flow/tile/repair.tcl`` now repairs hold in three rounds: every path with 6 ps
 (the chain links), the data pins with 10 ps (the 4 to 6 ps that flat timing
-adds, with room), and the ports with shift mode's earliest arrival and 2 ps. The useful
-skew costs hold buffers on the header and program inputs. We tried the layout
-without it, with ``hdr_in_valid`` moved a third up the west edge to shorten its
+adds, with room), and the ports with shift mode's earliest arrival and 2 ps.
+
+The useful skew costs hold buffers on the header and program inputs. We tried
+the layout without it, with ``hdr_in_valid`` moved a third up the west edge to shorten its
 wires instead (``tile-cts-4``, ``tile-route-2``): setup at SS fell to +3.5 ps
 after routing and +2.4 ps at sign-off (``tile-signoff-2``), for about the same
 area, so the skew stayed and the pin went back to its slot.
+
+Up to ``tile-route-3`` the flow also freed ``scan_en`` from the SDC's case
+analysis, to have the chain links timed. The SI pins' hold checks apply at any
+value of ``scan_en`` (sign-off's functional hold report ends at SI pins too),
+so the freed enable only added checks that no mode has. ``tile-cts-6`` and
+``tile-route-4`` time exactly the SDC's functional mode, with shift mode's port
+arrival for the last round.
 
 Routing
 -------
@@ -107,9 +114,9 @@ the layers' capacity, at (28, 57) um among the context bands:
    	bbox = (27.9300, 56.4300) - (28.5000, 57.0000) on Layer -
 
 The total demand is 46% of the derated resources, with M4 and M6 the fullest
-at 53%. The detailed router went from 4,561 violations to none in its sixth
-iteration. Fill and decap go in before detailed routing, so
-the router sees the decap cells' M1 shapes. The kit has no antenna rules, and
+at 53%. The detailed router went from 4,621 violations to none in its sixth
+iteration. Fill and decap go in before detailed routing, so the router sees
+the decap cells' M1 shapes. The kit has no antenna rules, and
 ``check_antennas`` finds nothing.
 
 Results
@@ -180,13 +187,29 @@ Results
      - 5.0
      - 30,425
      - 4,775.6
-     - final layout, 65.6% utilization
+     - +4.6 ps setup at sign-off
+   * - ``tile-cts-6``
+     - tree
+     - 0.7
+     - 5.8
+     - 29,848
+     - 4,771.0
+     - functional mode as the SDC has it
+   * - ``tile-route-4``
+     - routed
+     - 17.1
+     - 3.9
+     - 30,587
+     - 4,800.0
+     - final layout, 65.9% utilization
 
-The hold figures of the last four rows count the ports with shift mode's 0 ps.
-The clock reaches the registers at 182.2 ps on average at SS, 136.7 ps at TT and
-111.1 ps at FF, with the slowest register clock edge at 40.6 ps at TT and port
-registers at most 26.0 ps from the mean at SS (``views_clock_*.txt``, without
-the clock port's driving cell).
+From ``tile-cts-4`` on, the hold figures count the ports with shift mode's 0 ps.
+On the final layout the clock reaches the registers at 181.5 ps on average at
+SS, 136.1 ps at TT and 110.5 ps at FF, with the slowest register clock edge at
+40.4 ps at TT and port registers at most 26.4 ps from the mean at SS
+(``views_clock_*.txt``, without the clock port's driving cell). The tree holds
+287 buffers, and repair added 4,694 hold buffers after the tree and 1,142 on
+the global routes.
 
 Unchecked
 ---------

@@ -22,8 +22,8 @@ needed:
         hdr_out_len[0], hdr_out_len[1], hdr_out_used[0], hdr_out_used[1]
 
 The hold misses were the shift mode's ports, which may change at the mean clock
-arrival, at port registers that the useful skew had clocked late
-(``runs/tile_cts_route.rst``). The scan stitching had tied each chain's last QN
+arrival, at port registers that the useful skew had clocked late (Tile clock tree and
+routing, Hold margins and port hold). The scan stitching had tied each chain's last QN
 straight to its ``scan_out`` port. Both lengths are whole labels, and bits 22:21
 of every instruction are read by no opcode, which the structure check also
 listed as 16 unread inputs of ``prog_data``.
@@ -35,39 +35,43 @@ Fixes:
 - ``signoff/hed_tile.toml`` lists the four constant outputs and the 16 unread
   inputs under ``[[allow]]`` with their reasons.
 
-Final run
----------
+Later runs
+----------
 
-``tile-signoff-3`` read the layout of ``tile-route-3``. Only the mutants and the
-record failed, besides rows that no longer failed. With ``signoff/pending``
-brought up to date, ``tile-signoff-4`` read the same layout.
+``tile-signoff-2`` read ``tile-route-2``, the layout without the useful skew,
+and met setup at SS by 2.4 ps. ``tile-signoff-3`` read the layout of
+``tile-route-3``. Only the mutants and the record failed, besides rows that no
+longer failed, and ``tile-signoff-4`` on the same layout, with
+``signoff/pending`` brought up to date, ended OPEN at +4.6 ps of setup and
++4.7 ps of hold. ``tile-signoff-5`` read the final layout
+of ``tile-route-4``, which no longer frees ``scan_en`` in the flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``tile-signoff-1``
-     - ``tile-signoff-3``
+     - ``tile-signoff-5``
      - Bar
    * - setup slack, func SS (ps)
      - 10.7
-     - 4.6
+     - 9.0
      - at least 0
    * - hold slack, func FF (ps)
      - 6.3
-     - 5.7
+     - 5.9
      - at least 0
    * - hold slack, shift FF (ps)
      - -21.8
-     - 4.7
+     - 5.7
      - at least 0
    * - clock slew at TT (ps)
      - 41.7
-     - 41.6
+     - 41.2
      - at most 60
    * - port registers from the mean arrival (ps)
      - 21.6
-     - 25.9
+     - 26.0
      - at most 42
    * - static drop (% of the supply)
      - 0.26
@@ -79,31 +83,36 @@ brought up to date, ``tile-signoff-4`` read the same layout.
      - none
    * - power at SS (mW)
      - 5.39
-     - 5.74
+     - 5.98
      -
    * - placed cells
      - 28,648
-     - 30,426
+     - 30,588
      -
    * - cell area (um2)
      - 4,647.5
-     - 4,775.7
+     - 4,800.0
      -
 
-Both worst setup and worst hold paths are header input paths. Setup at SS
-ends at ``header_data[228]``, whose input carries six hold buffers for shift
-mode; hold at FF ends at a port register too. Our flow reads these paths 8 ps
-better than sign-off does (+12.6 ps after routing against +4.6 ps).
+The worst setup path at SS is an input of the header, ``hdr_in_data[299]`` to
+``header_data[299]``, whose input carries hold buffers for shift mode. The
+worst hold path is in shift mode at FF and ends at ``header_data[282]``. Both
+are the port registers that the useful skew clocks late. Our flow read the
+routed tile 8 ps better than sign-off did on ``tile-route-3`` (+12.6 ps against
++4.6 ps) and on ``tile-route-4`` (+17.1 ps against +9.0 ps).
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 119 s
-   PASS  rtl          5 of 5 items passed, 453 s
-   PASS  equiv        5 of 5 items passed, 623 s
-   note: 24001 markers lie in 11 rules that stock blocks break too, and are not judged
-   note: static, with ideal supplies: VDD over its 18 pin shapes on M6; VSS over its 18 pin shapes on M6
-   figures: ... cell_area_um2=4775.7 wire_length_um=2.4815e+05 power_mw=5.7435 period_ns=0.84
-            setup_slack_ns=0.004575 hold_slack_ns=0.004741
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 36 of the die's 80 windows; --seed draws others
+           note: 24223 markers lie in 11 rules that stock blocks break too, and are not judged
+   OPEN  mutants      1 of 2 items passed, 1347 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... cell_area_um2=4800 wire_length_um=2.4949e+05 power_mw=5.9779 period_ns=0.84
+            setup_slack_ns=0.008963 hold_slack_ns=0.005735 timed_endpoints=27456 exceptions=2
+   SIGNOFF OPEN hed_tile (not signed off): 25 passed; open: mutants, record; not applicable: frozen,
+            macros, antenna, rebuilt, levels, goals, faults
 
 Open
 ----

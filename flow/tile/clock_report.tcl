@@ -20,7 +20,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set mean [::clock_arrival::mean $pins]
         set widest 0.0
         set widest_port 0.0
-        set slowest 0.0
         dict for {pin latency} $pins {
             set offset [expr {abs($latency - $mean)}]
             set widest [expr {max($widest, $offset)}]
@@ -31,6 +30,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         lappend clock_lines "clock_mean_ps_$name [format %.1f $mean]" \
             "clock_offset_ps_$name [format %.1f $widest]" "port_offset_ps_$name [format %.1f $widest_port]"
     }
+    set slowest 0.0
     foreach pin [all_registers -clock_pins] {
         set slowest [expr {max($slowest, [get_property $pin slew_max])}]
     }

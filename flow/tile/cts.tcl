@@ -38,7 +38,6 @@ set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc constraints/hed_tile.func.sdc }
 puts $sdc_messages
 set_propagated_clock [all_clocks]
-source flow/tile/scan_paths.tcl
 estimate_parasitics -placement
 
 source flow/tile/repair.tcl

@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc constraints/hed_tile.func.sdc }
 puts $sdc_messages
 set_propagated_clock [all_clocks]
-source flow/tile/scan_paths.tcl
 source $rc_script
 set_dont_use $dont_use
 set reports $tile_dir/reports

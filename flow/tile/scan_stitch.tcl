@@ -63,7 +63,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
         }
     }
 
-    # The chain ends in a buffer of its own at the port, since the last QN also feeds logic.
+    # Each chain ends in a buffer of its own, so that the last QN, which also feeds logic, drives no port.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {[$scan_out getNet] ne "NULL"} {
         lappend released [[$scan_out getNet] getName]

@@ -1,0 +1,82 @@
+Top clock tree and routing
+==========================
+
+The top's tree serves 2,901 registers, 14 clock gates and the eight tile clock
+pins. The routed tile views give each clock pin an insertion delay of 166 to
+258 ps at SS, so the tree delivers the clock to the tile pins about 220 ps
+before the top's registers, and the tiles' own registers then take it with the
+top's. The final tree (run ``top-cts-4``) reads::
+
+   [INFO CTS-0901]  Latency 283.7 - 509.9 ps, skew 226.2 ps, largest slew at a register 32.1 ps, wire 9853 um
+   [WARNING CTS-0928] By the timer the registers of clk lie 106.7 ps apart, over all ways and edges, derates included.
+
+The 226 ps of skew is the early tile pins against the registers. The 107 ps
+between registers is mostly the 5% derate on both sides of a 500 ps tree whose
+branches part near the root, with little credit for the common path.
+
+SRAM clocks
+-----------
+
+The SRAMs leave the clock before the tree and join the register tree after it.
+Three ways of choosing the leaf were tried:
+
+- The leaf whose driver stands nearest the SRAM's clock pin (``top-cts-1``)
+  takes no account of when that leaf is clocked. With buffers alone for hold
+  and a margin of 10 ps, hold repair stopped at its cap of 7,195 buffers with
+  hold at -41.3 ps.
+- The leaf that clocks most of the SRAM's source registers (``top-cts-2``) chose
+  a leaf behind a clock gate, since the staging registers are gated. That would
+  have clocked the SRAM only while the gate was open, so the flow now refuses
+  any leaf that is not driven by buffers alone from the clock pin.
+- The ungated leaf whose registers are clocked closest to the mean arrival at
+  the source registers, with distance as the tie-break, is the one kept
+  (``top-cts-3`` on)::
+
+     u_dispatch.u_ucode_ram.u_macro/clk joins clknet_leaf_41_clk at 528.9 ps, 22.5 um away; its source registers average 527.6 ps
+
+Hold
+----
+
+Hold is repaired at FF with a margin of 5 ps behind the tree and 0 ps on global
+routes. The kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the cell list
+bars, are freed for hold repair alone. Each stands for several BUFx2, and the
+hold cells at the tree fell from 7,138 (``top-cts-2``, buffers, stopped at the
+repair's cap with hold at -76.0 ps) to 3,378 (``top-cts-3``, hold +6.3 ps).
+
+In functional mode the scan chains' SI pins are never sampled, but their hold
+checks stay. The chains run across clk, axi_clk and clock gates, so a link could
+miss hold by up to 197 ps on global routes, and the repair put thousands of cells
+on them. The functional constraints now set those pins false, with the reason,
+and shift mode times the chains.
+
+Congestion and pin access
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What stopped it
+     - Fix
+   * - top-route-1
+     - global route: 3,484 nets across the east spine by tiles 3 and 4, 1,999
+       tracks
+     - collector chains (see the placement record)
+   * - top-route-2
+     - global route: 2,079 nets out of the 11.7 um gap beside the SRAMs and tile 3,
+       1,791 tracks; then 1,632 nets through the mouth of the channel under tile 4,
+       1,194 tracks
+     - SRAM stack moved west (gap 6.5 to 11.7 um); during global placement the gap
+       is held to 40% and the channels to 20% of their rows
+   * - top-route-3
+     - detailed route: 11,225 macro pins without an access point (DRT-0073)
+     - tiles on a 0.192 um step in y and 0.048 um in x, where the M4, M5 and M6
+       tracks repeat; SRAM pin edge on the M4 and M5 track grid
+   * - top-route-4
+     - detailed route: 117 port pins without access, placed under M6 straps
+     - the grid is built before the pins are placed
+   * - top-route-5
+     - detailed route stopped after one pass with 282,316 violations; global route
+       had 1,319 gcell edges short, most beside the SRAMs
+     - long nets may take M3 in routing as well (M3 to M7); the global route
+       then passed without a short edge
