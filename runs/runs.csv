@@ -29,3 +29,7 @@ top-route-6,2026-12-23,top,route,,,,,1073,,,long nets on M3-M7; detailed route a
 top-place-4,2026-12-23,top,place,84.7,0.0,10.9,,,19968,2434.3,final floorplan: tiles and SRAMs on the track grid; pins after the grid; gap and channel density held during global placement
 top-cts-4,2026-12-23,top,cts,36.7,0.0,9.6,,,22998,2780.0,SI pins false in functional mode; 3125 hold cells
 tile-signoff-6,2026-12-23,tile,signoff,9.0,,5.7,,0,30588,4800.0,with --record on the layout of tile-route-4; runs/signoff.csv written; open on mutants only
+top-ir-1,2026-12-23,top,ir,,,,,,,,first grid (M8/M9 pairs at half the bump pitch): top cells 2.26% VDD and 2.40% VSS at 1.25x; tiles at 5.71 mW
+top-route-7,2026-12-23,top,route,-319.9,-218057.3,11.0,146,4788,39611,4205.2,extracted with the router's faults kept; router rested at 4788 violations; route-stage repairs added 16613 cells
+top-ir-2,2026-12-23,top,ir,,,,,,,,denser M8/M9: top cells 1.03% VDD and 1.14% VSS at 1.25x; worst tile 0.63% plus its own 0.30%; top cells vectorless at 0.2
+top-route-8,2026-12-23,top,route,,,,13595,512234,,,trial: clock nets on M4-M7 and no hold repair on global routes; setup repair added 11371 buffers; stopped

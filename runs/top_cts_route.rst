@@ -80,3 +80,73 @@ Congestion and pin access
        had 1,319 gcell edges short, most beside the SRAMs
      - long nets may take M3 in routing as well (M3 to M7); the global route
        then passed without a short edge
+   * - top-route-6
+     - detailed route at 1,073 violations after 19 minutes, falling slowly
+     - stopped to take the denser M8 and M9 straps (see the drop record) and the
+       SI exception
+
+Final route
+-----------
+
+``top-route-7`` started from ``top-cts-4`` (22,998 cells, setup +36.7 ps, hold
++9.6 ps on placement estimates). On global routes the timing fell apart: the
+long nets now partly on M3 and around the crowded gap read much slower than the
+M4 and M7 estimate of placement, and a clock net of 1.6 um to a tile pin read
+151 ps, which made the tiles' pins late for hold. The repairs on global routes
+added 16,613 cells::
+
+   [INFO RSZ-0038] Inserted 5520 buffers in 5328 nets.
+   [INFO RSZ-0040] Inserted 7183 buffers.
+   [INFO RSZ-0032] Inserted 4451 hold buffers.
+   [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 151% near (44.5, 427.5) um.
+   [WARNING DRT-9910] 4788 violations are left after 17 rounds; this call does not close the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-4
+     - top-route-7
+   * - cells
+     - 22,998
+     - 39,611
+   * - buffers, inverters and hold cells
+     - 15,156
+     - 31,769
+   * - setup WNS at SS (ps)
+     - +36.7 (estimate)
+     - -319.9 (extracted)
+   * - setup TNS (ps)
+     - 0
+     - -218,057
+   * - hold WNS (ps)
+     - +9.6 (estimate)
+     - +11.0 (extracted)
+   * - router violations
+     -
+     - 4,788
+   * - antenna violations
+     -
+     - 0
+
+The violations lie at x 30 to 50 um and y 300 to 500 um: the gap between the
+SRAM stack and tiles 3 and 4, and the mouth of the channel under tile 4. The
+worst setup path is the broadcast to ``u_tile_7``, which carries five hold
+buffers put in for the other tiles' pins and a trunk whose slews reach 145 ps.
+
+A trial from the same tree (``top-route-8``) kept the clock nets on M4 to M7
+and left hold alone on global routes. Setup repair then added 11,371 buffers
+and global routing had 13,595 gcell edges short, so it was stopped.
+
+What is open
+------------
+
+- The gap beside the SRAMs at mid-height carries the broadcast roots, the SRAM
+  pins with their hold cells and the west pins of tiles 3 and 4. Either the
+  west spine must widen, or the store must move its pins out of the broadcast's
+  way, before the long nets can keep to M5 and M7 and the route can close.
+- The tiles' clock pins must be reached on short wires that routing cannot push
+  aside, so that their latency on global routes matches the tree's.
+- The hold exception on the SI pins rests on scan_en being held low in
+  functional mode. Shift mode, which times the chains, was not run on this
+  layout outside sign-off.

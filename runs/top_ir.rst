@@ -1,0 +1,159 @@
+Top static drop and grid tracks
+===============================
+
+The top is fed from the bump lattice alone: four points on the M9 strap under
+each pad, the same points that the sign-off configuration gives. ``make ir-top``
+sets each macro's power, has the router solve each rail, and puts the worst
+voltage at every instance's supply pins into ``scripts/ir_report.py``. A static
+grid is linear, so the drop at 1.25 times the power is 1.25 times the solved
+drop. The tile's share of the limit is checked by its own run, and that run's
+figure is added to the top's drop at each tile's pins.
+
+Powers (run ``top-ir-2``, on the routed database of ``top-route-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - From
+   * - each tile
+     - 5.98
+     - the tile's own sign-off run, workload activity
+   * - microcode store, label map, QoS map
+     - 6, 4, 1
+     - the specification's figures, so every drop here is an estimate
+   * - the top's own cells
+     - 13.6
+     - a vectorless activity of 0.2 on every data pin; the workload has not run
+       on the top's final netlist yet
+
+Drop at 1.25 times that power, SS, 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD, top grid
+     - VSS, top grid
+     - Tile's own
+     - Worst total
+   * - u_tile_0
+     - 0.37%
+     - 0.39%
+     - 0.30%
+     - 0.69%
+   * - u_tile_1
+     - 0.40%
+     - 0.39%
+     - 0.30%
+     - 0.70%
+   * - u_tile_2
+     - 0.54%
+     - 0.51%
+     - 0.30%
+     - 0.84%
+   * - u_tile_3
+     - 0.62%
+     - 0.60%
+     - 0.30%
+     - 0.92%
+   * - u_tile_4
+     - 0.63%
+     - 0.61%
+     - 0.30%
+     - 0.93%
+   * - u_tile_5
+     - 0.42%
+     - 0.42%
+     - 0.30%
+     - 0.72%
+   * - u_tile_6
+     - 0.40%
+     - 0.39%
+     - 0.30%
+     - 0.70%
+   * - u_tile_7
+     - 0.48%
+     - 0.54%
+     - 0.30%
+     - 0.84%
+   * - top cells
+     - 1.03%
+     - 1.14%
+     -
+     - 1.14%
+
+The limits are 1.6% for the top's grid, 0.8% for the tile's and 3% for both.
+Tiles 3 and 4 stand beside the SRAM stack, away from the bumps of the west
+column, and take the most. The top's worst cells are the input registers west
+of the label map and the SRAMs themselves.
+
+Grid change
+-----------
+
+The first grid had the M8 and M9 pairs at half the bump pitch. In a trial at
+the same powers (tiles at a vectorless 17.7 mW each), the worst drop at the
+top's cells at unit power fell from 3.71% (VDD) and 3.21% (VSS) with that grid
+to 2.28% and 2.24% with the pairs at an eighth of the bump pitch. M8 and M9
+carry no signals, so the denser pairs cost no routing tracks. With the tiles at
+their run's 5.71 mW, the first grid read 2.26% (VDD) and 2.40% (VSS) at 1.25
+times on a clock-tree database (run ``top-ir-1``), over the top's share.
+
+Tracks
+------
+
+Tracks across the die on each layer, those that the grid takes (its straps with
+their spacing), and the mean number that the routed signal wire fills
+(``top-route-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Grid
+     - Signals
+   * - M2
+     - 23,970
+     - 0 (rails not counted)
+     - 2.2%
+   * - M3
+     - 4,027
+     - 0
+     - 10.9%
+   * - M4
+     - 17,977
+     - 0
+     - 8.9%
+   * - M5
+     - 3,020
+     - 17.7%
+     - 14.3%
+   * - M6
+     - 13,483
+     - 17.8%
+     - 12.4%
+   * - M7
+     - 2,265
+     - 13.1%
+     - 24.7%
+   * - M8
+     - 10,786
+     - 56.1%
+     - none
+   * - M9
+     - 1,812
+     - 54.6%
+     - none
+
+On average the grid leaves ample room. The signal layers are full only at mid
+height, beside the SRAM stack, where the routing record places the router's
+remaining violations.
+
+Not checked
+-----------
+
+- The top's cells use a vectorless activity, not the workload. The sign-off
+  run's own drop check uses the workload where it can run.
+- Current density is not checked. ASAP7 states no limits for it.

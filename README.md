@@ -28,7 +28,7 @@ give the reports behind them.
 | Channels at most 12 um | 11.88 um between tiles and under tile 0 | top-place-1 |
 | Tile signals and grid on M1 to M6 | M1 to M6, sign-off routing check passes | tile-signoff-6 |
 | Static IR drop, tile share 0.8% | 0.30% of 0.63 V, fed at the tile's M6 straps (estimate: activity of the workload run, no SRAM in the tile) | tile-signoff-6 |
-| Static IR drop, top share 1.6%, 3% in all at 1.25 times peak | not measured yet | none |
+| Static IR drop, top share 1.6%, 3% in all at 1.25 times peak | top grid at the tiles' pins at most 0.63%, top cells 1.14%, worst tile with its own drop 0.93% (estimate: SRAMs at the assumed 6, 4 and 1 mW, top cells vectorless; on a routed database that still has router violations) | top-ir-2 |
 | About 26,000 instances per tile | 22,053 synthesized, 30,588 routed | tile-synth, tile-signoff-6 |
 | Top's own cells about 14,000 | 8,689 synthesized, 19,968 placed | top-synth, top-place-4 |
 | Sign-off at both levels | tile: 25 checks pass, mutants open (83.3% of 85%), figures recorded by that run; top: not run | tile-signoff-6 |
@@ -55,8 +55,8 @@ Open (each is in `signoff/pending` or below):
 - the top's routing: a first routed layout exists (flow report: -319.9 ps
   setup at SS, 4,788 router violations), but it is not clean, so the top's GDS,
   views and whole sign-off run, and the `levels` check, are still to come;
-- flat timing across the hierarchy, the per-instance IR report at 1.25 times
-  peak power, the scan shift and four-state simulations, and the project's own
+- flat timing across the hierarchy, the per-instance IR report on a clean
+  routed top with the workload's activity, the scan shift and four-state simulations, and the project's own
   checks of SLVT share, latency and channel widths;
 - coverage in continuous integration, which starts at RTL freeze; RTL freeze has
   not been declared.
