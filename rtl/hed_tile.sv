@@ -115,9 +115,16 @@ module hed_tile #(
   end
 
   // LOAD AGAINST WRITE-BACK
+  // Checked once a reset has reached the tile: before that its registers hold
+  // their power-up values. The flag serves the assertion alone and has no load.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
     for (int t = 0; t < THREADS; t++) begin
-      if (!reset) begin
+      if (reset_seen && !reset) begin
         assert (!(load[t] && |write_pair[t]));
       end
     end
