@@ -34,6 +34,13 @@ proc hook_cts {root_buffer buffers max_skew sink_slew} {
     -apply_ndr none
 }
 
+# EXTRACTION
+# A short left by the router would stop the extraction. The views are still written from such a layout, with the
+# short's nets extracted as drawn.
+proc hook_extract {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
+
 # ROUTING CHECKS
 proc hook_wiring {} {
   check_wiring
