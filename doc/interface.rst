@@ -317,3 +317,10 @@ All tile ports are on ``clk`` and registered inside the tile.
      - 1, 4, 4
      - south
      - scan
+
+After ``rst_n`` is sampled low, ``lmap_valid`` and ``qmap_valid`` are low from
+the second ``clk`` edge and ``lmap_addr`` and ``qmap_addr`` are zero from the
+third, because the address registers load from the request registers that the
+reset has just cleared. The top's map server is held in reset over both
+cycles, so the OR of the tiles' requests is never sampled while an address is
+unknown.
