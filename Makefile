@@ -223,8 +223,9 @@ picture-tile-routed: $(TILE)/6_final.def
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
+# Coverage runs with the testbench since the RTL was frozen.
 bench-top:
-	signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench-top
+	signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench-top
 
 # The tile is tested where it stands, so its design file must name the top's testbench, files and runs.
 bench-tile:
@@ -232,7 +233,7 @@ bench-tile:
 	    same = [tile["bench"][key] == top["bench"][key] for key in ("top", "data", "plusargs")]; \
 	    same.append(sorted(tile["files"] + tile["bench"]["files"]) == sorted(top["files"] + top["bench"]["files"])); \
 	    exit(0 if all(same) else "$(TILE_DESIGN) and design.json name different testbench runs or files")'
-	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --only lock,design,bench --out $(BUILD)/signoff/bench-tile
+	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench-tile
 
 bench: bench-top bench-tile
 
@@ -268,24 +269,43 @@ clean-tile:
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile handoff-tile signoff-tile \
     eq-tile count-tile early-tile picture-tile picture-tile-routed clean-tile check-floorplan-tile \
-    check-floorplan-bad sim-threads3 test-model bench bench-top bench-tile mutants-top mutants-tile
+    check-floorplan-bad sim-threads3 test-model bench bench-top bench-tile mutants-top mutants-tile \
+    netlist-checks-placed layouts checks all
 
 # TOP
 # The top's own targets, with TOP_ALL and TOP_CI_STEPS naming what 'make' and the continuous integration run of it.
 # Its early sign-off check is one of them.
 -include flow/top.mk
 
+# NETLIST AND TARGET CHECKS
+include flow/test.mk
+include flow/targets.mk
+include flow/flat.mk
+
+NETLIST_CHECKS := scan-shift-tile scan-shift-top reset-x-tile reset-x-top scan-shift-bad reset-x-bad
+
+# The continuous integration run places but does not route, so it runs the netlist checks on the placed netlists,
+# whose chains are already stitched.
+netlist-checks-placed:
+	$(MAKE) --no-print-directory -k $(NETLIST_CHECKS) TEST_TILE_NETLIST=$(TILE)/3_place.v TEST_TOP_NETLIST=$(TOP)/3_place.v
+
 # ALL
-all: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
+# The checks run once both layouts stand, and each one runs even when another fails.
+all: layouts
+	$(MAKE) --no-print-directory -k checks
+
+layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
+
+checks: $(NETLIST_CHECKS) targets targets-bad flat-timing flat-timing-bad
 
 # CONTINUOUS INTEGRATION
 # Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
 # each level with the shorter checks. The top follows the tile, whose views it reads. Each step is a make call of its
 # own, so that one failure leaves the others to run, and the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS)
+CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed
 CI_TOP_STEPS := bench-top test-model mutants-top
-CI_TILE_STEPS := bench-tile check-floorplan-bad mutants-tile
+CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad mutants-tile
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)

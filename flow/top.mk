@@ -99,7 +99,7 @@ TOP_VIEWS := $(TOP_VIEW_DIR)/hed_top.lef $(TOP_VIEW_DIR)/hed_top.v $(TOP_VIEW_DI
 
 $(TOP)/views.stamp: FORCE | $(TOP)/6_final.odb
 	@$(call stamp,$@,$(TOP)/6_final.def $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl \
-	    flow/top/setup.tcl flow/top/views.tcl,$(TOOL_VERSIONS))
+	    flow/top/setup.tcl flow/top/views.tcl $(TOP_HOOKS),$(TOOL_VERSIONS))
 
 $(TOP_VIEWS) &: $(TOP)/views.stamp
 	mkdir -p $(TOP_VIEW_DIR)
@@ -184,7 +184,7 @@ ir-top: $(TOP_IR)/ir_report.txt
 clean-top:
 	rm -rf $(TOP)
 
-TOP_ALL := picture-top early-top
+TOP_ALL := picture-top early-top handoff-top ir-top picture-top-routed
 TOP_CI_STEPS := early-top
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top gds-top views-top handoff-top ir-top signoff-top \
