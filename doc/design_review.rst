@@ -140,3 +140,15 @@ other checks by name.
        program rule 5 a map result used before its first usable instruction
        reads as zero and raises ``hdr_out_error``.
      - context, maps, vectors
+   * - DR-14
+     - The 45 um west spine left an 11.7 um gap between the SRAM stack and
+       tiles 2 to 4. The input and dispatch registers, the SRAMs' hold cells
+       and the broadcast to the tiles' west pins all passed through it, and
+       after repair on global routes it asked for up to 151% of its tracks.
+       The route of ``top-route-7`` ended with 4,788 violations there and
+       -319.9 ps of setup slack.
+     - serious
+     - The west spine is 60 um wide and the gap 26.7 um, so the die is
+       160.0 um wide. The same flow then routed with 94 violations
+       (``top-route-9``).
+     - the top's route records

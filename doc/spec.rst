@@ -443,9 +443,9 @@ west edge, the context pairs bit-sliced in bands with the rotator and merge
 between them, R, the realigner and the output port registers at the east edge.
 Signals and grid use M1 to M6.
 
-Top: about 142 x 836 um. The tiles stand in one column in R0, with 12 um
+Top: 160.0 x 862.9 um. The tiles stand in one column in R0, with 12 um
 channels between them and a 12 um channel under tile 0, so the tile pitch is
-104 um. A 45 um west spine holds the input, delay and dispatch registers, the
+107.7 um. A 60 um west spine holds the input, delay and dispatch registers, the
 three SRAMs stacked at mid-height and mirrored so that their pins face the
 column, the map registers and the AXI block. A 20 um east spine holds the
 collector, whose OR chain runs from both ends to the output register at

@@ -60,15 +60,29 @@ $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/cts.stamp
 	TOP_DB=$(TOP)/3_place.odb TOP_CORNERS="SS FF" $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log); status=$$?; \
 	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/cts_summary.txt; exit $$status
 
+# TOP HOLD IN SHIFT MODE
+# A session of its own with the shift constraints alone, after the functional repair of the tree stage.
+TOP_SHIFT_SDC := constraints/hed_top.shift.sdc
+TOP_SHIFT_SCRIPTS := $(addprefix flow/top/,setup.tcl shift_hold.tcl) $(TOP_HOOKS)
+
+$(TOP)/shift.stamp: FORCE | $(TOP)/4_cts.odb
+	@$(call stamp,$@,$(TOP)/4_cts.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_SHIFT_SDC) flow/common.tcl $(TOP_SHIFT_SCRIPTS),\
+	    $(TOOL_VERSIONS))
+
+$(TOP)/4_1_shift.odb $(TOP)/4_1_shift.def &: $(TOP)/shift.stamp
+	TOP_DB=$(TOP)/4_cts.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) \
+	    $(call layout,flow/top/shift_hold.tcl,$(TOP)/logs/4_1_shift.log); status=$$?; tail -2 $(TOP)/logs/4_1_shift.log; \
+	    exit $$status
+
 # TOP ROUTING
 TOP_ROUTE_SCRIPTS := $(addprefix flow/top/,setup.tcl route.tcl long_nets.tcl report.tcl) $(TOP_HOOKS)
 
-$(TOP)/route.stamp: FORCE | $(TOP)/4_cts.odb
-	@$(call stamp,$@,$(TOP)/4_cts.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_ROUTE_SCRIPTS),\
+$(TOP)/route.stamp: FORCE | $(TOP)/4_1_shift.odb
+	@$(call stamp,$@,$(TOP)/4_1_shift.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_ROUTE_SCRIPTS),\
 	    $(TOOL_VERSIONS))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/route.stamp
-	TOP_DB=$(TOP)/4_cts.odb TOP_CORNERS="SS FF" $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log); status=$$?; \
+	TOP_DB=$(TOP)/4_1_shift.odb TOP_CORNERS="SS FF" $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log); status=$$?; \
 	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/route_summary.txt; exit $$status
 
 # TOP GDS
@@ -175,6 +189,7 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
+shift-hold-top: $(TOP)/4_1_shift.odb
 route-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
@@ -187,5 +202,5 @@ clean-top:
 TOP_ALL := picture-top early-top handoff-top ir-top picture-top-routed
 TOP_CI_STEPS := early-top
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top views-top handoff-top ir-top signoff-top \
+.PHONY: synth-top floorplan-top place-top cts-top shift-hold-top route-top gds-top views-top handoff-top ir-top signoff-top \
     picture-top-routed check-floorplan-top early-top picture-top picture clean-top

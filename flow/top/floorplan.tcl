@@ -26,7 +26,10 @@ set tile_pitch [floor_to [expr {$tile_height + $channel_limit}] $pin_step_y]
 set first_channel [floor_to $channel_limit $pin_step_y]
 set channel [expr {$tile_pitch - $tile_height}]
 
-set west_spine [ceil_to 45.0 $pin_step_x]
+# The west spine is wider than the plan's 45 um: at 45 um the 11.7 um gap
+# beside the SRAM stack asked for up to 151% of its tracks after repair, and
+# the route ended with 4,788 violations there.
+set west_spine [ceil_to 60.0 $pin_step_x]
 set east_spine [ceil_to 20.0 $site_width]
 set tile_halo [expr {4 * $row_height}]
 

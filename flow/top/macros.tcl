@@ -42,7 +42,7 @@ set label [sram_of $block fakeram7_2048x39]
 set qos [sram_of $block fakeram7_64x28]
 
 # The stack stands as far west as the store, the widest of the three,
-# allows. The gap to the column then comes to 11.7 um. It holds the hold
+# allows. The gap to the column then comes to 26.7 um. It holds the hold
 # buffers of the SRAM inputs, and every net to the west pins of tiles 2 to 4
 # passes through it, because the tiles take M1 to M6 and the SRAMs M1 to M4.
 # The SRAMs' pins lie 0.012 um inside their edge on a 0.048 um step, as the

@@ -6,8 +6,12 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's file holds the
-# same extraction, read with that corner's cells.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# same extraction, read with that corner's cells. Shorts that the router
+# left would stop the extraction, so where the router can, it keeps the
+# parasitics anyway.
+if {![hook extract $platform/rcx_patterns.rules]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $views/hed_top_$corner.spef
 read_spef $views/hed_top_$corner.spef
 
