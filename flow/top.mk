@@ -81,9 +81,24 @@ $(TOP)/route.stamp: FORCE | $(TOP)/4_1_shift.odb
 	@$(call stamp,$@,$(TOP)/4_1_shift.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_ROUTE_SCRIPTS),\
 	    $(TOOL_VERSIONS))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/route.stamp
+$(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.spef $(TOP)/5_route.sdc &: $(TOP)/route.stamp
 	TOP_DB=$(TOP)/4_1_shift.odb TOP_CORNERS="SS FF" $(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log); status=$$?; \
 	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/route_summary.txt; exit $$status
+
+# TOP ECO
+# On the routed database, with the shift constraints: slew and load repair, the clock leaves that are too slow, and
+# hold in shift mode, then the touched nets are routed again.
+TOP_ECO_SCRIPTS := $(addprefix flow/top/,setup.tcl eco.tcl) $(TOP_HOOKS)
+
+$(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
+	@$(call stamp,$@,$(TOP)/5_route.def $(TOP)/5_route.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_SHIFT_SDC) flow/common.tcl \
+	    $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
+
+# The hand-off SDC stays the functional one that the routing session resolved.
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco.stamp
+	TOP_DB=$(TOP)/5_route.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) \
+	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; tail -4 $(TOP)/logs/6_eco.log; \
+	    cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 
 # TOP GDS
 # The cells and the tile come from their own GDS. The kit ships no layout of
@@ -190,7 +205,8 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 shift-hold-top: $(TOP)/4_1_shift.odb
-route-top: $(TOP)/6_final.odb
+route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
 handoff-top: $(TOP_VIEWS) $(TOP)/6_final.gds
@@ -202,5 +218,5 @@ clean-top:
 TOP_ALL := picture-top early-top handoff-top ir-top picture-top-routed
 TOP_CI_STEPS := early-top
 
-.PHONY: synth-top floorplan-top place-top cts-top shift-hold-top route-top gds-top views-top handoff-top ir-top signoff-top \
+.PHONY: synth-top floorplan-top place-top cts-top shift-hold-top route-top eco-top gds-top views-top handoff-top ir-top signoff-top \
     picture-top-routed check-floorplan-top early-top picture-top picture clean-top

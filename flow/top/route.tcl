@@ -57,17 +57,17 @@ set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
 # SAVE
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog $out/6_final.v
-write_sdc $out/6_final.sdc
+write_db $out/5_route.odb
+write_def $out/5_route.def
+write_verilog $out/5_route.v
+write_sdc $out/5_route.sdc
 
 # ROUTED TIMING
 # Where the router leaves violations, their shorts would stop the extraction,
 # so it keeps the parasitics anyway and the stage reports what is left.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+write_spef $out/5_route.spef
+read_spef $out/5_route.spef
 
 proc count_markers {file} {
   set count 0
