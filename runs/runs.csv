@@ -33,3 +33,11 @@ top-ir-1,2026-12-23,top,ir,,,,,,,,first grid (M8/M9 pairs at half the bump pitch
 top-route-7,2026-12-23,top,route,-319.9,-218057.3,11.0,146,4788,39611,4205.2,extracted with the router's faults kept; router rested at 4788 violations; route-stage repairs added 16613 cells
 top-ir-2,2026-12-23,top,ir,,,,,,,,denser M8/M9: top cells 1.03% VDD and 1.14% VSS at 1.25x; worst tile 0.63% plus its own 0.30%; top cells vectorless at 0.2
 top-route-8,2026-12-23,top,route,,,,13595,512234,,,trial: clock nets on M4-M7 and no hold repair on global routes; setup repair added 11371 buffers; stopped
+top-route-9,2026-12-23,top,route,-198.5,-74320.3,18.4,,94,37592,,trial: west spine 60 um; two gcell edges short on global routes
+top-route-10,2026-12-23,top,route,-184.7,-62512.4,-17.2,,52,34032,3916.4,trial: west spine 60 um without hold repair on global routes
+top-route-11,2026-12-23,top,route,,,,,,,,trial: long nets on M4-M7 in routing; repair on global routes started at -272.0 ps against -226.0 ps; stopped
+tile-signoff-7,2026-12-23,tile,signoff,9.0,,5.7,,0,30588,4800.0,OPEN: mutants only; 26 checks passed with the record; RTL of the freeze commit
+top-signoff-1,2026-12-23,top,signoff,-309.0,,-89.0,,,39611,4205.2,FAIL on top-route-7: gatesim (tile assertion on power-up state) structure crossings routing ir drc lvs parasitics slack clocks electrical levels record
+top-route-12,2026-12-23,top,route,-209.8,-98589.3,9.4,,99,41581,4335.7,committed flow: 60 um spine and shift-mode hold session (688 hold cells)
+top-eco-1,2026-12-23,top,eco,-213.3,-100472.8,19.8,,55,42604,,ECO on top-route-12 under the shift constraints: slew and load repair, two clock leaves doubled, 763 hold cells; 1578 nets routed again
+top-signoff-2,2026-12-23,top,signoff,-221.5,,-8.1,,,41581,4335.7,OPEN on top-route-12: routing ir drc lvs slack clocks electrical levels record; 21 checks passed

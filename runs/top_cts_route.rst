@@ -138,6 +138,123 @@ A trial from the same tree (``top-route-8``) kept the clock nets on M4 to M7
 and left hold alone on global routes. Setup repair then added 11,371 buffers
 and global routing had 13,595 gcell edges short, so it was stopped.
 
+Wider west spine
+----------------
+
+The violations of ``top-route-7`` lay in the 11.7 um gap between the SRAM stack
+and tiles 2 to 4, where the input and dispatch registers, the SRAMs' hold cells
+and the broadcast to the tiles' west pins all met. The west spine was widened
+from 45 to 60 um, so the gap is 26.7 um and the die 160.0 um wide. Placement
+and the tree then read +43.1 ps setup and +11.8 ps hold (23,131 cells), and the
+global route had two short gcell edges::
+
+   [WARNING GRT-9014] 2 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+
+Two trials changed one thing each from that run (``top-route-9``):
+
+- ``top-route-10`` left out the hold repair on global routes. It saved 3,560
+  hold cells and 14 ps of setup, but hold at FF came out at -17.2 ps.
+- ``top-route-11`` kept the long nets on M4 to M7 in routing as in placement.
+  The repair on global routes started from -272.0 ps against -226.0 ps with M3
+  allowed, because the long nets took detours, so it was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-7 (45 um)
+     - top-route-9 (60 um)
+     - top-route-10 (no hold repair on global routes)
+   * - setup WNS at SS (ps)
+     - -319.9
+     - -198.5
+     - -184.7
+   * - setup TNS (ps)
+     - -218,057
+     - -74,320
+     - -62,512
+   * - hold WNS at FF (ps)
+     - +11.0
+     - +18.4
+     - -17.2
+   * - router violations
+     - 4,788
+     - 94
+     - 52
+   * - cells
+     - 39,611
+     - 37,592
+     - 34,032
+
+The worst paths of ``top-route-9`` were the broadcast to ``u_tile_7`` and the
+program to ``u_tile_0``. On the first, the register behind the dispatcher's
+clock gate is clocked at 584 ps against 335 ps at the tile's clock pin, and six
+hold cells put in on global routes for the nearer tiles sit on the trunk::
+
+   u_dispatch.tile_data[6]$_DFF_P_/CLK  583.93
+   hold42172/Y .. hold42177/Y           967.05 .. 1073.34
+   u_tile_7/hdr_in_data[6]             1417.89   slack -198.54
+
+Hold in shift mode
+------------------
+
+The sign-off run of ``top-route-7`` found 156 hold misses at SS in shift mode
+(-89.0 ps at the AXI reset's first synchronizer stage), on the chains and on
+paths from the reset and scan pins, because the flow repaired hold with the
+functional constraints alone. A session after the tree now reads the shift
+constraints and repairs hold at FF: 293 endpoints took 688 hold cells, and the
+worst shift-mode hold on placement estimates came to +7.3 ps.
+
+Final route and ECO
+-------------------
+
+``top-route-12`` is the committed flow with the 60 um spine and the shift-mode
+hold session (41,581 cells, setup -209.8 ps, hold +9.4 ps, 99 router
+violations). Its sign-off checks left slew over 320 ps at 45 pins (worst 605 ps
+at a hold cell driving a long wire), a clock leaf whose six sinks saw 70.7 ps
+of slew at TT, and six shift-mode chain links 8.1 ps short of hold at FF.
+
+A scripted ECO on the routed database (``flow/top/eco.tcl``, run ``top-eco-1``)
+reads the routed parasitics under the shift constraints, repairs slew and load,
+gives each clock leaf whose sinks see more than 55 ps at SS a buffer about twice
+as strong, repairs hold, and routes the 1,578 touched nets again::
+
+   [INFO RSZ-0034] Found 44 slew violations.
+   [INFO RSZ-0032] Inserted 763 hold buffers.
+   ECO: 1578 nets to route again
+   [WARNING DRT-9910] 55 violations are left after 11 rounds; this layout does not close.
+
+Timed again with the functional constraints, on the router's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-12
+     - top-eco-1
+   * - setup WNS at SS (ps)
+     - -209.8
+     - -213.3
+   * - setup TNS (ps)
+     - -98,589
+     - -100,473
+   * - hold WNS at FF, functional (ps)
+     - +9.4
+     - +19.8
+   * - hold WNS at FF, shift (ps)
+     - not timed by the flow
+     - +9.7
+   * - slew and load violators
+     - 45 and 4 at SS
+     - none
+   * - router violations
+     - 99
+     - 55
+
+Of the 763 hold cells, 283 went to the D pins of the dispatcher's registers,
+which shift mode times with their inputs changing at the mean clock arrival.
+They cost 3.5 ps of functional setup.
+
 What is open
 ------------
 

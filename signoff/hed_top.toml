@@ -49,6 +49,27 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test mode passes both reset pins straight to the synchronized reset nets, so that capture cycles control them"
 
+# The AXI slave answers OKAY or SLVERR only.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "every response is OKAY (00) or SLVERR (10), so bit 0 of both responses is always zero"
+
+# The tiles tie the two low bits of both counts, which have no clock arc in the tile's timing view.
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.hdr_out_len", "u_tile_*.hdr_out_used"]
+to = ["u_collector.hdr_out_len", "u_collector.hdr_out_used"]
+reason = "bits 1:0 of hdr_out_len and hdr_out_used are tied low inside every tile, because both counts are multiples of 4"
+
+# In functional mode scan_en is held low, so the tiles never sample their scan inputs.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data is sampled only in shift mode; the functional constraints hold scan_en low and leave scan_in untimed"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
