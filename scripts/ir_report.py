@@ -53,8 +53,9 @@ def prepare(args):
     milliwatts, origin = tile_power(args.tile_report, args.tile_estimate, args.activity)
     macros = dict(SRAM_MW, hed_tile=milliwatts)
     own = tile_run(args.tile_report).get("ir_drop_pct")
-    cells = cell_powers(args.power_table, os.path.join(args.out, "instance_power.tsv"), args.activity)
-    json.dump({"macro_mw": macros, "tile_origin": origin, "tile_own_pct": own, "cells_origin": cells},
+    cells, cells_mw = cell_powers(args.power_table, os.path.join(args.out, "instance_power.tsv"), args.activity)
+    json.dump({"macro_mw": macros, "tile_origin": origin, "tile_own_pct": own, "cells_origin": cells,
+               "cells_mw": cells_mw},
               open(os.path.join(args.out, "macros.json"), "w"), indent=1)
     # The router session takes the macro powers in watts, as glob and value pairs.
     print(" ".join(f"{name} {value / 1000:.6g}" for name, value in macros.items()))
@@ -62,19 +63,24 @@ def prepare(args):
 
 def cell_powers(table, out, activity):
     """Copies the workload's power of each cell, as the sign-off run's power check wrote it, for the router's
-    session, which names the instances with escaped brackets. Returns where the cells' power comes from."""
+    session, which names the instances with escaped brackets. Returns where the cells' power comes from, and their
+    sum in mW where the table gives it."""
     if os.path.exists(out):
         os.remove(out)
     if not table or not os.path.exists(table):
-        return f"a vectorless activity of {activity} on every data pin"
+        return f"a vectorless activity of {activity} on every data pin", None
+    total = 0.0
     with open(table) as source, open(out, "w") as target:
         header = source.readline().rstrip("\n").split("\t")
-        name, total = header.index("instance"), header.index("total_w")
+        name, cell, watts = header.index("instance"), header.index("cell"), header.index("total_w")
         for line in source:
             fields = line.rstrip("\n").split("\t")
+            if fields[cell] in SRAM_MW or fields[cell] == "hed_tile":
+                continue
+            total += float(fields[watts])
             escaped = fields[name].replace("[", "\\[").replace("]", "\\]")
-            target.write(f"{escaped}\t{fields[total]}\n")
-    return f"the workload of the sign-off run ({table})"
+            target.write(f"{escaped}\t{fields[watts]}\n")
+    return f"the workload of the sign-off run ({table})", 1000.0 * total
 
 
 def read_voltages(path):
@@ -109,8 +115,8 @@ def report(args):
     lines.append(f"tiles: {macros['macro_mw']['hed_tile']:.2f} mW each, from {macros['tile_origin']}")
     lines.append("SRAMs: " + ", ".join(f"{name} {value} mW" for name, value in SRAM_MW.items())
                  + " (the specification's figures, so every drop below is an estimate)")
-    lines.append(f"top cells: {power_of_cells(power):.2f} mW by the router's own count, powers from"
-                 f" {macros['cells_origin']}")
+    cells_mw = macros["cells_mw"] if macros["cells_mw"] is not None else power_of_cells(power)
+    lines.append(f"top cells: {cells_mw:.2f} mW, from {macros['cells_origin']}")
     if tile_own is None:
         lines.append("tile grid: no figure until the tile's own sign-off run has one")
     lines.append("")
