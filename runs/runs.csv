@@ -39,5 +39,8 @@ top-route-11,2026-12-23,top,route,,,,,,,,trial: long nets on M4-M7 in routing; r
 tile-signoff-7,2026-12-23,tile,signoff,9.0,,5.7,,0,30588,4800.0,OPEN: mutants only; 26 checks passed with the record; RTL of the freeze commit
 top-signoff-1,2026-12-23,top,signoff,-309.0,,-89.0,,,39611,4205.2,FAIL on top-route-7: gatesim (tile assertion on power-up state) structure crossings routing ir drc lvs parasitics slack clocks electrical levels record
 top-route-12,2026-12-23,top,route,-209.8,-98589.3,9.4,,99,41581,4335.7,committed flow: 60 um spine and shift-mode hold session (688 hold cells)
-top-eco-1,2026-12-23,top,eco,-213.3,-100472.8,19.8,,55,42604,,ECO on top-route-12 under the shift constraints: slew and load repair, two clock leaves doubled, 763 hold cells; 1578 nets routed again
+top-eco-1,2026-12-23,top,eco,-213.3,-100472.8,19.8,,55,42353,4381.6,ECO on top-route-12 under the shift constraints: slew and load repair, two clock leaves doubled, 763 hold cells; 1578 nets routed again
 top-signoff-2,2026-12-23,top,signoff,-221.5,,-8.1,,,41581,4335.7,OPEN on top-route-12: routing ir drc lvs slack clocks electrical levels record; 21 checks passed
+top-ir-3,2026-12-23,top,ir,,,,,,,,on top-eco-1 at 1.25x: worst tile 0.96% with its own 0.30%; top cells and SRAMs 1.13% VSS; SRAMs at 6/4/1 mW; cells at the workload power of top-signoff-3
+top-signoff-3,2026-12-23,top,signoff,-220.2,,9.3,,54,42353,4381.6,OPEN on top-eco-1: routing ir drc lvs slack electrical levels record; 22 checks passed; clocks and shift hold now pass
+flat-timing-1,2026-12-23,array,flat,-210.5,,-3.7,,,,,on top-eco-1 and tile-route-4: func SS setup misses at 1744 endpoints; hold misses of 2.2 to 3.7 ps at top input ports against the flat mean arrival

@@ -114,12 +114,27 @@ routed tile 8 ps better than sign-off did on ``tile-route-3`` (+12.6 ps against
    SIGNOFF OPEN hed_tile (not signed off): 25 passed; open: mutants, record; not applicable: frozen,
             macros, antenna, rebuilt, levels, goals, faults
 
+Record and freeze runs
+----------------------
+
+``tile-signoff-6`` ran with ``--record`` and wrote the tile's figures into
+``runs/signoff.csv``. ``tile-signoff-7`` ran on the same layout with the RTL of
+the freeze commit, whose only change is the assertion's start, and compared its
+figures with that row:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN hed_tile (not signed off): 26 passed; open: mutants; not applicable: frozen,
+            macros, antenna, rebuilt, levels, goals, faults
+
 Open
 ----
 
 - ``mutants``: 25 of 30 mutants caught (83.3%, 85% needed). The five survivors
   are in the RTL's reset values and enables, and need testbench cases.
-- ``record``: ``runs/signoff.csv`` holds no figures of the tile yet.
 - The drop is the tile's own, fed at every M6 strap. Its share of the drop
   under the top's bumps is the top's figure.
 - The DRC deck ran on 36 of the die's 80 windows.

@@ -258,12 +258,12 @@ They cost 3.5 ps of functional setup.
 What is open
 ------------
 
-- The gap beside the SRAMs at mid-height carries the broadcast roots, the SRAM
-  pins with their hold cells and the west pins of tiles 3 and 4. Either the
-  west spine must widen, or the store must move its pins out of the broadcast's
-  way, before the long nets can keep to M5 and M7 and the route can close.
-- The tiles' clock pins must be reached on short wires that routing cannot push
-  aside, so that their latency on global routes matches the tree's.
-- The hold exception on the SI pins rests on scan_en being held low in
-  functional mode. Shift mode, which times the chains, was not run on this
-  layout outside sign-off.
+- Setup on the long paths between the top and the tiles: on ``top-eco-1`` the
+  map requests from ``u_tile_0``, the program and header broadcast and the
+  collector miss by up to 220 ps at SS. The registers behind the dispatcher's
+  clock gate are clocked about 250 ps after the tiles' clock pins, and the
+  repeater chains along the column run at 60 to 80 ps a stage.
+- The router's 55 violations after the ECO: 31 along the south pin edge of
+  ``u_tile_1`` and 19 in the east spine beside the collector's output register.
+- The tiles' clock pins are reached early: ``u_tile_1`` and ``u_tile_2`` lie
+  57.0 and 52.5 ps ahead of the top's registers (own check).

@@ -157,3 +157,34 @@ Not checked
 - The top's cells use a vectorless activity, not the workload. The sign-off
   run's own drop check uses the workload where it can run.
 - Current density is not checked. ASAP7 states no limits for it.
+
+Final layout
+------------
+
+``top-ir-3`` ran on the layout of ``top-eco-1`` (60 um spine, die 160.0 um
+wide) with the top's own cells at the power of the sign-off run's workload
+(19.53 mW, ``top-signoff-3``), the tiles at their own run's 5.98 mW and the
+SRAMs at 6, 4 and 1 mW. The rows named ``top`` take the worst of every other
+instance, the SRAMs included. At 1.25 times that power, SS, 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD, top grid
+     - VSS, top grid
+     - Worst total with the tile's 0.30%
+   * - u_tile_0 to u_tile_7
+     - 0.41% to 0.67%
+     - 0.39% to 0.61%
+     - 0.96% (``u_tile_4``, VDD)
+   * - top cells and SRAMs
+     - 0.91%
+     - 1.13%
+     - 1.13%
+
+Every figure is within the limits (1.6% for the top, 0.8% for a tile, 3% in
+all) and is an estimate, because of the SRAMs' assumed power. The sign-off
+run's own check on the same layout reads 2.24% at the QoS map, where it charges
+that SRAM 4.4 mW (Top sign-off, IR drop). The grid takes 17.8% of the M5 and M6
+tracks and 13.2% of M7, where signals fill 13.4%, 9.4% and 21.2% on average.

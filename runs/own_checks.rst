@@ -1,0 +1,142 @@
+Project's own checks
+====================
+
+These checks cover what the sign-off command does not: the scan chains, a
+four-state reset, flat timing across the hierarchy, the drop at each tile
+instance, and the targets that no sign-off check measures. Each has bad inputs
+in ``tests/cases`` that it must reject, and continuous integration runs those.
+The figures below are from the final databases: the tile of ``tile-route-4``
+and the top of ``top-eco-1``.
+
+Scan shift
+----------
+
+``make scan-shift-top`` traces each chain from its ``scan_in`` bit to its
+``scan_out`` bit through the top's netlist and the tile's under every instance,
+then shifts a random sequence 256 bits longer than the longest chain through
+all 36 chains at once in the simulator, with the kit's cell models and no
+timing, and compares every output bit in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Inverting
+     - Bits compared each
+     - Mismatches
+   * - 0 to 31 (tiles)
+     - 1,637
+     - yes
+     - 257
+     - 0
+   * - 32 to 34 (top)
+     - 725
+     - yes
+     - 1,169
+     - 0
+   * - 35 (top)
+     - 726
+     - no
+     - 1,168
+     - 0
+
+55,285 flip-flops lie on the chains, and none is left off. The bad inputs (a
+scan enable tied low inside chain 2, a scan input fed from logic in chain 1)
+fail as they should. The simulation has no delays, so shift timing is left to
+the sign-off run's shift mode.
+
+Four-state reset
+----------------
+
+``make reset-x-top`` starts the final netlists from all-X, holds both resets for
+their minimum lengths and checks every control output in every cycle from the
+reset outcome that the interface description gives (cycle r+3). 598 samples
+were checked, none unknown or wrong. ``s_axi_rdata`` stays unknown while
+``s_axi_rvalid`` is low, and ``scan_out`` in functional mode, which both are
+allowed to. The tile alone (``make reset-x-tile``, 233 samples) brings its
+request valids low at r+2 and its map addresses to zero at r+3, as the interface
+description now says; the first run had checked the addresses at r+2 and failed
+on them.
+
+Targets
+-------
+
+``make targets`` (``build/targets/targets.txt``) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured
+     - Verdict
+   * - SLVT share
+     - tile 11.9% of logic cells (10.2% of all instances), top 0.0%
+     - pass
+   * - tile outline and utilization
+     - 1.199, 55.8% at the floorplan, 65.9% routed
+     - pass
+   * - tile pin sides and layers
+     - every port group on its edge, M1 to M6
+     - pass
+   * - top layers
+     - signals on M1 to M7, M8 and M9 supply only
+     - pass
+   * - channels
+     - 11.862 um between tiles, 11.904 um under tile 0
+     - pass
+   * - tile latency
+     - 38 cycles for all 575 headers of ``gaps`` and all 2,500 of ``workload``
+     - pass
+   * - clock insertion and skew at SS
+     - tile 181.5 ps mean, 38.5 ps skew; top clk 550.8 ps mean, 57.8 ps skew;
+       105.6 ps over all 55,195 registers of the array
+     - reported
+   * - clock balance of the tiles
+     - tiles from -57.0 to +3.7 ps of the top registers' mean arrival
+     - **fail**: ``u_tile_1`` (-57.0 ps) and ``u_tile_2`` (-52.5 ps) lie beyond 42 ps
+
+The requirements set no figure for the tiles' balance. The check holds each
+tile's registers to the top registers' mean arrival within the bar that
+sign-off applies to port registers (the larger of 5% of the period and 30 ps,
+42 ps for ``clk``), because both levels count their port budgets from their own
+mean arrival.
+
+Flat timing
+-----------
+
+``make flat-timing`` (run ``flat-timing-1``) times the top's final netlist with
+the tile's linked under all eight instances, each level's own parasitics
+(``read_spef -path`` for every tile) and the top's constraints, one session for
+each mode and corner, and compares the result with each level's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Flat (ps)
+     - Top alone (ps)
+     - Tile alone (ps)
+   * - func SS setup
+     - -210.5 (1,744 endpoints)
+     - -220.2
+     - +9.0
+   * - func FF hold
+     - -3.7 (34 endpoints)
+     - +10.9
+     - +5.9
+   * - shift SS hold
+     - -2.2 (1 endpoint)
+     - +21.4
+     - +16.8
+   * - shift FF hold
+     - -3.7 (33 endpoints)
+     - +9.2
+     - +5.7
+
+Inside the tiles, flat hold agreed with the tile alone within 0.6 ps, and no
+path runs from one tile to another. The setup misses are the top's own long
+paths (tile to top -210.5 ps, top to tile -202.5 ps). The hold misses are all
+at the top's input ports: in flat timing the port budgets count from the mean
+arrival of every register, the tiles' 52,000 included, which lies 4 to 10 ps
+from the top's own mean, so the ports' hold moves by that much.

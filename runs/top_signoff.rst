@@ -1,0 +1,99 @@
+Top sign-off
+============
+
+Each run is ``make signoff-top`` on the routed top of the run named, with
+``signoff/hed_top.toml`` and the tile's views and own sign-off run. The lines
+below are taken from the sign-off log.
+
+First run
+---------
+
+``top-signoff-1`` read ``top-route-7`` (45 um spine, 4,788 router violations)
+and ended FAIL. Besides the layout's misses it found four faults of the
+design's own files:
+
+.. code-block:: text
+
+   fail final/test=workload: fails from seed1: %Error: hed_tile.sv:121: Assertion failed in
+        hed_tb.dut.u_u_tile_3.unnamedblk2: 'assert' failed.
+   fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output":
+        s_axi_bresp[0], s_axi_rresp[0]
+   fail unlisted/func: 64 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to
+        u_tile_7.scan_in[3] (clk), u_tile_0.hdr_out_len[1] (asynchronous) to u_collector.hdr_out_len[1] (clk), ...
+   fail hold/shift/SS: -0.088951 ns (at least 0), axi_rst_n to u_axi_reset_sync.u_sync.first_stage$_DFF_P_/D;
+        156 of 12769 endpoints miss
+
+Fixes:
+
+- the tile's assertion judged the power-up state of a tile whose reset had not
+  yet arrived, from one random start of four; it now waits for the first reset
+  (the RTL freeze commit);
+- the two response bits are constant because the slave answers OKAY or SLVERR
+  only, and are listed under ``[[allow]]``;
+- the tiles tie bits 1:0 of both counts, which have no clock arc in the tile's
+  view, and functional mode never samples the scan inputs: both are listed as
+  static crossings with their reasons;
+- hold in shift mode had never been repaired at the top: a session after the
+  tree now repairs it (Top clock tree and routing, Hold in shift mode).
+
+Second run
+----------
+
+``top-signoff-2`` read ``top-route-12`` (60 um spine) and ended OPEN, with 21
+checks passing, gate-level simulation of the final netlist among them:
+
+.. code-block:: text
+
+   OPEN  slack     fail setup/func/SS: -0.2215 ns, u_tile_0/qmap_addr[2] to
+                   u_map_server.qos_request_address[2]$_DFF_P_/D; 1440 of 9841 endpoints miss
+                   fail hold/shift/FF: -0.008094 ns, u_collector.hdr_out_data[90]$_DFF_P_/QN to
+                   u_collector.hdr_out_data[88]$_DFF_P_/SI; 6 of 12769 endpoints miss
+   OPEN  electrical fail slew/func/SS: 45 pins over; worst hold47990/Y 0.6046 ns (at most 0.32)
+   OPEN  clocks    fail slew/func/TT: 70.738 ps (at most 60), u_map_server.label_request_valid$_DFF_P_/CLK
+   OPEN  ir        fail drop/VDD: 2.2351 % (at most 1.6), 14.1 mV at u_map_server.u_qos_ram.u_macro
+   OPEN  lvs       fail shorts: 18 shorts
+   OPEN  routing   4 of 27 items passed, markers in the east spine at y = 443 to 449 um
+   OPEN  drc       3 of 8 items passed
+   PASS  gatesim   24 of 24 items passed
+   SIGNOFF OPEN hed_top (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+   electrical, levels, record
+
+The slew, clock-leaf and shift-hold items went to a scripted ECO on the routed
+database (Top clock tree and routing, Final route and ECO).
+
+Final run
+---------
+
+``top-signoff-3`` read ``top-eco-1`` and ended OPEN with 22 checks passing.
+The clock slew and shift-mode hold items of the second run are closed, and
+hold passes in both modes at every corner (+9.3 ps):
+
+.. code-block:: text
+
+   OPEN  slack     fail setup/func/SS: -0.22017 ns, u_tile_0/qmap_addr[2] to
+                   u_map_server.qos_request_address[2]$_DFF_P_/D; 1443 of 9841 endpoints miss
+                   fail output_setup/func/SS: -0.0055 ns, u_collector.hdr_out_data[421]$_DFF_P_/QN to
+                   hdr_out_data[421]; 1 of 568 endpoints miss
+   OPEN  electrical fail slew/func/SS: 9 pins over; worst _14233_/A1 0.3586 ns (at most 0.32)
+   OPEN  lvs       fail shorts: 8 shorts
+   OPEN  ir        fail drop/VSS: 2.2695 % (at most 1.6), 14.3 mV at u_map_server.u_qos_ram.u_macro
+   OPEN  routing   4 of 13 items passed; Metal_Spacing/M5: 31 at y = 119.477 um, the rest at
+                   x = 140 to 145 um, y = 442 to 449 um
+   OPEN  drc       fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (144.35, 448.44)
+   PASS  clocks    13 of 13 items passed
+   PASS  coverage  3 of 3 items passed (lines 100%, branches 99.3%)
+   PASS  gatesim   24 of 24 items passed
+   SIGNOFF OPEN hed_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, electrical,
+   levels, record
+
+IR drop
+-------
+
+The locked limits set the SRAMs' power to the specification's 6, 4 and 1 mW
+with ``macro_mw``, which the sign-off command adds to what the SRAMs' Liberty
+already gives. The kit's SRAM Liberty is a placeholder with the same 3.4 mW on
+the workload for all three, so the check charges the QoS map, a 14.6 x 6 um
+macro, 4.4 mW where the requirements say 1 mW, and its worst drop lies at that
+macro. The project's per-instance report, which takes the SRAMs at 6, 4 and
+1 mW as the requirements say, stands in (see the record of the project's own
+checks).
