@@ -5,12 +5,12 @@
 # along the east spine, and the spine between tiles 3 and 4 must carry about
 # 3,500 such wires. Each bit is rebuilt here as two chains, as the plan draws
 # it: tiles 0 to 3 upwards and 7 to 4 downwards, one gate beside each tile,
-# joined by an OR gate ahead of the register. Between tiles only the chain
+# joined by a gate ahead of the register. Between tiles only the chain
 # itself runs. The old gates are swept once they drive nothing.
 set block [ord::get_db_block]
 set and_cell [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set chain_cell [[ord::get_db] findMaster AO21x1_ASAP7_75t_L]
-set join_cell [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+set join_cell [[ord::get_db] findMaster OA21x2_ASAP7_75t_L]
 
 proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
@@ -25,15 +25,15 @@ proc new_gate {master name pins} {
 }
 
 # Each tile's output counts while its valid is high and the core is out of
-# reset. The inverted reset is taken from the D pin of the tiles' reset
-# register, which the RTL loads with exactly that.
+# reset. The chains take the valids alone, and the join gate applies the
+# reset, so that the reset reaches only the output register's side at
+# mid-height and not every tile's gate along the column. The inverted reset
+# is taken from the D pin of the tiles' reset register, which the RTL loads
+# with exactly that.
 set not_reset [[[$block findInst {tile_rst_n\[0\]$_DFF_P_}] findITerm D] getNet]
-set takes {}
+set valids {}
 for {set tile 0} {$tile < 8} {incr tile} {
-  set valid [[[$block findInst u_tile_$tile] findITerm hdr_out_valid] getNet]
-  set take [new_net collector_take_$tile]
-  new_gate $and_cell collector_take_gate_$tile [list A $valid B $not_reset Y $take]
-  lappend takes $take
+  lappend valids [[[$block findInst u_tile_$tile] findITerm hdr_out_valid] getNet]
 }
 
 proc tile_net {tile pin} {
@@ -41,17 +41,17 @@ proc tile_net {tile pin} {
 }
 
 # One chain of gates for a tile output, from the first tile to the last.
-proc chain {tiles pin takes name} {
+proc chain {tiles pin valids name} {
   global and_cell chain_cell
   set previous ""
   foreach tile $tiles {
     set out [new_net ${name}_$tile]
-    set pins [list A [tile_net $tile $pin] B [lindex $takes $tile] Y $out]
+    set pins [list A [tile_net $tile $pin] B [lindex $valids $tile] Y $out]
     if {$previous eq ""} {
       new_gate $and_cell ${name}_gate_$tile $pins
     } else {
       new_gate $chain_cell ${name}_gate_$tile \
-        [list A1 [tile_net $tile $pin] A2 [lindex $takes $tile] B $previous Y $out]
+        [list A1 [tile_net $tile $pin] A2 [lindex $valids $tile] B $previous Y $out]
     }
     set previous $out
   }
@@ -67,10 +67,10 @@ foreach {field width} {data 512 len 7 used 7 error 1} {
       error "no collector register for $pin"
     }
     set name collector_${field}_$bit
-    set lower [chain {0 1 2 3} $pin $takes ${name}_up]
-    set upper [chain {7 6 5 4} $pin $takes ${name}_down]
+    set lower [chain {0 1 2 3} $pin $valids ${name}_up]
+    set upper [chain {7 6 5 4} $pin $valids ${name}_down]
     set merged [new_net $name]
-    new_gate $join_cell ${name}_join [list A $lower B $upper Y $merged]
+    new_gate $join_cell ${name}_join [list A1 $lower A2 $upper B $not_reset Y $merged]
     set d [$register findITerm D]
     $d disconnect
     $d connect $merged
