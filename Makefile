@@ -123,6 +123,7 @@ export TILE_LEF := $(TILE)/views/hed_tile.lef
 export TILE_LIB := $(TILE)/views/hed_tile_SS.lib
 export TILE_LIB_TT := $(TILE)/views/hed_tile_TT.lib
 export TILE_LIB_FF := $(TILE)/views/hed_tile_FF.lib
+export TILE_CLOCK_REPORT := $(TILE)/reports/views_clock_SS.txt
 TILE_SPEF := $(foreach corner,SS TT FF,$(TILE)/views/hed_tile_$(corner).spef)
 TILE_VIEWS := $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TILE_SPEF) $(TILE)/views/hed_tile.v \
     $(TILE)/views/hed_tile.func.sdc $(TILE)/views/hed_tile.shift.sdc

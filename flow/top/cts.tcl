@@ -145,6 +145,43 @@ puts $sdc_messages
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TILE CLOCK PINS
+# The tree gives each tile's clock pin an early arrival for the tile's own
+# insertion delay, but it leaves the pins of the lower tiles up to 60 ps
+# earlier than the rest. A tile whose registers would be clocked more than
+# 8 ps ahead of the mean of the top's registers gets buffers in front of its
+# clock pin, one at a time, up to four. That also takes back time that the
+# broadcast to the tile would lose.
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set tile_clock [open $::env(TILE_CLOCK_REPORT)]
+regexp {clock_mean_ps_default ([0-9.]+)} [read $tile_clock] -> tile_insertion
+close $tile_clock
+set target [expr {[register_mean] - $tile_insertion}]
+puts [format "tile clock pins: target %.1f ps, the tiles' own insertion %.1f ps" $target $tile_insertion]
+foreach tile [get_cells -filter "ref_name == hed_tile" u_tile_*] {
+  set name [get_full_name $tile]
+  set pin [get_pins $name/clk]
+  set before [get_property $pin arrival_max_rise]
+  lassign [centre [[[$block findInst $name] findITerm clk] getBBox]] x y
+  set added 0
+  while {[get_property $pin arrival_max_rise] < $target - 8.0 && $added < 4} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name ${name}_clock_delay \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]]
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "%s/clk: %.1f ps, %d buffers, now %.1f ps" $name $before $added [get_property $pin arrival_max_rise]]
+}
+
 # REPAIR
 # Setup is repaired at SS, hold at FF. The margin of 5 ps covers part of the
 # change from estimated to extracted wires, and routing repairs the rest.
@@ -153,7 +190,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+if {![hook repair_hold 5]} {
+  repair_timing -hold -hold_margin 5
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -25,7 +25,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 0
+if {![hook repair_hold 3]} {
+  repair_timing -hold -hold_margin 3
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement

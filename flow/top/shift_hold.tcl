@@ -12,7 +12,9 @@ estimate_parasitics -placement
 # from the reset and scan pins need hold cells of their own. This session
 # reads the shift constraints alone and repairs hold at FF.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+if {![hook repair_hold 5]} {
+  repair_timing -hold -hold_margin 5
+}
 detailed_placement
 check_placement
 global_connect
