@@ -53,8 +53,8 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/place.stamp
 TOP_CTS_SCRIPTS := $(addprefix flow/top/,setup.tcl cts.tcl report.tcl) $(TOP_HOOKS)
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/3_place.odb
-	@$(call stamp,$@,$(TOP)/3_place.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_CTS_SCRIPTS),\
-	    $(TOOL_VERSIONS))
+	@$(call stamp,$@,$(TOP)/3_place.def $(TILE_LIB) $(TILE_LIB_FF) $(TILE_CLOCK_REPORT) $(TOP_FUNC_SDC) flow/common.tcl \
+	    $(TOP_CTS_SCRIPTS),$(TOOL_VERSIONS))
 
 $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/cts.stamp
 	TOP_DB=$(TOP)/3_place.odb TOP_CORNERS="SS FF" $(call layout,flow/top/cts.tcl,$(TOP)/logs/4_cts.log); status=$$?; \
@@ -86,19 +86,31 @@ $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.spef $(TOP)/5_route.sdc &: 
 	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/route_summary.txt; exit $$status
 
 # TOP ECO
-# On the routed database, with the shift constraints: slew and load repair, the clock leaves that are too slow, and
-# hold in shift mode, then the touched nets are routed again.
+# Two rounds on the routed database, each routing its touched nets again. The first takes the shift constraints:
+# slew and load repair, the clock leaves that are too slow, and hold in shift mode. The second takes the functional
+# constraints and repairs setup, then hold, on the extracted wires. It comes last because the first round's repairs
+# know nothing of functional setup.
 TOP_ECO_SCRIPTS := $(addprefix flow/top/,setup.tcl eco.tcl) $(TOP_HOOKS)
 
-$(TOP)/eco.stamp: FORCE | $(TOP)/5_route.odb
+$(TOP)/eco_shift.stamp: FORCE | $(TOP)/5_route.odb
 	@$(call stamp,$@,$(TOP)/5_route.def $(TOP)/5_route.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_SHIFT_SDC) flow/common.tcl \
 	    $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
 
+$(TOP)/5_2_shift.odb $(TOP)/5_2_shift.def $(TOP)/5_2_shift.spef &: $(TOP)/eco_shift.stamp
+	TOP_DB=$(TOP)/5_route.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) TOP_ECO_STEP=shift \
+	    TOP_ECO_SPEF=$(TOP)/5_route.spef TOP_ECO_RESULT=5_2_shift \
+	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/5_2_shift.log); status=$$?; tail -6 $(TOP)/logs/5_2_shift.log; \
+	    exit $$status
+
+$(TOP)/eco.stamp: FORCE | $(TOP)/5_2_shift.odb
+	@$(call stamp,$@,$(TOP)/5_2_shift.def $(TOP)/5_2_shift.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
+	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
+
 # The hand-off SDC stays the functional one that the routing session resolved.
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco.stamp
-	TOP_DB=$(TOP)/5_route.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) \
-	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; tail -4 $(TOP)/logs/6_eco.log; \
-	    cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
+	TOP_DB=$(TOP)/5_2_shift.odb TOP_CORNERS="SS FF" TOP_ECO_STEP=setup TOP_ECO_SPEF=$(TOP)/5_2_shift.spef \
+	    TOP_ECO_RESULT=6_final $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
+	    tail -6 $(TOP)/logs/6_eco.log; cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 
 # TOP GDS
 # The cells and the tile come from their own GDS. The kit ships no layout of
@@ -206,6 +218,7 @@ place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 shift-hold-top: $(TOP)/4_1_shift.odb
 route-top: $(TOP)/5_route.odb
+eco-shift-top: $(TOP)/5_2_shift.odb
 eco-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
@@ -218,5 +231,5 @@ clean-top:
 TOP_ALL := picture-top early-top handoff-top ir-top picture-top-routed
 TOP_CI_STEPS := early-top
 
-.PHONY: synth-top floorplan-top place-top cts-top shift-hold-top route-top eco-top gds-top views-top handoff-top ir-top signoff-top \
+.PHONY: synth-top floorplan-top place-top cts-top shift-hold-top route-top eco-shift-top eco-top gds-top views-top handoff-top ir-top signoff-top \
     picture-top-routed check-floorplan-top early-top picture-top picture clean-top

@@ -4,16 +4,17 @@ set block [ord::get_db_block]
 set out $::env(TOP_BUILD)
 set reports $out/reports
 set_propagated_clock [all_clocks]
+set step $::env(TOP_ECO_STEP)
+set result $::env(TOP_ECO_RESULT)
 
 # ROUTED PARASITICS
-# The session reads the shift constraints, so that hold on the chains and on
-# the reset and scan pins is repaired with what functional mode never times.
-# Slew and load limits are the same in both modes.
 foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
+  read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
 
 # PLACEMENT BEFORE THE ECO
+# A net is routed again when it is new, when its pins changed, or when one of
+# its cells moved or took another master.
 proc placement_of {block} {
   set places [dict create]
   foreach inst [$block getInsts] {
@@ -22,51 +23,139 @@ proc placement_of {block} {
   return $places
 }
 
-remove_fillers
-set before [placement_of $block]
-global_route -start_incremental
-
-# SLEW AND LOAD
-repair_design -slew_margin 10 -cap_margin 10
-
-# CLOCK LEAVES
-# A leaf buffer whose sinks see more than 55 ps of slew at SS takes a buffer
-# about twice as strong, since the clock's limit is 60 ps.
-set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set larger [dict create {*}$larger]
-set slow_leaves {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > 55.0} {
-    dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
-  }
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-foreach name [dict keys $slow_leaves] {
-  set net [get_nets $name]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    if {[dict exists $larger $master]} {
-      replace_cell $inst [dict get $larger $master]
-      puts "clock leaf [get_full_name $net]: [get_full_name $inst] $master to [dict get $larger $master]"
+
+proc pins_of {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }]]
     }
   }
+  return $pins
 }
 
-# HOLD IN SHIFT MODE
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 3
+remove_fillers
+set before [placement_of $block]
+set pins_before [pins_of $block]
+global_route -start_incremental
+
+if {$step eq "setup"} {
+  # SETUP ON EXTRACTED WIRES
+  # The functional constraints. The repair on global routes took the long
+  # nets along the column for faster than the router made them, so setup is
+  # repaired again on the extracted wires, and hold after it. No buffer is
+  # taken out, so that the hold cells of shift mode stay.
+
+  # TILE CLOCK SKEW
+  # Each tile's inputs and outputs are timed against its one clock pin. Where
+  # one side misses and its worst slack lies over 28 ps below the other's,
+  # the tile's clock moves by one buffer (about 28 ps at SS) towards the side
+  # that misses: a delay buffer in front of the pin comes out, or another
+  # goes in. One step at most keeps the tile near the top's registers.
+  proc worst_setup {args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -corner SS {*}$args]
+    if {![llength $paths]} {
+      return 1e6
+    }
+    get_property [lindex $paths 0] slack
+  }
+
+  foreach tile [get_cells -filter "ref_name == hed_tile" u_tile_*] {
+    set name [get_full_name $tile]
+    set inputs [get_pins -of_objects $tile -filter "direction == input"]
+    set in_slack [worst_setup -to $inputs]
+    set out_slack [worst_setup -from $tile]
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set clock_net [$clock_pin getNet]
+    set driver [$clock_net getFirstOutput]
+    set delay ""
+    if {$driver ne "NULL" && [string match ${name}_clock_delay* [[$driver getInst] getName]]} {
+      set delay [$driver getInst]
+    }
+    if {$in_slack < 0 && $in_slack < $out_slack - 28.0} {
+      lassign [centre [$clock_pin getBBox]] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] -buffer_name ${name}_clock_delay \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]]
+      set move later
+    } elseif {$out_slack < 0 && $out_slack < $in_slack - 28.0 && $delay ne ""} {
+      set feed [[[$delay findITerm A] getNet] getName]
+      disconnect_pin [$clock_net getName] $name/clk
+      delete_instance [$delay getName]
+      delete_net [$clock_net getName]
+      connect_pin $feed $name/clk
+      set move earlier
+    } else {
+      set move none
+    }
+    puts [format "%s: worst setup %.1f ps in, %.1f ps out, clock %s" $name $in_slack $out_slack $move]
+  }
+
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  if {![hook repair_hold 3]} {
+    repair_timing -hold -hold_margin 3
+  }
+} else {
+  # SHIFT MODE
+  # The shift constraints, so that hold on the chains and on the reset and
+  # scan pins is repaired with what functional mode never times. Slew and
+  # load limits are the same in both modes.
+
+  # SLEW AND LOAD
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # CLOCK LEAVES
+  # A leaf buffer whose sinks see more than 55 ps of slew at SS takes a buffer
+  # about twice as strong, since the clock's limit is 60 ps.
+  set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set larger [dict create {*}$larger]
+  set slow_leaves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > 55.0} {
+      dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  foreach name [dict keys $slow_leaves] {
+    set net [get_nets $name]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[dict exists $larger $master]} {
+        replace_cell $inst [dict get $larger $master]
+        puts "clock leaf [get_full_name $net]: [get_full_name $inst] $master to [dict get $larger $master]"
+      }
+    }
+  }
+
+  # HOLD IN SHIFT MODE
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  if {![hook repair_hold 3]} {
+    repair_timing -hold -hold_margin 3
+  }
+}
 
 # LEGALIZE AND REROUTE
 # Only new, resized or moved cells change. Their nets lose their wires, so
 # that the router connects them again.
 detailed_placement
 set touched {}
+dict for {name pins} [pins_of $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
 dict for {name place} [placement_of $block] {
   if {![dict exists $before $name] || [dict get $before $name] ne $place} {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
     }
@@ -90,24 +179,31 @@ foreach flavour {L SL R} {
 }
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_time_limit 3000
+detailed_route -output_drc $reports/eco_${step}_drc.rpt -verbose 1 -droute_time_limit 3000
 
 # CHECKS
 hook wiring
-set antenna_violations [check_antennas -report_file $reports/eco_antenna.rpt]
+set antenna_violations [check_antennas -report_file $reports/eco_${step}_antenna.rpt]
 
 # SAVE
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog $out/6_final.v
+write_db $out/$result.odb
+write_def $out/$result.def
+write_verilog $out/$result.v
 
 # ROUTED TIMING
 if {![hook extract $platform/rcx_patterns.rules]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
-write_spef $out/6_final.spef
+write_spef $out/$result.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/6_final.spef
+  read_spef -corner $corner $out/$result.spef
 }
+report_worst_slack -max -digits 1
+report_tns -digits 1
 report_worst_slack -min -digits 1
+set markers {}
+if {[file exists $reports/eco_${step}_drc.rpt]} {
+  set markers [lsearch -all [split [read [open $reports/eco_${step}_drc.rpt]] \n] {violation type:*}]
+}
+puts "router_violations [llength $markers]"
 report_check_types -max_slew -max_capacitance -violators
