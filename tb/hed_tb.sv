@@ -1295,8 +1295,9 @@ module hed_tb;
   endtask
 
   // Random label entries, and every QoS entry. Entry 0 of each map is held
-  // at zero: a map instruction with word 7 leaves its index at zero, and
-  // whether it still reads the map is not stated.
+  // at zero. A map instruction with word 7 still sends its request with
+  // index 0, so that request reads zero and these runs cannot tell it from
+  // no request at all.
   task automatic load_maps(input int labels, input bit all_qos = 1);
     int          entry;
     bit          taken [int];
