@@ -3,6 +3,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -22,6 +23,9 @@ TOTAL_LIMIT = 3.0
 # them is an estimate.
 SRAM_MW = {"fakeram7_256x256": 6.0, "fakeram7_2048x39": 4.0, "fakeram7_64x28": 1.0}
 SOURCE_SIZE = 1.0  # um, a feed point on the M9 strap under a bump
+
+# Tile instances by name; the delay buffers in front of their clock pins are top cells.
+TILE_INSTANCE = re.compile(r"u_tile_\d+")
 
 
 def tile_run(run_report):
@@ -126,8 +130,8 @@ def report(args):
     for net in ("VDD", "VSS"):
         rows = read_voltages(os.path.join(args.dir, f"{net}.voltage.csv"))
         worst = drops(rows, net)
-        tiles = sorted(name for name in worst if name.startswith("u_tile_"))
-        top = max((value for name, value in worst.items() if not name.startswith("u_tile_")), default=0.0)
+        tiles = sorted(name for name in worst if TILE_INSTANCE.fullmatch(name))
+        top = max((value for name, value in worst.items() if not TILE_INSTANCE.fullmatch(name)), default=0.0)
         for name in tiles + ["top"]:
             grid = percent(SCALE * (top if name == "top" else worst[name]))
             own = tile_own if name != "top" else None
