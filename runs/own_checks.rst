@@ -6,7 +6,8 @@ four-state reset, flat timing across the hierarchy, the drop at each tile
 instance, and the targets that no sign-off check measures. Each has bad inputs
 in ``tests/cases`` that it must reject, and continuous integration runs those.
 The figures below are from the final databases: the tile of ``tile-route-4``
-and the top of ``top-eco-1``.
+and the top of ``top-eco-6``. Where a figure of the earlier top layout
+(``top-eco-1``) is kept for comparison, it says so.
 
 Scan shift
 ----------
@@ -89,12 +90,13 @@ Targets
      - 38 cycles for all 575 headers of ``gaps`` and all 2,500 of ``workload``
      - pass
    * - clock insertion and skew at SS
-     - tile 181.5 ps mean, 38.5 ps skew; top clk 550.8 ps mean, 57.8 ps skew;
-       105.6 ps over all 55,195 registers of the array
+     - tile 181.5 ps mean, 38.5 ps skew; top clk 520.8 ps mean, 49.2 ps skew;
+       101.8 ps over all 55,195 registers of the array
      - reported
    * - clock balance of the tiles
-     - tiles from -57.0 to +3.7 ps of the top registers' mean arrival
-     - **fail**: ``u_tile_1`` (-57.0 ps) and ``u_tile_2`` (-52.5 ps) lie beyond 42 ps
+     - tiles from -23.5 to +39.8 ps of the top registers' mean arrival
+       (``top-eco-1``: -57.0 to +3.7 ps)
+     - pass, within 42 ps
 
 The requirements set no figure for the tiles' balance. The check holds each
 tile's registers to the top registers' mean arrival within the bar that
@@ -105,7 +107,8 @@ mean arrival.
 Flat timing
 -----------
 
-``make flat-timing`` (run ``flat-timing-1``) times the top's final netlist with
+``make flat-timing`` (runs ``flat-timing-1`` on ``top-eco-1`` and
+``flat-timing-2`` on ``top-eco-6``) times the top's final netlist with
 the tile's linked under all eight instances, each level's own parasitics
 (``read_spef -path`` for every tile) and the top's constraints, one session for
 each mode and corner, and compares the result with each level's sign-off run.
@@ -114,29 +117,36 @@ each mode and corner, and compares the result with each level's sign-off run.
    :header-rows: 1
 
    * - Mode, corner, check
-     - Flat (ps)
-     - Top alone (ps)
+     - flat-timing-1 (ps)
+     - flat-timing-2 (ps)
+     - Top alone, top-signoff-4 (ps)
      - Tile alone (ps)
    * - func SS setup
      - -210.5 (1,744 endpoints)
-     - -220.2
+     - -42.4 (63 endpoints)
+     - -53.2
      - +9.0
    * - func FF hold
      - -3.7 (34 endpoints)
-     - +10.9
+     - +4.7
+     - +4.8
      - +5.9
    * - shift SS hold
      - -2.2 (1 endpoint)
-     - +21.4
+     - +12.7
+     - +16.8
      - +16.8
    * - shift FF hold
      - -3.7 (33 endpoints)
-     - +9.2
+     - -5.7 (1 endpoint)
+     - +1.0
      - +5.7
 
 Inside the tiles, flat hold agreed with the tile alone within 0.6 ps, and no
 path runs from one tile to another. The setup misses are the top's own long
-paths (tile to top -210.5 ps, top to tile -202.5 ps). The hold misses are all
-at the top's input ports: in flat timing the port budgets count from the mean
-arrival of every register, the tiles' 52,000 included, which lies 4 to 10 ps
-from the top's own mean, so the ports' hold moves by that much.
+paths (on ``top-eco-6`` tile to top -42.4 ps, top to tile -40.1 ps). The hold
+misses lie at the top's ports: in flat timing the port budgets count from the
+mean arrival of every register, the tiles' 52,000 included, which lies 4 to
+10 ps from the top's own mean, so the ports' hold moves by that much. On
+``top-eco-6`` the one miss is the output ``scan_out[3]`` from the last
+flip-flop of a chain in ``u_tile_0`` (-5.7 ps in shift mode at FF).

@@ -39,8 +39,20 @@ top-route-11,2026-12-23,top,route,,,,,,,,trial: long nets on M4-M7 in routing; r
 tile-signoff-7,2026-12-23,tile,signoff,9.0,,5.7,,0,30588,4800.0,OPEN: mutants only; 26 checks passed with the record; RTL of the freeze commit
 top-signoff-1,2026-12-23,top,signoff,-309.0,,-89.0,,,39611,4205.2,FAIL on top-route-7: gatesim (tile assertion on power-up state) structure crossings routing ir drc lvs parasitics slack clocks electrical levels record
 top-route-12,2026-12-23,top,route,-209.8,-98589.3,9.4,,99,41581,4335.7,committed flow: 60 um spine and shift-mode hold session (688 hold cells)
-top-eco-1,2026-12-23,top,eco,-213.3,-100472.8,19.8,,55,42353,4381.6,ECO on top-route-12 under the shift constraints: slew and load repair, two clock leaves doubled, 763 hold cells; 1578 nets routed again
+top-eco-1,2026-12-23,top,eco,-213.3,-100472.8,19.8,,55,42353,4381.6,ECO on top-route-12 under the shift constraints: slew and load repair; two clock leaves doubled; 763 hold cells; 1578 nets routed again
 top-signoff-2,2026-12-23,top,signoff,-221.5,,-8.1,,,41581,4335.7,OPEN on top-route-12: routing ir drc lvs slack clocks electrical levels record; 21 checks passed
 top-ir-3,2026-12-23,top,ir,,,,,,,,on top-eco-1 at 1.25x: worst tile 0.96% with its own 0.30%; top cells and SRAMs 1.13% VSS; SRAMs at 6/4/1 mW; cells at the workload power of top-signoff-3
 top-signoff-3,2026-12-23,top,signoff,-220.2,,9.3,,54,42353,4381.6,OPEN on top-eco-1: routing ir drc lvs slack electrical levels record; 22 checks passed; clocks and shift hold now pass
 flat-timing-1,2026-12-23,array,flat,-210.5,,-3.7,,,,,on top-eco-1 and tile-route-4: func SS setup misses at 1744 endpoints; hold misses of 2.2 to 3.7 ps at top input ports against the flat mean arrival
+top-hold-1,2026-12-23,top,route,,,,,,,,trial on the tree of top-route-12 at global route: hold repair at 0 ps with padding 4024 hold cells (+12.4 ps); repairing only the missing ends 935 (+1.0 ps)
+top-place-5,2026-12-23,top,place,89.4,0.0,10.8,,,19720,2434.6,collector reset at the join gate; repair priced at 20% area per percent of period
+top-cts-5,2026-12-23,top,cts,69.3,0.0,5.6,,,22381,2728.0,tile clock pins balanced by 1 or 2 buffers (319.9 to 340.2 ps); hold repair of missing ends only
+top-route-13,2026-12-23,top,route,-153.9,-6768.8,2.3,,35,32097,4044.9,repair on global routes reached -61.7 ps; extracted -153.9 ps; 31 of the 35 violations at the M5 strap ends under u_tile_1
+top-eco-2,2026-12-23,top,eco,-83.6,-4125.3,4.7,,35,,,trial: functional setup round on extracted wires of top-route-13 without tile skew
+top-eco-3,2026-12-23,top,eco,-152.0,-6986.9,4.7,,,,,trial: the router's own repair loop on routed wires of top-route-13; 614 s; not kept
+top-eco-4,2026-12-23,top,eco,-51.8,-1046.8,4.7,,35,,,trial: setup round with tile clock skew; the shift round after it put slew buffers on the broadcast (-102.4 ps); round order reversed
+top-eco-5,2026-12-23,top,eco,,,3.1,,36,,,shift-mode round on top-route-13: slew and load repair; two clock leaves doubled; 118 hold cells
+top-eco-6,2026-12-23,top,eco,-45.1,-1145.8,4.7,,35,32232,4054.8,functional round on top-eco-5: tile clock skew (u_tile_0 1 2 earlier; u_tile_7 later); setup and hold on extracted wires
+top-signoff-4,2026-12-23,top,signoff,-53.2,,1.0,,31,32232,4054.8,on top-eco-6: stale pending rows of drc lvs electrical (which now pass) failed the run; open: routing ir slack levels record; 22 checks passed
+top-ir-4,2026-12-23,top,ir,,,,,,,,on top-eco-6 at 1.25x: top cells and SRAMs 0.99% VDD and 1.21% VSS; worst tile 0.97% (u_tile_4 VDD) with its own 0.30%; SRAMs at 6/4/1 mW; cells at the workload power of top-signoff-4
+flat-timing-2,2026-12-23,array,flat,-42.4,,-5.7,,,,,on top-eco-6 and tile-route-4: func SS setup misses at 63 endpoints; shift FF hold misses by 5.7 ps at scan_out[3] against the flat mean arrival

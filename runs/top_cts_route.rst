@@ -267,3 +267,6 @@ What is open
   ``u_tile_1`` and 19 in the east spine beside the collector's output register.
 - The tiles' clock pins are reached early: ``u_tile_1`` and ``u_tile_2`` lie
   57.0 and 52.5 ps ahead of the top's registers (own check).
+
+The round that followed, with its diagnosis and figures, is recorded in Top
+setup closure, first round.

@@ -188,3 +188,31 @@ all) and is an estimate, because of the SRAMs' assumed power. The sign-off
 run's own check on the same layout reads 2.24% at the QoS map, where it charges
 that SRAM 4.4 mW (Top sign-off, IR drop). The grid takes 17.8% of the M5 and M6
 tracks and 13.2% of M7, where signals fill 13.4%, 9.4% and 21.2% on average.
+
+Layout of the closure round
+---------------------------
+
+``top-ir-4`` ran the same report on ``top-eco-6``, with the top's cells at
+19.04 mW (``top-signoff-4``). The delay buffers in front of the tiles' clock
+pins first came out as tile instances, because the report took every name that
+begins with ``u_tile_``; it now takes the tiles by exact name and counts those
+buffers with the top's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD, top grid
+     - VSS, top grid
+     - Worst total with the tile's 0.30%
+   * - u_tile_0 to u_tile_7
+     - 0.40% to 0.68%
+     - 0.40% to 0.59%
+     - 0.97% (``u_tile_4``, VDD)
+   * - top cells and SRAMs
+     - 0.99%
+     - 1.21%
+     - 1.21%
+
+All are within the limits and are estimates. Signals now fill 12.3% of the M5
+tracks, 8.1% of M6 and 21.5% of M7 on average.

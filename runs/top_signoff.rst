@@ -86,6 +86,66 @@ hold passes in both modes at every corner (+9.3 ps):
    SIGNOFF OPEN hed_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, electrical,
    levels, record
 
+Fourth run
+----------
+
+``top-signoff-4`` read ``top-eco-6`` (Top setup closure, first round). Setup
+at SS moved from -220.2 ps at 1,443 endpoints to -53.2 ps at 71, the output
+miss is gone, and the router's violations fell from 54 to the 31 along the
+south pins of ``u_tile_1``. LVS, the deck's judged rules and the electrical
+limits pass:
+
+.. code-block:: text
+
+   OPEN  slack     fail setup/func/SS: -0.053175 ns, u_tile_0/hdr_out_valid to
+                   u_collector.hdr_out_data[156]$_DFF_P_/D; 71 of 9841 endpoints miss, by 1.243 ns in all
+   OPEN  ir        fail drop/VSS: 2.2705 % (at most 1.6), 14.3 mV at u_map_server.u_qos_ram.u_macro
+   OPEN  routing   fail rules/Metal_Spacing/M5: 31, VSS and signal wires at y = 119.477 um
+   FAIL  drc       fail pending/*: nothing fails under the pending row hed_top:drc: remove the row
+   FAIL  lvs       fail pending/*: nothing fails under the pending row hed_top:lvs: remove the row
+   FAIL  electrical fail pending/*: nothing fails under the pending row hed_top:electrical: remove the row
+   PASS  clocks    13 of 13 items passed
+   PASS  gatesim   24 of 24 items passed
+   SIGNOFF FAIL hed_top (not signed off): 22 passed; failed: drc, lvs, electrical; open: routing,
+   ir, slack, levels, record
+
+The three failures are the pending rows of the checks that now pass, which
+were removed after the run, so the same layout stands OPEN on setup, routing,
+IR drop, levels and record. Hold is met in both modes at every corner, by
+1.0 ps at its closest (shift mode, FF). The deck ran on 296 of the die's
+1,479 windows, as it samples them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3 (top-eco-1)
+     - top-signoff-4 (top-eco-6)
+   * - setup WNS at SS (ps)
+     - -220.2
+     - -53.2
+   * - failing setup endpoints
+     - 1,443
+     - 71
+   * - hold WNS, worst mode and corner (ps)
+     - +9.3
+     - +1.0
+   * - router violations
+     - 54
+     - 31
+   * - LVS shorts
+     - 8
+     - 0
+   * - pins over the slew limit
+     - 9
+     - 0
+   * - placed cells
+     - 42,353
+     - 32,232
+   * - power (mW)
+     - 88.6
+     - 88.1
+
 IR drop
 -------
 

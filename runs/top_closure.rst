@@ -1,0 +1,161 @@
+Top setup closure, first round
+==============================
+
+The layout of ``top-eco-1`` missed setup at SS by 220 ps (sign-off,
+``top-signoff-3``). We read the failing paths of that database with the
+router's own extraction, grouped by start and end:
+
+.. code-block:: text
+
+   491  u_core_reset_sync second stage -> u_collector.hdr_out_data
+   440  u_dispatch.tile_data    -> u_tile_7/hdr_in_data
+   393  u_dispatch.tile_data and tile_program -> u_tile_0
+   245  u_dispatch -> u_tile_6 and u_tile_1
+    28  u_tile_0 -> u_map_server request registers, map data -> u_tile_0 and u_tile_1
+
+Four causes stood out.
+
+Hold cells on setup paths
+-------------------------
+
+The worst map request path (``u_tile_0/qmap_addr`` to the QoS request
+register) ran through eight hold cells, 190 ps of its 220 ps miss, yet the
+same endpoint met hold at FF by 158 ps in both modes. The hold repair pads
+ends that meet the margin narrowly. A trial from the placed tree of
+``top-route-12`` on global routes, with nothing else changed, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair at 0 ps margin
+     - hold cells
+     - hold WNS at FF (ps)
+   * - with padding (the flow until now)
+     - 4,024
+     - +12.4
+   * - only the ends that miss
+     - 935
+     - +1.0
+
+Every hold repair of the top (tree, shift mode, global routes, both ECO
+rounds) now mends only the ends that miss its margin. The margin on global
+routes went from 0 to 3 ps to make up for the padding that is gone.
+
+Reset through the collector chains
+----------------------------------
+
+Each collector bit was built as two chains of gates, one per tile, whose
+enables were the tile's valid AND the inverted core reset. The reset thus ran
+from the synchronizer in the west spine to the top of the east spine and then
+down the chain, 612 um of wire for 9 um between the two registers. The chains
+now take the valids alone, and the gate that joins the two chains ahead of the
+output register applies the reset (an OR-AND in place of the OR). The function
+is the same, since every term of the OR carried the same reset.
+
+Repair that stopped early
+-------------------------
+
+The repair on global routes ended with notes that the die had 17 times the
+cells' area free, that further steps gained less than they cost, and that the
+target looked out of reach, so it took fewer steps. The broadcast to the far
+tiles then ran through inverters of size 2 to 4 with 150 to 200 ps slews. The
+top now prices a percent of the period at 20% of cell area and lets the repair
+go on with the ends within reach.
+
+Tile clock pins
+---------------
+
+The tree left the tiles' clock pins 57 ps apart (own check, ``top-eco-1``).
+After the tree each tile whose registers would be clocked more than 8 ps ahead
+of the top's registers now gets buffers in front of its clock pin::
+
+   tile clock pins: target 325.8 ps, the tiles' own insertion 181.5 ps
+   u_tile_1/clk: 271.0 ps, 2 buffers, now 326.0 ps
+   u_tile_4/clk: 285.0 ps, 2 buffers, now 340.2 ps
+
+Setup on extracted wires
+------------------------
+
+The route stage's repair on global routes reached -61.7 ps, but the extracted
+layout read -153.9 ps: the long nets along the column came out slower than
+their global routes. A functional ECO round now repairs setup and hold on the
+extracted wires and routes the touched nets again. Three ways were tried on
+``top-route-13``:
+
+- a plain round of slew, setup and hold repair (``top-eco-2``) reached
+  -83.6 ps with TNS -4,125 ps;
+- the router's own loop of repair, routing and extraction (``top-eco-3``)
+  ended at -152.0 ps after 10 minutes and was not kept;
+- the plain round with skew between the tiles first (``top-eco-4``) reached
+  -51.8 ps with TNS -1,047 ps.
+
+The skew step reads, for each tile, the worst setup slack of the paths into
+the tile and out of it, both timed against its one clock pin. Where one side
+misses and lies more than 28 ps below the other, one delay buffer (about
+28 ps) comes out of the tile's clock path or goes in::
+
+   u_tile_0: worst setup 3.6 ps in, -151.6 ps out, clock earlier
+   u_tile_7: worst setup -127.1 ps in, 4.5 ps out, clock later
+
+The shift-mode round that followed ``top-eco-4`` took the layout back to
+-102.4 ps: its slew repair, which knows nothing of functional setup, put a
+BUFx2 with 173 ps of slew on the broadcast to ``u_tile_7``. The rounds now
+run the other way round, shift mode first (``top-eco-5``) and the functional
+round last (``top-eco-6``), whose setup repair takes out no buffer so that the
+shift-mode hold cells stay.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, router's extraction)
+     - top-route-12 / top-eco-1
+     - top-route-13 / top-eco-6
+   * - setup WNS at SS after routing (ps)
+     - -209.8
+     - -153.9
+   * - setup TNS after routing (ps)
+     - -98,589
+     - -6,769
+   * - setup WNS and TNS of the final layout (ps)
+     - -213.3 and -100,473
+     - -45.1 and -1,146
+   * - hold WNS at FF, functional (ps)
+     - +19.8
+     - +4.7
+   * - router violations
+     - 55
+     - 35
+   * - cells
+     - 42,353
+     - 32,097 routed
+
+The placement (``top-place-5``) read +89.4 ps on estimates and the tree
+(``top-cts-5``) +69.3 ps with hold at +5.6 ps.
+
+What is left
+------------
+
+On ``top-eco-6`` (flow, router's extraction) 70 endpoints miss in four groups:
+
+- 47 collector bits, most from ``u_tile_0`` (up to -45.1 ps): the tile's valid
+  fans out to 527 chain gates (190 ps of buffers) before its data climbs
+  three tiles to the join gate;
+- 20 bits of the broadcast to ``u_tile_7`` (up to -38.5 ps), whose clock the
+  skew step already moved one buffer later;
+- two program bits to ``u_tile_0`` (-25.2 ps), whose clock the skew step moved
+  earlier;
+- the reset into ``u_dispatch.input_valid`` (-17.7 ps), behind hold cells that
+  shift mode put on the shared part of the reset path, where the reset pin
+  and the synchronizer meet in the test-mode bypass.
+
+The skew step moves a tile by one buffer at most, to keep the tiles near the
+top's registers. The collector and broadcast paths of the end tiles need
+about 40 ps more from their buffering or placement.
+
+The 31 M5 spacing violations along the south pins of ``u_tile_1`` stay. The
+channel's M5 straps end 0.17 um below that tile, where the rows stop, and the
+wires into the tile's pins pass their ends. Under the other tiles the straps
+end over 1 um below the edge.
