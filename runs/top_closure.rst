@@ -152,8 +152,11 @@ On ``top-eco-6`` (flow, router's extraction) 70 endpoints miss in four groups:
   and the synchronizer meet in the test-mode bypass.
 
 The skew step moves a tile by one buffer at most, to keep the tiles near the
-top's registers. The collector and broadcast paths of the end tiles need
-about 40 ps more from their buffering or placement.
+top's registers. A trial of a second functional round on ``top-eco-6``
+(``top-eco-7``, not yet in the flow) moved ``u_tile_1`` and ``u_tile_6`` one
+more buffer earlier and reached -27.6 ps with TNS -566 ps on the router's
+extraction, so the rounds still converge. The collector and broadcast paths of
+the end tiles need about 30 ps more from their buffering or placement.
 
 The 31 M5 spacing violations along the south pins of ``u_tile_1`` stay. The
 channel's M5 straps end 0.17 um below that tile, where the rows stop, and the
