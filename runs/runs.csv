@@ -57,3 +57,4 @@ top-signoff-4,2026-12-23,top,signoff,-53.2,,1.0,,31,32232,4054.8,on top-eco-6: s
 top-ir-4,2026-12-23,top,ir,,,,,,,,on top-eco-6 at 1.25x: top cells and SRAMs 0.99% VDD and 1.21% VSS; worst tile 0.97% (u_tile_4 VDD) with its own 0.30%; SRAMs at 6/4/1 mW; cells at the workload power of top-signoff-4
 flat-timing-2,2026-12-23,array,flat,-42.4,,-5.7,,,,,on top-eco-6 and tile-route-4: func SS setup misses at 63 endpoints; shift FF hold misses by 5.7 ps at scan_out[3] against the flat mean arrival
 top-eco-7,2026-12-23,top,eco,-27.6,-565.8,4.7,,35,,,trial: a second functional round on top-eco-6 (u_tile_1 and u_tile_6 one more buffer earlier); not in the flow yet
+top-signoff-5,2026-12-23,top,signoff,-53.2,,1.0,,31,32232,4054.8,OPEN on top-eco-6 with the pending rows updated: routing ir slack levels record; 25 checks passed

@@ -109,9 +109,13 @@ limits pass:
    SIGNOFF FAIL hed_top (not signed off): 22 passed; failed: drc, lvs, electrical; open: routing,
    ir, slack, levels, record
 
-The three failures are the pending rows of the checks that now pass, which
-were removed after the run, so the same layout stands OPEN on setup, routing,
-IR drop, levels and record. Hold is met in both modes at every corner, by
+The three failures are the pending rows of the checks that now pass. With
+those rows removed, ``top-signoff-5`` ran the whole check again on the same
+layout and ended OPEN::
+
+   SIGNOFF OPEN hed_top (not signed off): 25 passed; open: routing, ir, slack, levels, record
+
+ Hold is met in both modes at every corner, by
 1.0 ps at its closest (shift mode, FF). The deck ran on 296 of the die's
 1,479 windows, as it samples them.
 

@@ -11,9 +11,10 @@ clock is 1,190 MHz (840 ps), one minimum-size frame per cycle.
 
 The design is **not signed off**. Both levels reach GDS and hand-off views by
 `make`. The tile's whole sign-off run ends OPEN on its mutant check alone. The
-top's last whole run (`top-signoff-4`) misses setup by 53.2 ps at 71 endpoints,
-keeps 31 router spacing violations under one tile and reads 2.27% of IR drop
-where the check overcharges an SRAM; its LVS, DRC and electrical checks pass.
+top's last whole run (`top-signoff-5`) ends OPEN: it misses setup by 53.2 ps at
+71 endpoints, keeps 31 router spacing violations under one tile and reads
+2.27% of IR drop where the check overcharges an SRAM; its LVS, DRC and
+electrical checks pass.
 The RTL is frozen at commit `c5afaca` (`runs/rtl_freeze.rst`). The figures
 below come from the scripts of commit `440a121` and the runs named in the last
 column.
@@ -39,7 +40,7 @@ give the reports behind them. "Sign-off" means the installed `signoff` command.
 | Coverage at least 90% of lines and branches | tile 100% and 100%; top 100% and 99.3% | tile-signoff-7, top-signoff-4 |
 | Clock balance of the tiles against the top's registers | tiles from -23.5 to +39.8 ps of the top registers' mean, within the 42 ps that the project holds them to | `make targets` on top-eco-6 |
 | About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 30,588 routed; top 8,679 synthesized, 32,232 routed | tile-route-4, top-eco-6 |
-| Sign-off at both levels | tile: OPEN, 26 checks pass, mutants 25 of 30 (83.3%, 85% needed); top: 22 checks pass; open: setup, routing, IR, levels, record (the run itself ended FAIL on the pending rows of DRC, LVS and slew, which it passed and which were then removed) | tile-signoff-7, top-signoff-4 |
+| Sign-off at both levels | tile: OPEN, 26 checks pass, mutants 25 of 30 (83.3%, 85% needed); top: OPEN, 25 checks pass; open: setup, routing, IR, levels, record | tile-signoff-7, top-signoff-5 |
 
 ## Status
 
