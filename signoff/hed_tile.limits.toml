@@ -23,3 +23,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline: 1.2 times as tall as wide at 56% starting utilization, fixed at the
+# RTL freeze (79.92 x 95.85 um, 7,660 um2); the bound allows rounding to rows
+# and tracks only.
+[[goal]]
+figure = "die_area_um2"
+max = 7700.0

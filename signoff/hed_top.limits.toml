@@ -11,9 +11,14 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeram7_256x256 = 6.0
-macro_mw.fakeram7_2048x39 = 4.0
-macro_mw.fakeram7_64x28 = 1.0
+# The SRAMs have no characterized power. The specification takes 6 mW for the
+# microcode store, 4 mW for the label map and 1 mW for the QoS map. The check
+# adds macro_mw to the power that the kit's placeholder Liberty gives each SRAM
+# on the workload, about 3.4 mW for each of the three, so these figures bring
+# each total to the specification's.
+macro_mw.fakeram7_256x256 = 2.6
+macro_mw.fakeram7_2048x39 = 0.6
+macro_mw.fakeram7_64x28 = -2.4
 
 [[timing.clock]]
 name = "clk"
