@@ -26,6 +26,8 @@ def main():
     parser.add_argument('--clock', action='append', default=[])
     parser.add_argument('--constant', action='append', default=[], help='NAME=VALUE')
     parser.add_argument('--remove-port', action='append', default=[])
+    parser.add_argument('--reset', action='append', default=[], help='NAME=VALUE')
+    parser.add_argument('--reset-cycles', type=int, default=4)
     parser.add_argument('--wall', type=int, default=1800)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--out', required=True)
@@ -65,6 +67,10 @@ def main():
     ]
     if constants:
         job.append(f"constants: {{{constants}}}")
+    resets = ', '.join(f'{name}: {value}' for name, value in (r.split('=') for r in args.reset))
+    if resets:
+        job.append(f"reset: {{{resets}}}")
+        job.append(f"reset_cycles: {args.reset_cycles}")
     (out / 'job.yaml').write_text('\n'.join(job) + '\n')
 
 

@@ -30,11 +30,13 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREA
 reference = mkdir -p $(dir $(4)) && $(SYNTH_TOOL) ref --top $(1) --threads $(TOOL_THREADS) $(addprefix --lib ,$(3)) \
     $(addprefix --remove-port ,$(5)) --findings $(4).findings -o $(4) $(2) > $(4).log 2>&1
 
-# $(call equivalence,TOP,REFERENCE,NETLIST,STAGES,LIBS,CLOCKS,HELD INPUTS,PORTS LEFT OUT,DIR)
+# $(call equivalence,TOP,REFERENCE,NETLIST,STAGES,LIBS,CLOCKS,HELD INPUTS,PORTS LEFT OUT,DIR[,RESETS,RESET CYCLES])
 # The checker refuses inputs beside its job file and paths through links, so the job runs in the real folder
-# with its inputs one folder below.
+# with its inputs one folder below. With RESETS (NAME=VALUE) both sides start from that reset, held for RESET CYCLES
+# clocks: the routed netlists' copied clock gates leave registers that only the reset pairs.
 equivalence = python3 tools/eq_job.py --top $(1) --reference $(2) --netlist $(3) --stages $(4) \
     $(addprefix --lib ,$(5)) $(addprefix --clock ,$(6)) $(addprefix --constant ,$(7)) \
-    $(addprefix --remove-port ,$(8)) --threads $(TOOL_THREADS) --out $(9) && \
+    $(addprefix --remove-port ,$(8)) $(addprefix --reset ,$(10)) $(if $(11),--reset-cycles $(11)) \
+    --threads $(TOOL_THREADS) --out $(9) && \
     ( cd "$$(realpath $(9))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ); \
     status=$$?; tail -1 $(9)/run.log; exit $$status
