@@ -69,7 +69,8 @@ $(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/3_place.v &: $(TILE)/place.stamp
 # TILE CLOCK TREE
 # Repair runs with the slow and fast corners loaded, setup at SS and hold at FF. Hold inside a block reads 4 to 6 ps
 # worse in flat timing than alone, so data pins keep 10 ps and scan chain links 6. Port paths keep 2 ps, since at
-# the top a register and its wire come before every input.
+# the top a register and its wire come before every input. The scan_out pins, which the top wires straight to its
+# own output pins, keep 15 ps, since flat timing counts their budget from the whole array's mean clock arrival.
 export TILE_GATE_SINKS := 16
 export TILE_CTS_MAX_SKEW := 20
 export TILE_CTS_MAX_SLEW := 50
@@ -77,8 +78,10 @@ export TILE_SETUP_MARGIN := 5
 export TILE_HOLD_MARGIN := 10
 export TILE_CHAIN_HOLD_MARGIN := 6
 export TILE_PORT_HOLD_MARGIN := 2
+export TILE_CHAIN_END_HOLD_MARGIN := 15
 TILE_REPAIR_CORNERS := SS FF
-TILE_MARGINS := $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_CHAIN_HOLD_MARGIN) $(TILE_PORT_HOLD_MARGIN)
+TILE_MARGINS := $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_CHAIN_HOLD_MARGIN) $(TILE_PORT_HOLD_MARGIN) \
+    $(TILE_CHAIN_END_HOLD_MARGIN)
 
 TILE_CTS_SCRIPTS := $(addprefix flow/tile/,setup.tcl cts.tcl clock_gates.tcl repair.tcl report.tcl \
     clock_report.tcl)

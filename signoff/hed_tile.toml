@@ -35,10 +35,26 @@ output_ns = [0.04, 0.640]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# In shift mode only the scan ports meet the tester, at half the 10 ns shift period. Every other port meets a
+# register of the top, which shifts on the same clock, and keeps the functional 40 ps.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.04, 5.0]
+output_ns = [0.04, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4

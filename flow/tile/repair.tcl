@@ -17,10 +17,21 @@ repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
 unset_path_exceptions -hold -to $scan_inputs
 
 # HOLD AT THE PORTS
-# Shift mode lets every port change as early as the mean clock arrival (0 ps against 40 in functional mode), and
-# its hold checks are those of functional mode. Port paths get a small margin only, because at the top a register
-# and its wire come before every input.
+# Only the scan ports meet the tester in shift mode: scan_in and scan_out pass straight between the top's pins and
+# the tile's chains, and may change as early as the mean clock arrival (0 ps against 40 in functional mode). Every
+# other port meets a register of the top in both modes, so the functional budget of 40 ps stands for it in shift
+# mode too. Port paths get a small margin only, because at the top a register and its wire come before every input.
 set shift_ports [at_mean_arrival clk]
-set_input_delay {*}$shift_ports -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$shift_ports -min 0 [all_outputs]
+set_input_delay {*}$shift_ports -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$shift_ports -min 0 [get_ports {scan_out[*]}]
 repair_timing -hold -hold_margin $::env(TILE_PORT_HOLD_MARGIN)
+
+# CHAIN ENDS
+# Each chain's last flip-flop drives a scan_out pin that the top wires straight to one of its own output pins. In
+# flat timing the output's budget counts from the mean arrival of every register in the array, which lies later than
+# the top's own, so the chain end keeps a larger margin than the other ports. Every other endpoint is set aside for
+# this round only.
+set other_ends [concat [all_registers -data_pins] [get_ports {hdr_out_* lmap_valid lmap_addr[*] qmap_valid qmap_addr[*]}]]
+set_false_path -hold -to $other_ends
+repair_timing -hold -hold_margin $::env(TILE_CHAIN_END_HOLD_MARGIN)
+unset_path_exceptions -hold -to $other_ends
