@@ -112,4 +112,25 @@ reset-x-bad: $(TEST_CELLS) $(TEST_TILE_NETLIST) $(TEST_TOP_NETLIST)
 	grep -q '^UNKNOWN cycle [0-9]* axi_phase' $(TEST)/$$run/sim.log; \
 	$(call verdict,$@,$$?,$$start)
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-bad reset-x-tile reset-x-top reset-x-bad
+# STATIC DROP REPORT
+# The tile's own run reads 0.70% at the workload's power, which is 0.875% at 1.25 times and over its 0.8%, while every
+# share of the top grid and every total is within its limit. The report must fail each tile on each rail for its own
+# share alone, and count the clock buffer named u_tile_0_clk_delay with the top's cells. The case's generate.py
+# writes its inputs.
+IR_BAD_CASE := tests/cases/ir_report_bad
+
+ir-report-bad:
+	@rm -rf $(TEST)/$@ && mkdir -p $(TEST)/$@
+	cp $(IR_BAD_CASE)/macros.json $(IR_BAD_CASE)/VDD.voltage.csv $(IR_BAD_CASE)/VSS.voltage.csv $(TEST)/$@/
+	if python3 scripts/ir_report.py report --dir $(TEST)/$@ --def $(IR_BAD_CASE)/hed_top.def \
+	    > $(TEST)/$@/report.log 2>&1; then \
+	    echo "the bad case passed" >&2; exit 1; fi
+	grep -E '^(tile grid|FAIL|IR DROP)' $(TEST)/$@/report.log
+	grep -q '^tile grid: 0.70% .*, 0.88% at 1.25 times$$' $(TEST)/$@/report.log || \
+	    { echo "the tile's own drop is not scaled" >&2; exit 1; }
+	tail -1 $(TEST)/$@/report.log | grep -q '^IR DROP FAIL: 16 limits missed in 18 rows$$' || \
+	    { echo "other rows or limits failed than expected" >&2; exit 1; }
+	[ "$$(grep -c '^FAIL u_tile_[0-7] V[DS][DS]: tile grid over$$' $(TEST)/$@/report.log)" -eq 16 ] || \
+	    { echo "not every tile failed on its own share" >&2; exit 1; }
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-bad reset-x-tile reset-x-top reset-x-bad ir-report-bad

@@ -112,29 +112,39 @@ def percent(volts):
 
 def report(args):
     macros = json.load(open(os.path.join(args.dir, "macros.json")))
-    power = json.load(open(os.path.join(args.dir, "power.json")))
+    # The tile's run gives its own drop at the workload's power. A static grid is linear in its current, so both
+    # shares are scaled alike before they meet the limits.
     tile_own = macros["tile_own_pct"]
+    tile_scaled = SCALE * tile_own if tile_own is not None else None
     lines = []
-    lines.append(f"Static drop at {SCALE} times the peak power, SS, {SUPPLY} V")
-    lines.append(f"tiles: {macros['macro_mw']['hed_tile']:.2f} mW each, from {macros['tile_origin']}")
+    lines.append(f"Static drop at {SCALE} times the peak workload's power, SS, {SUPPLY} V")
+    lines.append(f"tiles: {macros['macro_mw']['hed_tile']:.2f} mW each at the workload, from {macros['tile_origin']}")
     lines.append("SRAMs: " + ", ".join(f"{name} {value} mW" for name, value in SRAM_MW.items())
                  + " (the specification's figures, so every drop below is an estimate)")
-    cells_mw = macros["cells_mw"] if macros["cells_mw"] is not None else power_of_cells(power)
+    cells_mw = macros["cells_mw"]
+    if cells_mw is None:
+        cells_mw = power_of_cells(json.load(open(os.path.join(args.dir, "power.json"))))
     lines.append(f"top cells: {cells_mw:.2f} mW, from {macros['cells_origin']}")
     if tile_own is None:
         lines.append("tile grid: no figure until the tile's own sign-off run has one")
+    else:
+        lines.append(f"tile grid: {tile_own:.2f}% at the workload's power in the tile's own sign-off run, "
+                     f"{tile_scaled:.2f}% at {SCALE} times")
     lines.append("")
-    lines.append(f"{'instance':12} {'rail':4} {'top grid':>9} {'tile grid':>9} {'total':>7}  limits {TOP_LIMIT}% top,"
-                 f" {TILE_LIMIT}% tile, {TOTAL_LIMIT}% total")
+    lines.append(f"Drop in % of the supply at {SCALE} times the power, against {TOP_LIMIT}% for the top grid,"
+                 f" {TILE_LIMIT}% for the tile grid and {TOTAL_LIMIT}% in all")
+    scaled = f"x{SCALE:g}"
+    lines.append(f"{'instance':12} {'rail':4} {'top grid ' + scaled:>16} {'tile grid ' + scaled:>16}"
+                 f" {'total ' + scaled:>12}")
     failed = []
+    rows = 0
     for net in ("VDD", "VSS"):
-        rows = read_voltages(os.path.join(args.dir, f"{net}.voltage.csv"))
-        worst = drops(rows, net)
+        worst = drops(read_voltages(os.path.join(args.dir, f"{net}.voltage.csv")), net)
         tiles = sorted(name for name in worst if TILE_INSTANCE.fullmatch(name))
         top = max((value for name, value in worst.items() if not TILE_INSTANCE.fullmatch(name)), default=0.0)
         for name in tiles + ["top"]:
             grid = percent(SCALE * (top if name == "top" else worst[name]))
-            own = tile_own if name != "top" else None
+            own = tile_scaled if name != "top" else None
             total = grid + (own or 0.0)
             verdict = []
             if grid > TOP_LIMIT:
@@ -143,9 +153,10 @@ def report(args):
                 verdict.append("tile grid over")
             if total > TOTAL_LIMIT:
                 verdict.append("total over")
-            failed += [f"{name} {net}: {text}" for text in verdict]
-            own_text = f"{own:8.2f}%" if own is not None else "       -"
-            lines.append(f"{name:12} {net:4} {grid:8.2f}% {own_text} {total:6.2f}%  {', '.join(verdict) or 'within'}")
+            rows += 1
+            failed += [f"FAIL {name} {net}: {text}" for text in verdict]
+            own_text = f"{own:15.2f}%" if own is not None else f"{'-':>16}"
+            lines.append(f"{name:12} {net:4} {grid:15.2f}% {own_text} {total:11.2f}%  {', '.join(verdict) or 'within'}")
     lines.append("")
     lines.append("Tracks by layer: across the die, taken by the grid, and filled by signal wire on average")
     design = tracks.Design(args.def_file)
@@ -153,13 +164,16 @@ def report(args):
     for layer, way, count, grid, signals, _ in tracks.layer_table(design):
         lines.append(f"{layer:6} {way:10} {count:7d} {grid:6d} {100.0 * grid / count:6.1f}% {signals:8.1f}"
                      f" {100.0 * signals / count:8.1f}%")
+    lines.append("")
+    lines += failed
+    if failed:
+        lines.append(f"IR DROP FAIL: {len(failed)} limits missed in {rows} rows")
+    else:
+        lines.append(f"IR DROP PASS: {rows} rows within the limits")
     text = "\n".join(lines) + "\n"
     open(os.path.join(args.dir, "ir_report.txt"), "w").write(text)
     print(text, end="")
-    if failed:
-        print("over the limits: " + "; ".join(failed))
-        return 1
-    return 0
+    return 1 if failed else 0
 
 
 def power_of_cells(power):
