@@ -145,18 +145,35 @@ $(TILE_VIEWS) &: $(TILE)/views.stamp
 	done
 
 # TILE EQUIVALENCE
-# The last netlist of the flow against the RTL. Scan shift is held off, and the scan outputs, which the RTL ties
-# low, are left out of both sides.
+# A netlist of the flow against the RTL: the placed one, which continuous integration reaches, and the final one.
+# Scan shift is held off, and the scan outputs, which the RTL ties low, are left out of both sides. The final check
+# is the proof behind the constraints' false paths to the SI pins: with scan_en low the routed tile does exactly what
+# the RTL does, so no SI pin is ever sampled in functional mode. It starts both sides from a reset of four cycles,
+# since the tree's copies of each clock gate leave registers that no other relation pairs.
 TILE_LAST_NETLIST := $(TILE)/3_place.v
+
+$(TILE)/ref.stamp: FORCE
+	@$(call stamp,$@,$(TILE_RTL),$(TOOL_VERSIONS))
+
+$(TILE)/ref/hed_tile.ref.v: $(TILE)/ref.stamp
+	$(call reference,hed_tile,$(TILE_RTL),$(SS_LIBS),$@,scan_out)
 
 $(TILE)/eq.stamp: FORCE | $(TILE_LAST_NETLIST)
 	@$(call stamp,$@,$(TILE_LAST_NETLIST) $(TILE_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
 
-$(TILE)/eq/equivalent: $(TILE)/eq.stamp
+$(TILE)/eq/equivalent: $(TILE)/eq.stamp $(TILE)/ref/hed_tile.ref.v
 	rm -f $@
-	$(call reference,hed_tile,$(TILE_RTL),$(SS_LIBS),$(TILE)/ref/hed_tile.ref.v,scan_out)
 	$(call equivalence,hed_tile,$(TILE)/ref/hed_tile.ref.v,$(TILE_LAST_NETLIST),$(TILE)/stages,$(SS_LIBS),\
 	    clk,scan_en=0,scan_out,$(TILE)/eq)
+	touch $@
+
+$(TILE)/eq_final.stamp: FORCE | $(TILE)/6_final.v
+	@$(call stamp,$@,$(TILE)/6_final.v $(TILE_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
+
+$(TILE)/eq_final/equivalent: $(TILE)/eq_final.stamp $(TILE)/ref/hed_tile.ref.v
+	rm -f $@
+	$(call equivalence,hed_tile,$(TILE)/ref/hed_tile.ref.v,$(TILE)/6_final.v,$(TILE)/stages,$(SS_LIBS),\
+	    clk,scan_en=0,scan_out,$(TILE)/eq_final,rst_n=0,4)
 	touch $@
 
 # THREE THREADS
@@ -266,13 +283,14 @@ gds-tile: $(TILE)/6_final.gds
 views-tile: $(TILE_VIEWS)
 handoff-tile: $(TILE_VIEWS) $(TILE)/6_final.gds
 eq-tile: $(TILE)/eq/equivalent
+eq-final-tile: $(TILE)/eq_final/equivalent
 count-tile: $(TILE)/reports/cell_counts.txt
 
 clean-tile:
 	rm -rf $(TILE) $(THREADS3)
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile handoff-tile signoff-tile \
-    eq-tile count-tile early-tile picture-tile picture-tile-routed clean-tile check-floorplan-tile \
+    eq-tile eq-final-tile count-tile early-tile picture-tile picture-tile-routed clean-tile check-floorplan-tile \
     check-floorplan-bad sim-threads3 test-model bench bench-top bench-tile mutants-top mutants-tile \
     netlist-checks-placed layouts checks all
 
@@ -300,7 +318,7 @@ all: layouts
 
 layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
 
-checks: $(NETLIST_CHECKS) targets targets-bad flat-timing flat-timing-bad
+checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad
 
 # CONTINUOUS INTEGRATION
 # Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
@@ -309,7 +327,7 @@ checks: $(NETLIST_CHECKS) targets targets-bad flat-timing flat-timing-bad
 CI_DIR := $(BUILD)/ci
 CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed
 CI_TOP_STEPS := bench-top test-model mutants-top
-CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad mutants-tile
+CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad mutants-tile
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -326,4 +344,25 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-.PHONY: all ci
+# SIGN-OFF OF THE RELEASE
+# The whole sign-off of the tile and then the top, then the array's flat timing, the per-instance drop report, the
+# final netlists' equivalence and the project's own checks. Each step runs even when another fails, and every verdict
+# is printed and kept in build/signoff/verdicts.txt.
+SIGNOFF_STEPS := signoff-tile signoff-top flat-timing ir-top eq-final-tile eq-final-top scan-shift-tile scan-shift-top \
+    reset-x-tile reset-x-top targets
+
+signoff:
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/step-$$step.log 2>&1; then result=pass; \
+	    else result=fail; fi; \
+	    echo "$$result $$step: $$(grep -v '^make' $(BUILD)/signoff/step-$$step.log | tail -1)" \
+	        | tee -a $(BUILD)/signoff/verdicts.txt; \
+	done
+	@! grep -q '^fail' $(BUILD)/signoff/verdicts.txt
+
+# VIEWS FOR HAND-OFF
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for both levels.
+views: handoff-tile handoff-top
+
+.PHONY: all ci signoff views

@@ -68,7 +68,9 @@ set_false_path -to [get_ports scan_out*]
 # scan_en holds every scan flip-flop on its D input here, so no SI pin is
 # ever sampled. The chains were stitched by place, across clk and axi_clk and
 # across clock gates, and their links are timed in shift mode, where every
-# flip-flop takes the one clock.
+# flip-flop takes the one clock. The proof is the equivalence check of the
+# final netlist against the RTL with scan_en and scan_mode held low (make
+# eq-final-top), in which no SI pin can reach a register or output.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
 set_false_path -to $scan_data_pins
 

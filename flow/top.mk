@@ -86,9 +86,9 @@ $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.spef $(TOP)/5_route.sdc &: 
 	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/route_summary.txt; exit $$status
 
 # TOP ECO
-# Two rounds on the routed database, each routing its touched nets again. The first takes the shift constraints:
-# slew and load repair, the clock leaves that are too slow, and hold in shift mode. The second takes the functional
-# constraints and repairs setup, then hold, on the extracted wires. It comes last because the first round's repairs
+# Three rounds on the routed database, each routing its touched nets again. The first takes the shift constraints:
+# slew and load repair, the clock leaves that are too slow, and hold in shift mode. The second and third take the
+# functional constraints and repair setup, then hold, on the extracted wires. It comes last because the first round's repairs
 # know nothing of functional setup.
 TOP_ECO_SCRIPTS := $(addprefix flow/top/,setup.tcl eco.tcl) $(TOP_HOOKS)
 
@@ -106,9 +106,20 @@ $(TOP)/eco.stamp: FORCE | $(TOP)/5_2_shift.odb
 	@$(call stamp,$@,$(TOP)/5_2_shift.def $(TOP)/5_2_shift.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
 	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
 
-# The hand-off SDC stays the functional one that the routing session resolved.
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco.stamp
+$(TOP)/5_3_setup.odb $(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef &: $(TOP)/eco.stamp
 	TOP_DB=$(TOP)/5_2_shift.odb TOP_CORNERS="SS FF" TOP_ECO_STEP=setup TOP_ECO_SPEF=$(TOP)/5_2_shift.spef \
+	    TOP_ECO_RESULT=5_3_setup $(call layout,flow/top/eco.tcl,$(TOP)/logs/5_3_setup.log); status=$$?; \
+	    tail -6 $(TOP)/logs/5_3_setup.log; exit $$status
+
+# A second functional round starts from the first one's extracted wires, which the global routes of the first
+# round's repairs misjudged.
+$(TOP)/eco_2.stamp: FORCE | $(TOP)/5_3_setup.odb
+	@$(call stamp,$@,$(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
+	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
+
+# The hand-off SDC stays the functional one that the routing session resolved.
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_2.stamp
+	TOP_DB=$(TOP)/5_3_setup.odb TOP_CORNERS="SS FF" TOP_ECO_STEP=setup TOP_ECO_SPEF=$(TOP)/5_3_setup.spef \
 	    TOP_ECO_RESULT=6_final $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
 	    tail -6 $(TOP)/logs/6_eco.log; cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 
@@ -180,12 +191,32 @@ $(TOP_IR)/ir_report.txt: $(TOP)/ir.stamp
 	    $(call layout,flow/top/ir.tcl,$(TOP)/logs/8_ir.log)
 	python3 scripts/ir_report.py report --dir $(TOP_IR) --def $(TOP)/6_final.def
 
+# TOP EQUIVALENCE
+# The final netlist against the RTL, with the tiles and SRAMs as boxes at their pins, scan shift and test mode held
+# off, and the scan outputs left out of both sides. It is the proof behind the functional constraints' false paths
+# to the SI pins: with scan_en low the routed top does exactly what the RTL does, so no SI pin is ever sampled.
+# Both sides start from eight cycles of both resets, which pass the synchronizers and the tiles' reset registers.
+$(TOP)/ref.stamp: FORCE
+	@$(call stamp,$@,$(TOP_RTL) $(TILE_LIB),$(TOOL_VERSIONS))
+
+$(TOP)/ref/hed_top.ref.v: $(TOP)/ref.stamp
+	$(call reference,hed_top,$(TOP_RTL),$(SS_LIBS) $(TOP_MACRO_LIBS),$@,scan_out)
+
+$(TOP)/eq_final.stamp: FORCE | $(TOP)/6_final.v
+	@$(call stamp,$@,$(TOP)/6_final.v $(TOP_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
+
+$(TOP)/eq_final/equivalent: $(TOP)/eq_final.stamp $(TOP)/ref/hed_top.ref.v
+	rm -f $@
+	$(call equivalence,hed_top,$(TOP)/ref/hed_top.ref.v,$(TOP)/6_final.v,$(TOP)/stages,$(SS_LIBS) $(TOP_MACRO_LIBS),\
+	    clk,scan_en=0 scan_mode=0,scan_out,$(TOP)/eq_final,rst_n=0 axi_rst_n=0,8)
+	touch $@
+
 # TOP SIGN-OFF
 # One whole sign-off run at a time on this machine, so each waits for the lock.
-SIGNOFF_LOCK := /var/cache/bernina-hed/signoff.lock
-
 signoff-top: $(TOP)/6_final.def $(TOP)/6_final.gds
-	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --out $(BUILD)/signoff/hed_top
+	mkdir -p $(BUILD)/signoff
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --out $(BUILD)/signoff/hed_top \
+	    > $(BUILD)/signoff/hed_top.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/hed_top.log; exit $$status
 
 # TOP CHECKS AND PICTURE
 # The feed points of the sign-off configuration must lie on this die's bumps.
@@ -209,6 +240,20 @@ picture-top-routed: $(TOP)/6_final.def
 	    PICTURE_LEFS="$(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
 
+# BUMP MAP
+# The lattice over the tiles and SRAMs, and each tile's offset from it, for the grid plan. The floorplan serves too:
+# make bump-map BUMP_MAP_DEF=build/top/2_floorplan.def
+BUMP_MAP_DEF := $(TOP)/6_final.def
+BUMP_MAP_PNG := doc/images/bump_map.png
+BUMP_MAP_RST := doc/bump_table.rst
+
+bump-map: $(BUMP_MAP_DEF)
+	mkdir -p $(dir $(BUMP_MAP_PNG))
+	python3 scripts/bump_map.py --def $< --lef $(TILE_LEF) \
+	    $(foreach sram,$(TOP_SRAMS),--lef $(PLATFORM_DIR)/lef/$(sram).lef) --png $(BUMP_MAP_PNG) --rst $(BUMP_MAP_RST)
+
+.PHONY: bump-map
+
 picture: picture-top
 
 # TOP TARGETS
@@ -224,6 +269,7 @@ gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
 handoff-top: $(TOP_VIEWS) $(TOP)/6_final.gds
 ir-top: $(TOP_IR)/ir_report.txt
+eq-final-top: $(TOP)/eq_final/equivalent
 
 clean-top:
 	rm -rf $(TOP)
@@ -232,4 +278,5 @@ TOP_ALL := picture-top early-top handoff-top ir-top picture-top-routed
 TOP_CI_STEPS := early-top
 
 .PHONY: synth-top floorplan-top place-top cts-top shift-hold-top route-top eco-shift-top eco-top gds-top views-top handoff-top ir-top signoff-top \
+    eq-final-top \
     picture-top-routed check-floorplan-top early-top picture-top picture clean-top
