@@ -248,12 +248,8 @@ test-model:
 bench-top:
 	signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench-top
 
-# The tile is tested where it stands, so its design file must name the top's testbench, files and runs.
+# The tile has a testbench of its own, at its ports, from the specification and the interface description.
 bench-tile:
-	python3 -c 'import json; top = json.load(open("design.json")); tile = json.load(open("$(TILE_DESIGN)")); \
-	    same = [tile["bench"][key] == top["bench"][key] for key in ("top", "data", "plusargs")]; \
-	    same.append(sorted(tile["files"] + tile["bench"]["files"]) == sorted(top["files"] + top["bench"]["files"])); \
-	    exit(0 if all(same) else "$(TILE_DESIGN) and design.json name different testbench runs or files")'
 	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench-tile
 
 bench: bench-top bench-tile

@@ -26,22 +26,10 @@
     "sync": true
   },
   "bench": {
-    "top": "hed_tb",
+    "top": "hed_tile_tb",
     "files": [
-      "rtl/hed_sync.sv",
-      "rtl/hed_reset_sync.sv",
-      "rtl/hed_clock_div.sv",
-      "rtl/hed_sram_ucode.sv",
-      "rtl/hed_sram_lmap.sv",
-      "rtl/hed_sram_qmap.sv",
-      "rtl/hed_dispatch.sv",
-      "rtl/hed_map_server.sv",
-      "rtl/hed_collector.sv",
-      "rtl/hed_axi_slave.sv",
-      "rtl/hed_mem_engine.sv",
-      "rtl/hed_top.sv",
       "tb/hed_tb_pkg.sv",
-      "tb/hed_tb.sv"
+      "tb/hed_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -49,18 +37,16 @@
       "tests/cases/directed_t3.hex"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
+      "+test=phases",
       "+test=gaps",
-      "+test=maps",
+      "+test=rmm",
       "+test=stack",
-      "+test=context",
-      "+test=axi",
-      "+test=starve",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both",
+      "+test=maps",
+      "+test=reset",
+      "+test=reset_random",
+      "+test=random",
       "+test=vectors",
       "+test=mix"
     ]

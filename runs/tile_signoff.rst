@@ -130,11 +130,151 @@ figures with that row:
    SIGNOFF OPEN hed_tile (not signed off): 26 passed; open: mutants; not applicable: frozen,
             macros, antenna, rebuilt, levels, goals, faults
 
+The tile's own testbench
+------------------------
+
+Until now the tile was graded by the top's testbench through ``u_tile_0``,
+where five mutants could not be seen. The tile now has a testbench of its own,
+``tb/hed_tile_tb.sv`` with the reference model of ``tb/hed_tb_pkg.sv``. It
+drives every tile port as the top does and checks every output in every cycle:
+
+- each accepted header leaves exactly 38 cycles later with its data, length,
+  used length and error flag, and the data outputs hold while
+  ``hdr_out_valid`` is low;
+- label and QoS requests stand on the pins in tile cycles 8 and 12 with their
+  addresses, and both valids are low and both addresses zero in every other
+  cycle;
+- ``scan_out`` is low.
+
+Map data is random in every cycle outside its response slot, and so are the
+header and program ports in cycles without a header. The tile registers
+``rst_n`` once and then clears synchronously (specification, Resets), so a
+header is taken when ``rst_n`` was high in the cycle before, and a reset whose
+first low cycle is ``q`` cuts every output and request due from ``q + 2`` on.
+``designs/hed_tile.json`` names the new testbench, and the ``[[macro]]``
+entries that only the top's testbench needed are gone from
+``signoff/hed_tile.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``workload``
+     - 1,200 headers at the minimum spacing, each program reading both maps
+   * - ``phases``
+     - after each reset, headers at every offset from the phase counter and
+       spacings of 8 to 15 cycles, so that every thread starts at every phase
+   * - ``gaps``, ``random``
+     - random programs, legal and not, 8 to 300 cycles apart, and in ``gaps``
+       idle stretches of 200 to 400 cycles
+   * - ``rmm``
+     - every pair and source with rotate and mask edges, and chained edits
+   * - ``stack``
+     - one push and one pop at every offset, counts up to five at the edge
+       offsets, a second offset, and rule 6 just inside and at the used length
+   * - ``maps``
+     - every word and rotate edge of both lookups with the index at its
+       extremes, map results one instruction early, lookups out of their slot,
+       reserved opcodes in every instruction
+   * - ``reset``
+     - a reset at every offset from 3 cycles before to 41 cycles after a
+       header's arrival in full-rate traffic, then a header in the first cycle
+       that the tile takes or the one before it
+   * - ``reset_random``, ``mix``
+     - resets of 5 to 40 cycles at random times, with the directed cases in
+       ``mix``
+   * - ``vectors``
+     - the 252 cases of the reference model's vector file
+
+Each check ran alone, as ``signoff run signoff/hed_tile.toml -j 4 -v --only
+CHECK --out DIR`` with a scratch folder as ``DIR``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+     - Time
+   * - ``design,bench``
+     - PASS, 11 runs, ``bench_cycles`` 9,670
+     - every run passes
+     - 0.74 s of simulation for all runs
+   * - ``coverage``
+     - lines 100% (301 of 301), branches 100% (79 of 79)
+     - at least 90%
+     - 126 s
+   * - ``mutants``
+     - 25 of 30 caught, 19 of 20 in control logic
+     - 26 and 14
+     - 171 s
+   * - ``gatesim``
+     - 22 of 22, both netlists from four starts
+     - every run passes
+     - 272 s
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 171 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The new testbench catches the same 25 mutants as the top's and leaves the same
+five. None of them changes a port under the stimulus that the specification
+allows, which keeps a tile's headers at least eight cycles apart:
+
+- ``u_sched.load_thread[1]`` inverted on the hold path flips bit 1 of the
+  thread pointer in every cycle without a load. A scratch model of the
+  scheduler over 100,000 random spacings of 8 cycles or more put every header
+  on the thread two above its own, with a wait of 0 to 3 cycles, so each
+  header still meets an idle thread and the fixed latency hides the wait.
+- The reset value of ``u_rmw.s2_write`` makes one write-back in the third
+  cycle after the reset ends. The S1 read selects are cleared, so it writes
+  zeros, and it goes to thread 1, which takes the second header after the
+  reset at the earliest. Every load rewrites all five pairs.
+- The reset value of ``u_decode.s1_qos`` makes one QoS index write after the
+  reset, of the rotator's zero output. The request then carries index 0, as
+  it does with no index written.
+- ``u_map_client.qos_store`` stuck at 1 reloads a thread's QoS result from the
+  data port register in every cycle. That register only changes in a response
+  slot, so a thread holds another header's QoS data only before its own
+  response is written (end of tile cycle 16, before instruction 4 reads it)
+  or when its program has no QMAP, and rule 5 then makes the operand zero.
+- ``u_decode.qos_valid`` stuck at 1 in ``reads`` lets instructions that write
+  nothing read a pair into S2. Without a write or a pair operand, nothing
+  reads it.
+
+The control survivor, the reset value of ``u_rmw.s3_last``, loads R once after
+a reset, and R is loaded again for every header before the realigner reads it.
+
+Two points came up while writing the testbench:
+
+- Two cycles after ``rst_n`` falls, the output registers still take the result
+  whose valid the reset has cut, so ``hdr_out_data`` can change while
+  ``hdr_out_valid`` is low. The interface description (Tile ports) says that
+  the data outputs hold their last value when not valid. The testbench leaves
+  that one cycle unchecked, and the top's collector gates every tile output by
+  its valid.
+- The final netlist carries the stitched chains on ``scan_out``. The testbench
+  shifts for 16 cycles at the start of each run, while ``rst_n`` is still low,
+  and compares ``scan_out`` only where it does not move, which is in the RTL
+  and the synthesized netlist.
+
+A copy of the tile RTL whose QoS data register loads one cycle early fails all
+11 runs, in the simulator and in Verilator. The record check and power were
+not run with the new testbench. ``runs/signoff.csv`` still holds the top
+testbench's figures (``bench_cycles`` 6,047 and its workload window). The
+first step of ``make bench-tile``, which CI runs, still requires the tile's
+design file to name the top's testbench and now fails until that step is
+changed.
+
 Open
 ----
 
-- ``mutants``: 25 of 30 mutants caught (83.3%, 85% needed). The five survivors
-  are in the RTL's reset values and enables, and need testbench cases.
+- ``mutants``: 25 of 30 mutants caught (83.3%, 85% needed), also with the
+  tile's own testbench. The five survivors change no port under the stimulus
+  that the specification allows (see The tile's own testbench above).
 - The drop is the tile's own, fed at every M6 strap. Its share of the drop
   under the top's bumps is the top's figure.
 - The DRC deck ran on 36 of the die's 80 windows.

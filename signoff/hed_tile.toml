@@ -14,18 +14,6 @@ synth = "build/tile/1_synth.v"
 def = "build/tile/6_final.def"
 gds = "build/tile/6_final.gds"
 
-# The tile is tested where it stands, by the top's testbench, whose RTL holds the three SRAMs. The kit ships no
-# simulation model of the smallest.
-[[macro]]
-name = "fakeram7_256x256"
-
-[[macro]]
-name = "fakeram7_2048x39"
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["sim/fakeram7_64x28.v"]
-
 # Port budgets of the tile: the top owns the wire, so every port gets 640 ps outside the tile in functional mode.
 [[timing.port]]
 name = "*"
