@@ -9,7 +9,6 @@
     "rtl/hed_sram_lmap.sv",
     "rtl/hed_sram_qmap.sv",
     "rtl/hed_dispatch.sv",
-    "rtl/hed_broadcast.sv",
     "rtl/hed_map_server.sv",
     "rtl/hed_collector.sv",
     "rtl/hed_axi_slave.sv",

@@ -127,7 +127,7 @@ Header flow
 
 A header is accepted in every cycle in which ``hdr_in_valid`` is high and the
 core is out of reset. There is no backpressure. Each accepted header leaves on
-``hdr_out_*`` exactly ``L + 6`` cycles later (44 with four threads, 35 with
+``hdr_out_*`` exactly ``L + 4`` cycles later (42 with four threads, 33 with
 three), for a valid and an erroneous program alike, in the order of arrival.
 ``hdr_out_valid`` is low in every other cycle, and ``hdr_out_data``,
 ``hdr_out_len``, ``hdr_out_used`` and ``hdr_out_error`` are zero when
@@ -227,15 +227,15 @@ cycle ``r`` the first cycle at the new level, the ports behave as below.
    * - Event
      - Outcome
    * - ``rst_n`` low from cycle ``r``
-     - Headers in cycles ``r`` to ``r+2`` are accepted and then lost. From
-       ``r+3`` on, headers are dropped. ``hdr_out_valid`` may be high in
-       cycles ``r`` to ``r+3``, with correct data, and is low from ``r+4``
+     - Headers in cycles ``r`` and ``r+1`` are accepted and then lost. From
+       ``r+2`` on, headers are dropped. ``hdr_out_valid`` may be high in
+       cycles ``r`` to ``r+2``, with correct data, and is low from ``r+3``
        until headers accepted after the reset leave. The AXI port keeps its
        clock and takes no new transfer. An access already handed to the
        engine and not yet performed ends with SLVERR and no effect. A
        response already raised stays until its handshake.
    * - ``rst_n`` high from cycle ``r``
-     - Headers are accepted from cycle ``r+3`` on. The first goes to
+     - Headers are accepted from cycle ``r+2`` on. The first goes to
        ``u_tile_0`` and its thread 0. The header counters read zero.
    * - ``axi_rst_n`` low from cycle ``r``
      - From cycle ``r+3`` on, every AXI ready and valid output is low, a
@@ -247,11 +247,6 @@ cycle ``r`` the first cycle at the new level, the ports behave as below.
    * - both
      - Both of the above. The AXI port takes a transfer at the first
        ``axi_clk`` edge at which neither synchronized reset is asserted.
-
-The header input follows the core reset one cycle later than the AXI port and
-the header counters do, because the dispatcher registers the synchronized reset
-once more. A header in cycle ``r+2`` after the release is therefore dropped,
-although the AXI port and the counters are out of reset in that cycle.
 
 Every accepted access, staging and register accesses included, is handed to
 the engine. A core reset ends each one that is not yet performed with SLVERR.

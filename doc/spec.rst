@@ -4,11 +4,9 @@ Header editor array specification
 The header editor array edits the first 64 bytes of every packet of one 800G
 port. It has two levels. ``hed_tile`` is a hardened edit tile, placed eight
 times as ``u_tile_0`` to ``u_tile_7``. ``hed_top`` holds the dispatcher, the
-two broadcast registers (``u_broadcast_south`` for tiles 0 to 3 and
-``u_broadcast_north`` for tiles 4 to 7), the microcode store, the label and QoS
-maps, the output collector, the AXI4-Lite port and the clock divider. The kit
-is ASAP7. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also
-at FF.
+microcode store, the label and QoS maps, the output collector, the AXI4-Lite
+port and the clock divider. The kit is ASAP7. Timing is signed off at SS
+(0.63 V, 100 C) with 5% OCV, and hold also at FF.
 
 Ports, registers and the order of events at the ports are given in the
 interface description (doc/interface.rst is its file). This document gives the
@@ -214,55 +212,18 @@ A value on a port in cycle ``n`` is captured at the end of cycle ``n``.
    * - 2
      - program word and header captured in the dispatch register with a one-hot tile select
    * - 3
-     - captured by the broadcast register of the half that holds the selected tile
-   * - 4
      - on the selected tile's west and south pins (tile cycle 0)
+   * - 3 + L
+     - edited header on that tile's east pins, captured by the collector register
    * - 4 + L
-     - edited header on that tile's east pins, captured by its half's collector register
-   * - 5 + L
-     - the two halves joined and captured by the collector's output register
-   * - 6 + L
      - on ``hdr_out_*``
 
 The dispatcher gives the ``n``-th valid header after the core reset to tile
-``n mod 8``. Cycles without ``hdr_in_valid`` are not counted. Every tile gets
-its header one cycle after the dispatch register, whichever half it is in, so
-the tiles' map requests keep the order and spacing of the headers. Each half's
-broadcast register loads the header and program only when one of its four
-tiles is selected, and it passes its four selects on unchanged.
-
-Tile latency is fixed, so headers leave in the order and spacing in which they
-came and at most one tile output is valid in any cycle. The collector merges
-each half of the column in a register of its own. Tiles 0 to 3 form the south
-half and tiles 4 to 7 the north half. A half ORs its four tiles' outputs, each
-gated by its own valid, into its data, length, used and error registers, and
-sets its half valid when one of the four is valid. The join ORs the two halves,
-each gated by its half valid, into the output register. The top latency is
-``L + 6``: 44 cycles with four threads and 35 with three.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Bits
-     - Loads
-   * - ``south_data``, ``south_len``, ``south_used``, ``south_error``
-     - 512, 7, 7, 1
-     - when one of tiles 0 to 3 is valid (clock-gated)
-   * - ``south_valid_data[7:0]``, ``south_valid_fields``
-     - 9 copies of one bit
-     - every cycle, cleared by the core reset
-   * - ``north_*``
-     - the same
-     - the same, for tiles 4 to 7
-   * - ``hdr_out_*``, ``header_sent``
-     - 529
-     - every cycle
-
-Copy ``g`` of a half valid gates data bits ``64g+63`` to ``64g`` in the join,
-and ``*_valid_fields`` gates the length, used and error bits and sets
-``hdr_out_valid``. No copy drives more than about 70 gates. The copies are
-equal by design, and synthesis must keep each of them under its own name.
+``n mod 8``. Cycles without ``hdr_in_valid`` are not counted. Tile latency is
+fixed, so headers leave in the order and spacing in which they came, at most one
+tile output is valid in any cycle, and the collector ORs the tile outputs, each
+gated by its own valid. The top latency is ``L + 4``: 42 cycles with four
+threads and 33 with three.
 
 Tile threads and the RMW loop
 -----------------------------
@@ -428,10 +389,7 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are asynchronous, active low. Each is synchronized
 on ``clk`` by two flip-flops in the top and then used as a synchronous reset.
 The core reset reaches the tiles through one fan-out register in the top and the
-tile's own input register. The dispatcher takes it through a register of its
-own beside its input register, so it enters and leaves reset one cycle after
-the synchronized reset. The other blocks of the top take the synchronized reset
-directly.
+tile's own input register.
 
 .. list-table::
    :header-rows: 1
@@ -440,27 +398,16 @@ directly.
      - Clears
      - Minimum length
    * - ``rst_n``
-     - input, delay and dispatch valid bits and the dispatch counter (through
-       the dispatcher's reset register), the tiles' valid, phase, thread and
-       context state, the collector's half valids, the map request registers,
-       the header counters, the memory engine's pending access (which then
-       ends with SLVERR)
+     - input, delay and dispatch valid bits, the dispatch counter, the tiles'
+       valid, phase, thread and context state, the collector valid, the map
+       request registers, the header counters, the memory engine's pending
+       access (which then ends with SLVERR)
      - 5 ``clk`` cycles: synchronizer 2, fan-out and tile registers 2, clear 1
    * - ``axi_rst_n``
      - the AXI registers, the divider phase, ``axi_phase``, the engine's access
        that is not yet performed (dropped, with no response)
      - 3 ``axi_clk`` cycles (6 ``clk`` cycles): synchronizer 2, clear 1, rounded
        up to whole ``axi_clk`` cycles
-
-The dispatcher's reset register is one stage against the two of the tiles'
-path, so it does not lengthen the core reset. The broadcast registers and the
-collector's data and output registers have no reset. A select that passes the
-broadcast register as the reset arrives reaches its tile in the tile's first
-reset cycle and is dropped there. Once the half valids are clear, the join
-gives zero, so the output register is clear one cycle later. The half valids
-are cleared by the synchronized reset two cycles before the tiles clear their
-output valids. Any reset of 3 cycles or more covers that gap, so a tile output
-left over from before the reset is never taken after the release.
 
 The SRAM contents and the staging registers survive both resets. The AXI port
 accepts no transfer while either domain is in reset. The core reset never
@@ -481,11 +428,9 @@ first global placement, so the RTL ties ``scan_out`` low.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``hed_clock_gate``. The tile
 gates each context pair by thread and pair, each program buffer by thread, the
-input port registers, R and the output port register by their load enables.
-The top gates the dispatcher's input, delay and dispatch registers, the two
-broadcast registers, the collector's two half registers, the map return
-registers and the staging registers by their load enables. The SRAMs sit behind
-``hed_sram_*`` wrappers and the reset synchronizers behind ``hed_sync``.
+input port registers, R and the output port register by their load enables. The
+SRAMs sit behind ``hed_sram_*`` wrappers and the reset synchronizers behind
+``hed_sync``.
 
 Floorplan
 ---------
@@ -498,16 +443,14 @@ west edge, the context pairs bit-sliced in bands with the rotator and merge
 between them, R, the realigner and the output port registers at the east edge.
 Signals and grid use M1 to M6.
 
-Top: 160.0 x 862.9 um. The tiles stand in one column in R0, with 12 um channels
-between them and a 12 um channel under tile 0, so the tile pitch is 107.7 um. A
-60 um west spine holds the input, delay and dispatch registers, the three SRAMs
-stacked at mid-height and mirrored so that their pins face the column, the map
-registers and the AXI block. The broadcast register of each half lies in that
-half's stretch of the west spine, between the dispatch register and its four
-tiles. A 20 um east spine holds the collector. Each half's OR chain ends in its
-half register within that half's stretch of the spine, and the join and the
-output register sit at mid-height. Signals use up to M7, which runs north to
-south. West-east links use the channels. M8 and M9 carry power only.
+Top: 160.0 x 862.9 um. The tiles stand in one column in R0, with 12 um
+channels between them and a 12 um channel under tile 0, so the tile pitch is
+107.7 um. A 60 um west spine holds the input, delay and dispatch registers, the
+three SRAMs stacked at mid-height and mirrored so that their pins face the
+column, the map registers and the AXI block. A 20 um east spine holds the
+collector, whose OR chain runs from both ends to the output register at
+mid-height. Signals use up to M7, which runs north to south. West-east links
+use the channels. M8 and M9 carry power only.
 
 Boundary budgets
 ----------------

@@ -121,11 +121,11 @@ def _lookup(table, index):
 
 # SCHEDULE
 # Tile cycles count from the header on the tile pins, top cycles from the
-# header on hdr_in_*. Tile cycle 0 is top cycle 4. The map SRAMs are read in
-# top cycles 13 (label) and 17 (QoS) with four threads, 12 and 15 with three.
+# header on hdr_in_*. Tile cycle 0 is top cycle 3. The map SRAMs are read in
+# top cycles 12 (label) and 16 (QoS) with four threads, 11 and 14 with three.
 
 MICROCODE_READ_CYCLE = 1
-TILE_START_CYCLE = 4
+TILE_START_CYCLE = 3
 ACCESS_LIMIT = 1024
 
 
@@ -134,7 +134,7 @@ def tile_latency(threads):
 
 
 def array_latency(threads):
-    return tile_latency(threads) + 6
+    return tile_latency(threads) + 4
 
 
 def index_written_cycle(name, threads):

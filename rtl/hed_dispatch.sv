@@ -20,7 +20,6 @@ module hed_dispatch (
   output logic [255:0] ucode_read_data
 );
 
-  logic         local_reset;
   logic         input_valid;
   logic         input_clock;
   logic [7:0]   input_program;
@@ -37,15 +36,8 @@ module hed_dispatch (
   logic [7:0]   ram_address;
 
   // INPUT REGISTER
-  // The core reset is registered once here, beside the input register, so that its long wire from the
-  // synchronizer ends in one flip-flop. The dispatcher then enters and leaves reset one cycle after the
-  // synchronized reset does.
   always_ff @(posedge clk) begin
-    local_reset <= reset;
-  end
-
-  always_ff @(posedge clk) begin
-    input_valid <= hdr_in_valid & !local_reset;
+    input_valid <= hdr_in_valid & !reset;
   end
 
   hed_clock_gate u_input_gate (
@@ -77,7 +69,7 @@ module hed_dispatch (
 
   // DELAY REGISTER
   always_ff @(posedge clk) begin
-    delay_valid <= input_valid & !local_reset;
+    delay_valid <= input_valid & !reset;
   end
 
   hed_clock_gate u_delay_gate (
@@ -93,7 +85,7 @@ module hed_dispatch (
 
   // DISPATCH REGISTER
   always_ff @(posedge clk) begin
-    if (local_reset) begin
+    if (reset) begin
       dispatch_count <= '0;
     end else if (delay_valid) begin
       dispatch_count <= dispatch_count + 3'd1;
@@ -102,7 +94,7 @@ module hed_dispatch (
 
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < 8; tile++) begin
-      tile_valid[tile] <= delay_valid & !local_reset & (dispatch_count == 3'(tile));
+      tile_valid[tile] <= delay_valid & !reset & (dispatch_count == 3'(tile));
     end
   end
 

@@ -1,4 +1,4 @@
-// Header editor array top: dispatcher and broadcast, maps, memory port, collector and the eight edit tiles.
+// Header editor array top: dispatcher, maps, memory port, collector and the eight edit tiles.
 module hed_top (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,15 +40,9 @@ module hed_top (
   logic                axi_clk;
   logic [7:0]          tile_rst_n;
 
-  logic [7:0]          dispatch_valid;
-  logic [511:0]        dispatch_data;
-  logic [255:0]        dispatch_program;
-
   logic [7:0]          tile_in_valid;
-  logic [511:0]        south_data;
-  logic [255:0]        south_program;
-  logic [511:0]        north_data;
-  logic [255:0]        north_program;
+  logic [511:0]        tile_in_data;
+  logic [255:0]        tile_program;
 
   logic [7:0]          tile_lmap_valid;
   logic [7:0][10:0]    tile_lmap_addr;
@@ -138,39 +132,15 @@ module hed_top (
     .hdr_in_valid      (hdr_in_valid),
     .hdr_in_prog       (hdr_in_prog),
     .hdr_in_data       (hdr_in_data),
-    .tile_valid        (dispatch_valid),
-    .tile_data         (dispatch_data),
-    .tile_program      (dispatch_program),
+    .tile_valid        (tile_in_valid),
+    .tile_data         (tile_in_data),
+    .tile_program      (tile_program),
     .header_accepted   (header_accepted),
     .engine_enable     (ucode_enable),
     .engine_write      (ucode_write),
     .engine_address    (ucode_address),
     .engine_write_data (ucode_write_data),
     .ucode_read_data   (ucode_read_data)
-  );
-
-  // BROADCAST
-  // One register stage per half of the column, tiles 0 to 3 to the south and 4 to 7 to the north.
-  hed_broadcast u_broadcast_south (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .dispatch_valid   (dispatch_valid[3:0]),
-    .dispatch_data    (dispatch_data),
-    .dispatch_program (dispatch_program),
-    .tile_valid       (tile_in_valid[3:0]),
-    .tile_data        (south_data),
-    .tile_program     (south_program)
-  );
-
-  hed_broadcast u_broadcast_north (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .dispatch_valid   (dispatch_valid[7:4]),
-    .dispatch_data    (dispatch_data),
-    .dispatch_program (dispatch_program),
-    .tile_valid       (tile_in_valid[7:4]),
-    .tile_data        (north_data),
-    .tile_program     (north_program)
   );
 
   // MAP SERVER
@@ -202,7 +172,6 @@ module hed_top (
   hed_collector u_collector (
     .clk           (clk),
     .reset         (core_reset),
-    .scan_en       (scan_en),
     .tile_valid    (tile_out_valid),
     .tile_data     (tile_out_data),
     .tile_len      (tile_out_len),
@@ -296,8 +265,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[0]),
     .hdr_in_valid  (tile_in_valid[0]),
-    .hdr_in_data   (south_data),
-    .prog_data     (south_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[0]),
     .lmap_addr     (tile_lmap_addr[0]),
     .lmap_data     (lmap_data),
@@ -318,8 +287,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[1]),
     .hdr_in_valid  (tile_in_valid[1]),
-    .hdr_in_data   (south_data),
-    .prog_data     (south_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[1]),
     .lmap_addr     (tile_lmap_addr[1]),
     .lmap_data     (lmap_data),
@@ -340,8 +309,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[2]),
     .hdr_in_valid  (tile_in_valid[2]),
-    .hdr_in_data   (south_data),
-    .prog_data     (south_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[2]),
     .lmap_addr     (tile_lmap_addr[2]),
     .lmap_data     (lmap_data),
@@ -362,8 +331,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[3]),
     .hdr_in_valid  (tile_in_valid[3]),
-    .hdr_in_data   (south_data),
-    .prog_data     (south_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[3]),
     .lmap_addr     (tile_lmap_addr[3]),
     .lmap_data     (lmap_data),
@@ -384,8 +353,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[4]),
     .hdr_in_valid  (tile_in_valid[4]),
-    .hdr_in_data   (north_data),
-    .prog_data     (north_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[4]),
     .lmap_addr     (tile_lmap_addr[4]),
     .lmap_data     (lmap_data),
@@ -406,8 +375,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[5]),
     .hdr_in_valid  (tile_in_valid[5]),
-    .hdr_in_data   (north_data),
-    .prog_data     (north_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[5]),
     .lmap_addr     (tile_lmap_addr[5]),
     .lmap_data     (lmap_data),
@@ -428,8 +397,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[6]),
     .hdr_in_valid  (tile_in_valid[6]),
-    .hdr_in_data   (north_data),
-    .prog_data     (north_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[6]),
     .lmap_addr     (tile_lmap_addr[6]),
     .lmap_data     (lmap_data),
@@ -450,8 +419,8 @@ module hed_top (
     .clk           (clk),
     .rst_n         (tile_rst_n[7]),
     .hdr_in_valid  (tile_in_valid[7]),
-    .hdr_in_data   (north_data),
-    .prog_data     (north_program),
+    .hdr_in_data   (tile_in_data),
+    .prog_data     (tile_program),
     .lmap_valid    (tile_lmap_valid[7]),
     .lmap_addr     (tile_lmap_addr[7]),
     .lmap_data     (lmap_data),

@@ -59,7 +59,7 @@ reason = "every response is OKAY (00) or SLVERR (10), so bit 0 of both responses
 [[crossing]]
 scheme = "static"
 from = ["u_tile_*.hdr_out_len", "u_tile_*.hdr_out_used"]
-to = ["u_collector.south_len", "u_collector.south_used", "u_collector.north_len", "u_collector.north_used"]
+to = ["u_collector.hdr_out_len", "u_collector.hdr_out_used"]
 reason = "bits 1:0 of hdr_out_len and hdr_out_used are tied low inside every tile, because both counts are multiples of 4"
 
 # In functional mode scan_en is held low, so the tiles never sample their scan inputs.

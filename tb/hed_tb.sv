@@ -368,7 +368,7 @@ module hed_tb;
 
   function automatic bit header_accepted(longint c);
     foreach (core_resets[i]) begin
-      if (c >= core_resets[i].assert_cycle && c <= core_resets[i].release_cycle + 2) return 0;
+      if (c >= core_resets[i].assert_cycle && c <= core_resets[i].release_cycle + 1) return 0;
     end
     return 1;
   endfunction
@@ -431,8 +431,8 @@ module hed_tb;
     due = c + latency;
     fate = FATE_OUT;
     foreach (core_resets[i]) begin
-      if (c >= core_resets[i].assert_cycle && c <= core_resets[i].release_cycle + 2) return FATE_GONE;
-      if (c < core_resets[i].assert_cycle && due >= core_resets[i].assert_cycle + 4) return FATE_GONE;
+      if (c >= core_resets[i].assert_cycle && c <= core_resets[i].release_cycle + 1) return FATE_GONE;
+      if (c < core_resets[i].assert_cycle && due >= core_resets[i].assert_cycle + 3) return FATE_GONE;
       if (c < core_resets[i].assert_cycle && due >= core_resets[i].assert_cycle) fate = FATE_MAYBE;
     end
     return fate;
@@ -2376,7 +2376,7 @@ module hed_tb;
     read_counters(25, 25);
 
     // A read held through the reset and a header in every cycle from r-1
-    // to r+4 after its release: those in r-1 to r+2 are dropped
+    // to r+3 after its release: those in r-1 to r+1 are dropped
     release_cycle = cycle + 6;
     fork
       core_reset(5);
@@ -2386,7 +2386,7 @@ module hed_tb;
       end
       begin
         wait_cycle(release_cycle - 2);
-        for (int i = 0; i < 6; i++) send(8'(programs[i]), make_header(programs[i]));
+        for (int i = 0; i < 5; i++) send(8'(programs[i]), make_header(programs[i]));
       end
     join
     if (core_resets[$].release_cycle != release_cycle) fail("bench: core reset released off its cycle");
@@ -2655,9 +2655,9 @@ module hed_tb;
     if (!$value$plusargs("threads=%d", threads)) threads = 4;
     if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
     else period_ns = 0.84;
-    latency = 9 * threads + 8;
-    label_read_offset = threads + 9;
-    qos_read_offset = 2 * threads + 9;
+    latency = 9 * threads + 6;
+    label_read_offset = threads + 8;
+    qos_read_offset = 2 * threads + 8;
     rng = new(seed);
     side_rng = new(seed + 1000);
     watchdog_cycles = 40000;
@@ -2751,15 +2751,12 @@ module hed_tb;
     join_none
 
     // Both resets from the start. The AXI reset ends a cycle after the core
-    // reset in about half the runs, so both phases of axi_clk are seen. The
-    // AXI outputs act on the reset from cycle 3 and the header outputs from
-    // cycle 4.
+    // reset in about half the runs, so both phases of axi_clk are seen.
     core_resets.push_back('{0, NEVER});
     axi_resets.push_back('{0, NEVER});
     wait_cycle(3);
-    check_axi = 1;
-    wait_cycle(4);
     check_outputs = 1;
+    check_axi = 1;
     wait_cycle(7);
     @(posedge clk);
     rst_n = 1'b1;

@@ -6,8 +6,7 @@ module reset_x_top_tb;
   localparam realtime PERIOD = 0.84ns;
   localparam int CORE_RESET_CYCLES = 5;
   localparam int AXI_RESET_CYCLES = 6;
-  localparam int SETTLE = 3;               // both resets act on the AXI ports from cycle r + 3
-  localparam int HEADER_SETTLE = 4;        // the core reset acts on hdr_out_* from cycle r + 4
+  localparam int SETTLE = 3;               // both resets act on the ports from cycle r + 3
   localparam int AXI_PHASE_FIRST = AXI_RESET_CYCLES + 3;
   localparam int LAST_CYCLE = 48;
 
@@ -84,14 +83,12 @@ module reset_x_top_tb;
         $display("START cycle 1: hdr_out_valid %b, hdr_out_error %b, axi_phase %b, s_axi_awready %b, s_axi_bvalid %b",
                  hdr_out_valid, hdr_out_error, axi_phase, s_axi_awready, s_axi_bvalid);
       end
-      if (cycle >= HEADER_SETTLE) begin
+      if (cycle >= SETTLE) begin
         log.known(cycle, "hdr_out_valid", hdr_out_valid, 1'b0);
         log.known(cycle, "hdr_out_error", hdr_out_error, 1'b0);
         log.known(cycle, "hdr_out_data", hdr_out_data, '0);
         log.known(cycle, "hdr_out_len", hdr_out_len, '0);
         log.known(cycle, "hdr_out_used", hdr_out_used, '0);
-      end
-      if (cycle >= SETTLE) begin
         log.known(cycle, "s_axi_awready", s_axi_awready, 1'b0);
         log.known(cycle, "s_axi_wready", s_axi_wready, 1'b0);
         log.known(cycle, "s_axi_bvalid", s_axi_bvalid, 1'b0);

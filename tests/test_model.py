@@ -413,8 +413,8 @@ def test_map_result_before_request_is_zero():
 def test_latency():
     assert hed.tile_latency(4) == 38
     assert hed.tile_latency(3) == 29
-    assert hed.array_latency(4) == 44
-    assert hed.array_latency(3) == 35
+    assert hed.array_latency(4) == 42
+    assert hed.array_latency(3) == 33
 
 
 def test_map_slots_four_threads():
@@ -422,8 +422,8 @@ def test_map_slots_four_threads():
     assert hed.map_request_cycle(hed.QOS, 4) == 12
     assert hed.map_result_cycle(hed.LABEL, 4) == 12
     assert hed.map_result_cycle(hed.QOS, 4) == 16
-    assert hed.map_read_cycle(hed.LABEL, 4) == 13
-    assert hed.map_read_cycle(hed.QOS, 4) == 17
+    assert hed.map_read_cycle(hed.LABEL, 4) == 12
+    assert hed.map_read_cycle(hed.QOS, 4) == 16
 
 
 def test_map_slots_three_threads():
@@ -431,8 +431,8 @@ def test_map_slots_three_threads():
     assert hed.map_request_cycle(hed.QOS, 3) == 10
     assert hed.map_result_cycle(hed.LABEL, 3) == 11
     assert hed.map_result_cycle(hed.QOS, 3) == 14
-    assert hed.map_read_cycle(hed.LABEL, 3) == 12
-    assert hed.map_read_cycle(hed.QOS, 3) == 15
+    assert hed.map_read_cycle(hed.LABEL, 3) == 11
+    assert hed.map_read_cycle(hed.QOS, 3) == 14
 
 
 def test_first_usable_instructions():
@@ -444,16 +444,16 @@ def test_first_usable_instructions():
 
 def test_sram_reads_of_a_header():
     both = assemble([lmap(1, 60), qmap(1, 56)])
-    assert hed.sram_reads(100, both, 4) == {"microcode": 101, "label": 113, "qos": 117}
-    assert hed.sram_reads(100, both, 3) == {"microcode": 101, "label": 112, "qos": 115}
+    assert hed.sram_reads(100, both, 4) == {"microcode": 101, "label": 112, "qos": 116}
+    assert hed.sram_reads(100, both, 3) == {"microcode": 101, "label": 111, "qos": 114}
     assert hed.sram_reads(100, assemble([nop(), lmap(1, 60)]), 4) == {"microcode": 101}
 
 
 def test_write_visibility():
-    assert hed.write_seen(112, 113)
-    assert not hed.write_seen(114, 113)
+    assert hed.write_seen(111, 112)
+    assert not hed.write_seen(113, 112)
     with pytest.raises(ValueError):
-        hed.write_seen(113, 113)
+        hed.write_seen(112, 112)
 
 
 def test_engine_waits_for_free_cycle():

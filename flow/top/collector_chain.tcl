@@ -1,16 +1,16 @@
 # COLLECTOR CHAINS
-# Synthesis builds each bit of a half register of the collector as a
-# balanced tree of AND-OR gates over the half's four tiles, whose gates can
-# only stand near the register. Each bit is rebuilt here as two short chains,
-# one gate beside each tile, that meet at a join gate ahead of the register:
-# tiles 0 and 1 upwards and 3 and 2 downwards for the south half, 4 and 5
-# upwards and 7 and 6 downwards for the north half. The register then stands
-# between the two middle tiles of its half, and between tiles only the chain
+# Synthesis builds each output bit of the collector as a balanced tree of
+# AND-OR gates over all eight tiles, whose gates can only stand near the
+# output register at mid-height. Every tile output then runs up to 430 um
+# along the east spine, and the spine between tiles 3 and 4 must carry about
+# 3,500 such wires. Each bit is rebuilt here as two chains, as the plan draws
+# it: tiles 0 to 3 upwards and 7 to 4 downwards, one gate beside each tile,
+# joined by a gate ahead of the register. Between tiles only the chain
 # itself runs. The old gates are swept once they drive nothing.
 set block [ord::get_db_block]
 set and_cell [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set chain_cell [[ord::get_db] findMaster AO21x1_ASAP7_75t_L]
-set join_cell [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
+set join_cell [[ord::get_db] findMaster OA21x2_ASAP7_75t_L]
 
 proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
@@ -24,15 +24,20 @@ proc new_gate {master name pins} {
   return $inst
 }
 
-proc tile_net {tile pin} {
-  [[[ord::get_db_block] findInst u_tile_$tile] findITerm $pin] getNet
-}
-
-# A tile's output counts while its valid is high. The core reset clears the
-# half valids behind the half registers, so the chains take no reset.
+# Each tile's output counts while its valid is high and the core is out of
+# reset. The chains take the valids alone, and the join gate applies the
+# reset, so that the reset reaches only the output register's side at
+# mid-height and not every tile's gate along the column. The inverted reset
+# is taken from the D pin of the tiles' reset register, which the RTL loads
+# with exactly that.
+set not_reset [[[$block findInst {tile_rst_n\[0\]$_DFF_P_}] findITerm D] getNet]
 set valids {}
 for {set tile 0} {$tile < 8} {incr tile} {
-  lappend valids [tile_net $tile hdr_out_valid]
+  lappend valids [[[$block findInst u_tile_$tile] findITerm hdr_out_valid] getNet]
+}
+
+proc tile_net {tile pin} {
+  [[[ord::get_db_block] findInst u_tile_$tile] findITerm $pin] getNet
 }
 
 # One chain of gates for a tile output, from the first tile to the last.
@@ -41,8 +46,9 @@ proc chain {tiles pin valids name} {
   set previous ""
   foreach tile $tiles {
     set out [new_net ${name}_$tile]
+    set pins [list A [tile_net $tile $pin] B [lindex $valids $tile] Y $out]
     if {$previous eq ""} {
-      new_gate $and_cell ${name}_gate_$tile [list A [tile_net $tile $pin] B [lindex $valids $tile] Y $out]
+      new_gate $and_cell ${name}_gate_$tile $pins
     } else {
       new_gate $chain_cell ${name}_gate_$tile \
         [list A1 [tile_net $tile $pin] A2 [lindex $valids $tile] B $previous Y $out]
@@ -53,25 +59,22 @@ proc chain {tiles pin valids name} {
 }
 
 set rebuilt 0
-foreach {half lower upper} {south {0 1} {3 2} north {4 5} {7 6}} {
-  foreach {field width} {data 512 len 7 used 7 error 1} {
-    for {set bit 0} {$bit < $width} {incr bit} {
-      set pin [expr {$width > 1 ? "hdr_out_$field\[$bit\]" : "hdr_out_$field"}]
-      set register_name [expr {$width > 1 ? "u_collector.${half}_$field\[$bit\]" : "u_collector.${half}_$field"}]
-      set register [$block findInst "[string map {\[ \\\[ \] \\\]} $register_name]\$_DFF_P_"]
-      if {$register eq "NULL"} {
-        error "no collector register $register_name"
-      }
-      set name collector_${half}_${field}_$bit
-      set from_below [chain $lower $pin $valids ${name}_up]
-      set from_above [chain $upper $pin $valids ${name}_down]
-      set merged [new_net $name]
-      new_gate $join_cell ${name}_join [list A $from_below B $from_above Y $merged]
-      set d [$register findITerm D]
-      $d disconnect
-      $d connect $merged
-      incr rebuilt
+foreach {field width} {data 512 len 7 used 7 error 1} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set pin [expr {$width > 1 ? "hdr_out_$field\[$bit\]" : "hdr_out_$field"}]
+    set register [$block findInst "u_collector.[string map {\[ \\\[ \] \\\]} $pin]\$_DFF_P_"]
+    if {$register eq "NULL"} {
+      error "no collector register for $pin"
     }
+    set name collector_${field}_$bit
+    set lower [chain {0 1 2 3} $pin $valids ${name}_up]
+    set upper [chain {7 6 5 4} $pin $valids ${name}_down]
+    set merged [new_net $name]
+    new_gate $join_cell ${name}_join [list A1 $lower A2 $upper B $not_reset Y $merged]
+    set d [$register findITerm D]
+    $d disconnect
+    $d connect $merged
+    incr rebuilt
   }
 }
 

@@ -25,10 +25,9 @@ set hold_wns [sta::worst_slack -min]
 
 # WORST PATHS BY STRUCTURE
 # Each of the 200 worst endpoints is put down to the structure that its path
-# crosses: the broadcast from the dispatch register through the half
-# registers to the tiles, the collector's OR from the tiles through the half
-# registers to the output register, the map requests and returns, or an SRAM
-# access.
+# crosses: the broadcast from the dispatch register to the tiles, the
+# collector's OR from the tiles to the output register, the map requests and
+# returns, or an SRAM access.
 proc structure {path} {
   set from [get_property [get_property $path startpoint] instance]
   set to [get_property [get_property $path endpoint] instance]
@@ -37,10 +36,8 @@ proc structure {path} {
   if {[string match fakeram* [get_property $from ref_name]] || [string match fakeram* [get_property $to ref_name]]} {
     return sram
   }
-  if {[string match u_dispatch* $from_name] && [string match u_broadcast_* $to_name]} { return broadcast }
-  if {[string match u_broadcast_* $from_name] && [string match u_tile_* $to_name]} { return broadcast }
+  if {[string match u_dispatch* $from_name] && [string match u_tile_* $to_name]} { return broadcast }
   if {[string match u_tile_* $from_name] && [string match u_collector* $to_name]} { return collector }
-  if {[string match u_collector* $from_name] && [string match u_collector* $to_name]} { return collector }
   if {[string match u_tile_* $from_name] || [string match u_tile_* $to_name]} { return map }
   return other
 }
@@ -98,7 +95,6 @@ proc source_of {inst} {
     set inst $driver
   }
   set name [$inst getName]
-  if {[string match {u_broadcast_*.tile_*} $name]} { return broadcast }
   if {[string match {u_dispatch.tile_*} $name]} { return broadcast }
   if {[string match u_tile_* $name]} { return collector }
   if {[[$inst getMaster] isBlock]} { return sram }
