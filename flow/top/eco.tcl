@@ -95,7 +95,9 @@ if {$step eq "setup"} {
     puts [format "%s: worst setup %.1f ps in, %.1f ps out, clock %s" $name $in_slack $out_slack $move]
   }
 
-  repair_design
+  # Sign-off's extraction read an enable net here 12% slower than this
+  # session's (0.36 against the 0.32 ns limit), so slew keeps a margin.
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 5 -skip_buffer_removal
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   if {![hook repair_hold 3]} {
