@@ -64,3 +64,8 @@ reason = "bits 22:21 of each of the eight instructions are ignored by every opco
 what = "constant_output"
 names = ["hdr_out_len[0]", "hdr_out_len[1]", "hdr_out_used[0]", "hdr_out_used[1]"]
 reason = "hdr_out_len and hdr_out_used are multiples of 4, so their two low bits are always zero"
+
+# Power is the mean over the workload run's window of full issue, which the testbench prints.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -76,9 +76,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan and the top's four chains are stitched after the first placement; the RTL ties scan_out[35:32] low"
 
+# Power is the mean over the workload run's window of full issue, which the
+# testbench prints, so that the drop rests on the peak and not on the loading.
 # Feed points on the M9 straps under each bump pad, from the bump lattice of
 # the floorplan (scripts/bumps.py).
 [power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 sources.VDD = [
   ["M9", 23.700, 19.000],
   ["M9", 23.700, 23.000],

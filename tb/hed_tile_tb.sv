@@ -1044,13 +1044,18 @@ module hed_tile_tb;
   function automatic void plan_test();
     logic [511:0] header;
     int           gap;
+    longint       workload_first;
 
     case (test_name)
       "workload": begin
         for (int i = 0; i < 1200; i++) begin
           header = rng.bits512();
           plan_after(8, workload_program(), header);
+          if (i == 0) workload_first = last_planned;
         end
+        // The window of full issue, for the power check: from the first output to the last input
+        $display("FIGURE workload_from_ns %.3f", (real'(workload_first + latency) + 0.5) * period_ns);
+        $display("FIGURE workload_to_ns %.3f", (real'(last_planned) + 1.5) * period_ns);
       end
       "phases": plan_phases();
       "gaps": begin
