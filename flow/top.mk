@@ -112,15 +112,17 @@ $(TOP)/5_3_setup.odb $(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef &: $(TOP)/eco.st
 	    tail -6 $(TOP)/logs/5_3_setup.log; exit $$status
 
 # A second functional round starts from the first one's extracted wires, which the global routes of the first
-# round's repairs misjudged.
+# round's repairs misjudged. It ends with a slew repair that keeps a margin against sign-off's extraction.
+TOP_ECO_SLEW_MARGIN := 15
+
 $(TOP)/eco_2.stamp: FORCE | $(TOP)/5_3_setup.odb
 	@$(call stamp,$@,$(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
-	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
+	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_SLEW_MARGIN))
 
 # The hand-off SDC stays the functional one that the routing session resolved.
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_2.stamp
 	TOP_DB=$(TOP)/5_3_setup.odb TOP_CORNERS="SS FF" TOP_ECO_STEP=setup TOP_ECO_SPEF=$(TOP)/5_3_setup.spef \
-	    TOP_ECO_RESULT=6_final $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
+	    TOP_ECO_RESULT=6_final TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
 	    tail -6 $(TOP)/logs/6_eco.log; cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 
 # TOP GDS
@@ -253,6 +255,20 @@ bump-map: $(BUMP_MAP_DEF)
 	    $(foreach sram,$(TOP_SRAMS),--lef $(PLATFORM_DIR)/lef/$(sram).lef) --png $(BUMP_MAP_PNG) --rst $(BUMP_MAP_RST)
 
 .PHONY: bump-map
+
+# SCAN CHAIN MAP
+# Each scan port bit traced through the final netlists to its level, tile instance and chain, for the integration
+# notes. The netlists are read as they stand and are not prerequisites, since their stamps would start a new route
+# on any changed input. Another layout serves too: make scan-map SCAN_MAP_TOP_NETLIST=OTHER/6_final.v
+SCAN_MAP_TOP_NETLIST := $(TOP)/6_final.v
+SCAN_MAP_TILE_NETLIST := $(TILE)/6_final.v
+SCAN_MAP_RST := doc/scan_map.rst
+
+scan-map:
+	python3 scripts/scan_map.py --top-netlist $(SCAN_MAP_TOP_NETLIST) --tile-netlist $(SCAN_MAP_TILE_NETLIST) \
+	    $(TEST_LIBRARY) --out $(SCAN_MAP_RST)
+
+.PHONY: scan-map
 
 picture: picture-top
 

@@ -95,13 +95,20 @@ if {$step eq "setup"} {
     puts [format "%s: worst setup %.1f ps in, %.1f ps out, clock %s" $name $in_slack $out_slack $move]
   }
 
-  # Sign-off's extraction read an enable net here 12% slower than this
-  # session's (0.36 against the 0.32 ns limit), so slew keeps a margin.
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design
   repair_timing -setup -setup_margin 5 -skip_buffer_removal
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
   if {![hook repair_hold 3]} {
     repair_timing -hold -hold_margin 3
+  }
+
+  # SLEW MARGIN
+  # Sign-off's extraction read a repaired enable net 12% slower than this
+  # session's (0.36 against the 0.32 ns limit). The last round ends with a
+  # slew repair that keeps a margin. Ahead of the timing repair, the same
+  # margin took the round from +18.8 to -54.0 ps.
+  if {[info exists ::env(TOP_ECO_SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
   }
 } else {
   # SHIFT MODE
