@@ -145,21 +145,24 @@ $(TOP)/6_final.gds: $(TOP)/gds.stamp
 
 # TOP VIEWS FOR HAND-OFF
 # Each corner's timing model and parasitics come from a session of their own,
-# with the functional constraints less the driving cells. The SDC is the one
-# that the routed session read, with the port budgets resolved.
+# with the functional constraints less the driving cells. The functional SDC is
+# the one that the routed session read, with the port budgets resolved; the
+# shift-mode SDC goes as it stands.
 TOP_VIEW_DIR := $(TOP)/views
 TOP_VIEWS := $(TOP_VIEW_DIR)/hed_top.lef $(TOP_VIEW_DIR)/hed_top.v $(TOP_VIEW_DIR)/hed_top.sdc \
+    $(TOP_VIEW_DIR)/hed_top.shift.sdc \
     $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/hed_top_$(corner).lib $(TOP_VIEW_DIR)/hed_top_$(corner).spef)
 
 $(TOP)/views.stamp: FORCE | $(TOP)/6_final.odb
-	@$(call stamp,$@,$(TOP)/6_final.def $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl \
-	    flow/top/setup.tcl flow/top/views.tcl $(TOP_HOOKS),$(TOOL_VERSIONS))
+	@$(call stamp,$@,$(TOP)/6_final.def $(TILE_LIB) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+	    flow/common.tcl flow/top/setup.tcl flow/top/views.tcl $(TOP_HOOKS),$(TOOL_VERSIONS))
 
 $(TOP_VIEWS) &: $(TOP)/views.stamp
 	mkdir -p $(TOP_VIEW_DIR)
 	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(TOP_VIEW_DIR)/hed_top.views.sdc
 	cp $(TOP)/6_final.v $(TOP_VIEW_DIR)/hed_top.v
 	cp $(TOP)/6_final.sdc $(TOP_VIEW_DIR)/hed_top.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_VIEW_DIR)/hed_top.shift.sdc
 	for corner in SS TT FF; do \
 	    TOP_DB=$(TOP)/6_final.odb TOP_CORNERS=$$corner TOP_SDC=$(TOP_VIEW_DIR)/hed_top.views.sdc TOP_VIEWS=$(TOP_VIEW_DIR) \
 	        $(call layout,flow/top/views.tcl,$(TOP)/logs/7_views_$$corner.log) || exit 1; \
