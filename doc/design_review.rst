@@ -152,3 +152,84 @@ other checks by name.
        160.0 um wide. The same flow then routed with 94 violations
        (``top-route-9``).
      - the top's route records
+
+Findings from reading the landed layout
+---------------------------------------
+
+A second reading, of the landed layouts and their scripts rather than the
+plan, gave seven findings. Each is listed with its fix and with the check or
+run that now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - The top missed setup at SS by 53.2 ps at 71 endpoints
+       (``top-signoff-4``), all on wire across the 750 um column: the
+       broadcast to the end tiles, the collector bits of ``u_tile_0`` behind a
+       valid that gates 527 gates, and the core reset into the dispatcher.
+       Useful skew on the end tiles repaired it without removing the cause.
+     - serious
+     - A register stage per half of the column on the broadcast and the
+       collector, and a reset register in the dispatcher, were built and
+       withdrawn: the stages did not route in the 20 um east spine (the RTL
+       freeze notes, ``top-route-15`` and ``top-route-16``). The frozen RTL
+       closes with the ECO's two functional rounds on extracted wires.
+     - sign-off slack and flat timing on the final layout (the top's closure
+       record)
+   * - R2
+     - The channels' M5 and M6 supply straps ended wherever their pitch fell,
+       0.17 to 1.6 um below the tiles. Under ``u_tile_1`` the wires into the
+       south pins passed the strap ends and the router left 31 M5 spacing
+       violations.
+     - moderate
+     - The tiles' grid carries a halo of four rows, so every channel strap
+       stops one halo from each tile edge (1.06 um or more after trimming).
+     - router violations 0 and the routing and DRC checks of the top's
+       sign-off
+   * - R3
+     - The per-instance drop report added the tile's own drop at the
+       workload's power to the top's drop at 1.25 times.
+     - moderate
+     - Both shares are scaled by 1.25.
+     - ``make ir-report-bad``, which must see the report fail on a tile at
+       0.70% (0.875% scaled)
+   * - R4
+     - The tile was graded only through the top's testbench, where five
+       mutants cannot be seen.
+     - moderate
+     - The tile has a testbench of its own at its ports, from the
+       specification and the interface description.
+     - the tile's coverage (100% of lines and branches) and mutant checks; the
+       same five survive and stay listed as open
+   * - R5
+     - About 3,000 hold buffers per tile padded functional inputs to the
+       shift mode's 0 ps, though shift mode never samples a D pin and the top
+       drives those inputs from its own registers.
+     - moderate
+     - The tile's shift budget is the functional 40 ps on every port but
+       ``scan_in`` and ``scan_out``, in the constraints, the repair and the
+       sign-off configuration.
+     - the tile's route and sign-off records: 30,588 to 28,595 cells, and
+       5.98 to 5.57 mW over the whole workload run, with the drop at 0.30%
+       in both
+   * - R6
+     - The top's functional constraints set the SI pins false without a proof.
+     - minor
+     - The equivalence of each level's final netlist with ``scan_en`` low
+       against its RTL runs in ``make`` (``eq-final-tile``,
+       ``eq-final-top``) and is named beside the exception.
+     - both equivalence checks pass
+   * - R7
+     - Flat hold in shift mode at FF missed by 5.7 ps at ``scan_out[3]``,
+       where a tile's last chain flip-flop drives a top output directly and
+       the budget counts from the whole array's mean clock arrival.
+     - minor
+     - The tile's chain ends keep 15 ps of hold margin in the tile's repair.
+     - flat timing of the final layouts
