@@ -58,3 +58,15 @@ top-ir-4,2026-12-23,top,ir,,,,,,,,on top-eco-6 at 1.25x: top cells and SRAMs 0.9
 flat-timing-2,2026-12-23,array,flat,-42.4,,-5.7,,,,,on top-eco-6 and tile-route-4: func SS setup misses at 63 endpoints; shift FF hold misses by 5.7 ps at scan_out[3] against the flat mean arrival
 top-eco-7,2026-12-23,top,eco,-27.6,-565.8,4.7,,35,,,trial: a second functional round on top-eco-6 (u_tile_1 and u_tile_6 one more buffer earlier); not in the flow yet
 top-signoff-5,2026-12-23,top,signoff,-53.2,,1.0,,31,32232,4054.8,OPEN on top-eco-6 with the pending rows updated: routing ir slack levels record; 25 checks passed
+tile-route-5,2026-12-23,tile,route,24.9,0.0,4.4,2,0,28594,4665.0,shift budgets from the top's context: functional ports keep 40 ps in shift mode and scan_out ends keep 15 ps of hold margin
+tile-signoff-8,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,FAIL on the record only (figures changed); 5.57 mW and 0.30% over the whole workload run against 5.98 mW and 0.30% before
+top-route-14,2026-12-24,top,route,-119.5,-5429.5,-0.7,,0,28137,3440.8,frozen RTL; channel straps one halo from every tile edge; tile views of tile-route-5
+top-eco-8,2026-12-24,top,eco,18.8,0.0,3.2,,0,,,shift round then two functional rounds on top-route-14
+top-signoff-6,2026-12-24,top,signoff,17.1,,1.2,,0,,,on top-eco-8: setup and hold pass; 11 SE pins of one enable net at 0.36 ns against 0.32; power and ir stop on the negative SRAM offset; stale rows of slack and routing failed
+top-route-15,2026-12-24,top,route,-103.9,-679.0,-1.8,13045,27071,43447,,trial: pipelined column RTL placed freely; the new stages drifted to mid-height
+top-place-6,2026-12-24,top,place,148.7,0.0,10.6,,,28586,,trial: pipelined column RTL with each stage held between the middle tiles of its half
+top-route-16,2026-12-24,top,route,,,,,,,,trial: global routing of top-place-6 asked for up to 658% of the tracks in the east spine beside the collector halves; stopped
+top-eco-9,2026-12-24,top,eco,-54.0,-227.0,3.2,,0,,,trial: a 15% slew margin ahead of the timing repair of both functional rounds; 3304 buffers in the last round against 1426
+top-route-17,2026-12-24,top,route,-119.5,-5429.5,-0.7,,0,28137,3440.8,committed flow from synthesis: top-route-14 reproduced
+top-eco-10,2026-12-24,top,eco,20.3,0.0,3.2,,0,,,committed flow: as top-eco-8 with the last round ending in a slew repair at a 15% margin
+tile-signoff-9,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,OPEN on mutants only (25 of 30) with the tile's own testbench; recorded; 9.13 mW and 0.35% drop over the workload window
