@@ -112,17 +112,20 @@ $(TOP)/5_3_setup.odb $(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef &: $(TOP)/eco.st
 	    tail -6 $(TOP)/logs/5_3_setup.log; exit $$status
 
 # A second functional round starts from the first one's extracted wires, which the global routes of the first
-# round's repairs misjudged. It ends with a slew repair that keeps a margin against sign-off's extraction.
+# round's repairs misjudged. It ends with a slew repair that keeps a margin against sign-off's extraction, and a
+# hold repair of the output ports with the margin that flat timing's later mean clock arrival asks for.
 TOP_ECO_SLEW_MARGIN := 15
+TOP_ECO_OUTPUT_HOLD_MARGIN := 12
 
 $(TOP)/eco_2.stamp: FORCE | $(TOP)/5_3_setup.odb
 	@$(call stamp,$@,$(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
-	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_SLEW_MARGIN))
+	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN))
 
 # The hand-off SDC stays the functional one that the routing session resolved.
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_2.stamp
 	TOP_DB=$(TOP)/5_3_setup.odb TOP_CORNERS="SS FF" TOP_ECO_STEP=setup TOP_ECO_SPEF=$(TOP)/5_3_setup.spef \
-	    TOP_ECO_RESULT=6_final TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
+	    TOP_ECO_RESULT=6_final TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	    TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
 	    tail -6 $(TOP)/logs/6_eco.log; cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 
 # TOP GDS

@@ -98,17 +98,42 @@ if {$step eq "setup"} {
   repair_design
   repair_timing -setup -setup_margin 5 -skip_buffer_removal
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-  if {![hook repair_hold 3]} {
-    repair_timing -hold -hold_margin 3
-  }
 
   # SLEW MARGIN
-  # Sign-off's extraction read a repaired enable net 12% slower than this
-  # session's (0.36 against the 0.32 ns limit). The last round ends with a
-  # slew repair that keeps a margin. Ahead of the timing repair, the same
-  # margin took the round from +18.8 to -54.0 ps.
+  # Sign-off judges the slew of every net, the scan enable tree's too, which
+  # case analysis hides from repair: one leaf of that tree read 0.36 ns
+  # against the 0.32 ns limit. The last round repairs slew with scan_en free
+  # and a margin, once setup is repaired. Ahead of the timing repair, the
+  # margin alone took the round from +18.8 to -54.0 ps.
   if {[info exists ::env(TOP_ECO_SLEW_MARGIN)]} {
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+  }
+
+  # OUTPUT HOLD
+  # Flat timing counts the output budgets from the whole array's mean clock
+  # arrival, 8.8 ps after the top's own at FF, where the collector's output
+  # registers met hold by 1 to 3 ps alone and missed by 6 ps flat. The last
+  # round gives the output ports a larger hold margin, with every other
+  # endpoint set aside.
+  if {[info exists ::env(TOP_ECO_OUTPUT_HOLD_MARGIN)]} {
+    set other_ends [all_registers -data_pins]
+    foreach master {hed_tile fakeram7_* ICG*} {
+      set cells [get_cells -quiet -filter "ref_name =~ $master" *]
+      if {[llength $cells]} {
+        set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
+      }
+    }
+    set_false_path -hold -to $other_ends
+    repair_timing -hold -hold_margin $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
+    unset_path_exceptions -hold -to $other_ends
+  }
+
+  # HOLD
+  # Last, so that it also mends what the slew and output repairs resized.
+  if {![hook repair_hold 3]} {
+    repair_timing -hold -hold_margin 3
   }
 } else {
   # SHIFT MODE
