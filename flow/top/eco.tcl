@@ -39,6 +39,25 @@ proc pins_of {block} {
   return $pins
 }
 
+# OUTPUT HOLD
+# Flat timing counts the output budgets from the whole array's mean clock
+# arrival, 8.8 ps after the top's own at FF. The collector's output registers
+# met hold by 1 to 3 ps alone and missed by 6 ps flat, and the AXI outputs in
+# shift mode by 5 ps. The output ports take a larger hold margin, with every
+# other endpoint set aside.
+proc output_hold {margin} {
+  set other_ends [all_registers -data_pins]
+  foreach master {hed_tile fakeram7_* ICG*} {
+    set cells [get_cells -quiet -filter "ref_name =~ $master" *]
+    if {[llength $cells]} {
+      set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
+    }
+  }
+  set_false_path -hold -to $other_ends
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $other_ends
+}
+
 remove_fillers
 set before [placement_of $block]
 set pins_before [pins_of $block]
@@ -112,22 +131,8 @@ if {$step eq "setup"} {
   }
 
   # OUTPUT HOLD
-  # Flat timing counts the output budgets from the whole array's mean clock
-  # arrival, 8.8 ps after the top's own at FF, where the collector's output
-  # registers met hold by 1 to 3 ps alone and missed by 6 ps flat. The last
-  # round gives the output ports a larger hold margin, with every other
-  # endpoint set aside.
   if {[info exists ::env(TOP_ECO_OUTPUT_HOLD_MARGIN)]} {
-    set other_ends [all_registers -data_pins]
-    foreach master {hed_tile fakeram7_* ICG*} {
-      set cells [get_cells -quiet -filter "ref_name =~ $master" *]
-      if {[llength $cells]} {
-        set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
-      }
-    }
-    set_false_path -hold -to $other_ends
-    repair_timing -hold -hold_margin $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
-    unset_path_exceptions -hold -to $other_ends
+    output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
   }
 
   # HOLD
@@ -135,6 +140,11 @@ if {$step eq "setup"} {
   if {![hook repair_hold 3]} {
     repair_timing -hold -hold_margin 3
   }
+} elseif {$step eq "output_hold"} {
+  # OUTPUT HOLD IN SHIFT MODE
+  # The shift constraints, after the functional rounds, for the output ports
+  # alone.
+  output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
 } else {
   # SHIFT MODE
   # The shift constraints, so that hold on the chains and on the reset and
