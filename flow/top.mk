@@ -103,7 +103,7 @@ $(TOP)/5_2_shift.odb $(TOP)/5_2_shift.def $(TOP)/5_2_shift.spef &: $(TOP)/eco_sh
 	    exit $$status
 
 $(TOP)/eco.stamp: FORCE | $(TOP)/5_2_shift.odb
-	@$(call stamp,$@,$(TOP)/5_2_shift.def $(TOP)/5_2_shift.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
+	@$(call stamp,$@,$(TOP)/5_2_shift.def $(TOP)/5_2_shift.spef $(TILE_LIB) $(TILE_LIB_FF) $(TILE_CLOCK_REPORT) $(TOP_FUNC_SDC) \
 	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
 
 $(TOP)/5_3_setup.odb $(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef &: $(TOP)/eco.stamp
@@ -118,7 +118,7 @@ TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_OUTPUT_HOLD_MARGIN := 12
 
 $(TOP)/eco_2.stamp: FORCE | $(TOP)/5_3_setup.odb
-	@$(call stamp,$@,$(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
+	@$(call stamp,$@,$(TOP)/5_3_setup.def $(TOP)/5_3_setup.spef $(TILE_LIB) $(TILE_LIB_FF) $(TILE_CLOCK_REPORT) $(TOP_FUNC_SDC) \
 	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN))
 
 $(TOP)/5_4_setup.odb $(TOP)/5_4_setup.def $(TOP)/5_4_setup.spef &: $(TOP)/eco_2.stamp

@@ -75,7 +75,26 @@ if {$step eq "setup"} {
   # one side misses and its worst slack lies over 28 ps below the other's,
   # the tile's clock moves by one buffer (about 28 ps at SS) towards the side
   # that misses: a delay buffer in front of the pin comes out, or another
-  # goes in. One step at most keeps the tile near the top's registers.
+  # goes in. A move is made only where the tile's registers stay within
+  # 38 ps of the mean of the top's registers after it, inside the 42 ps (5%
+  # of the period) to which both levels' port budgets hold them.
+  proc register_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  }
+
+  set tile_clock [open $::env(TILE_CLOCK_REPORT)]
+  regexp {clock_mean_ps_default ([0-9.]+)} [read $tile_clock] -> tile_insertion
+  close $tile_clock
+  set balance_target [expr {[register_mean] - $tile_insertion}]
+  set balance_step 28.0
+  set balance_bar 38.0
+
   proc worst_setup {args} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 -corner SS {*}$args]
     if {![llength $paths]} {
@@ -96,12 +115,13 @@ if {$step eq "setup"} {
     if {$driver ne "NULL" && [string match ${name}_clock_delay* [[$driver getInst] getName]]} {
       set delay [$driver getInst]
     }
-    if {$in_slack < 0 && $in_slack < $out_slack - 28.0} {
+    set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $balance_target}]
+    if {$in_slack < 0 && $in_slack < $out_slack - 28.0 && $offset + $balance_step <= $balance_bar} {
       lassign [centre [$clock_pin getBBox]] x y
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] -buffer_name ${name}_clock_delay \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]]
       set move later
-    } elseif {$out_slack < 0 && $out_slack < $in_slack - 28.0 && $delay ne ""} {
+    } elseif {$out_slack < 0 && $out_slack < $in_slack - 28.0 && $delay ne "" && $offset - $balance_step >= -$balance_bar} {
       set feed [[[$delay findITerm A] getNet] getName]
       disconnect_pin [$clock_net getName] $name/clk
       delete_instance [$delay getName]
@@ -111,7 +131,8 @@ if {$step eq "setup"} {
     } else {
       set move none
     }
-    puts [format "%s: worst setup %.1f ps in, %.1f ps out, clock %s" $name $in_slack $out_slack $move]
+    puts [format "%s: worst setup %.1f ps in, %.1f ps out, clock %+.1f ps from the balance, %s" $name $in_slack \
+      $out_slack $offset $move]
   }
 
   repair_design

@@ -50,11 +50,14 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# The top's straps stop one cell halo short of every tile edge, so that the
-# wires into the tiles' pins pass no strap end. Left to the strap pitch, the
-# ends fell anywhere from 0.17 to 1.6 um below a tile, and where they came
-# closest the router left spacing faults on M5.
-define_pdn_grid -macro -cells hed_tile -name tiles -voltage_domains CORE -halo $tile_halo
+# The channels' straps stop one cell halo short of the tiles' south and north
+# edges, so that the wires into the south pins pass no strap end. Left to the
+# strap pitch, the ends fell anywhere from 0.17 to 1.6 um below a tile, and
+# where they came closest the router left spacing faults on M5. Along the
+# west and east edges the straps run on to the tile: a halo there took the
+# straps from the cells beside the column, and the top's VSS drop rose to
+# 1.83% at 1.25 times the peak.
+define_pdn_grid -macro -cells hed_tile -name tiles -voltage_domains CORE -halo [list 0 $tile_halo 0 $tile_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMS
