@@ -1,0 +1,239 @@
+Release 1.0
+===========
+
+Release 1.0 hands over the header editor array at both levels: the edit tile
+``hed_tile`` with four threads, and the top ``hed_top`` with eight tiles, the
+microcode store, the label and QoS maps, the collector and the AXI4-Lite port.
+The RTL is the one frozen at commit ``c5afaca``, with a top latency of
+``L + 4``, 42 cycles.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - design
+     - the RTL of both levels, one module per file, with wrappers for the
+       SRAMs, clock gates and synchronizers, and simulation models of the SRAMs
+       and the clock gate cell
+   * - views
+     - for each level GDS (the top's with the tiles merged), LEF, Liberty at SS,
+       TT and FF, netlist, SPEF at each corner and SDC, built by ``make views``
+       (integration notes, section Views and how to build them)
+   * - constraints
+     - SDC of each level in functional and shift mode
+   * - flow
+     - synthesis, floorplan, scan swap and stitching, power grid, placement,
+       clock tree, routing, ECO and view scripts of each level, driven by make,
+       with the tool-specific parts under ``tools/``
+   * - scripts
+     - bump lattice and bump map, per-instance drop report, flat timing
+       comparison, floorplan and target checks, scan chain tracer and scan chain
+       map, GDS merge, pictures
+   * - checks
+     - the sign-off configuration of each level, the self-checking testbench of
+       the top and the tile's own testbench, the reference model and its tests,
+       the project's own checks, continuous integration (``make ci``) and the
+       release sign-off (``make signoff``)
+   * - documents
+     - specification, interface description, design review, integration notes,
+       grid plan, scan chain map, and the run table and records
+
+Changes since the first full pass
+---------------------------------
+
+The first full pass took both levels to GDS and views, and both whole sign-off
+runs ended OPEN. These changes followed.
+
+Top setup closure
+~~~~~~~~~~~~~~~~~
+
+The layout of the first pass (``top-eco-1``) missed setup at SS by 220 ps. We
+made four changes to the top's flow (run record "Top setup closure, first
+round"):
+
+- Every hold repair of the top mends only the ends that miss its margin. In a
+  trial on global routes this took 935 hold cells in place of 4,024, and the
+  worst map request path had carried eight of them.
+- The collector chains take the tiles' valids alone, and the join gate ahead of
+  each output register applies the core reset. The reset had run 612 um for
+  9 um between the two registers.
+- The clock tree balances the tiles' clock pins against the top's registers,
+  with up to four buffers in front of a tile whose registers would be clocked
+  early.
+- Two ECO rounds run on the routed database, a shift-mode round and then a
+  functional one. The functional round moves a tile's clock by one delay
+  buffer where the paths on one side of the tile miss by 28 ps more than on
+  the other, and repairs setup and hold on the extracted wires. It comes last
+  because the shift-mode round's slew repair had put weak buffers on the
+  broadcast (-51.8 ps became -102.4 ps in the other order).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``top-signoff-3`` on ``top-eco-1``
+     - ``top-signoff-4`` on ``top-eco-6``
+   * - setup WNS at SS (ps)
+     - -220.2
+     - -53.2
+   * - failing setup endpoints
+     - 1,443
+     - 71
+   * - hold WNS, worst mode and corner (ps)
+     - +9.3
+     - +1.0
+   * - router violations
+     - 54
+     - 31
+   * - LVS shorts
+     - 8
+     - 0
+   * - pins over the slew limit
+     - 9
+     - 0
+
+A second functional round on the first one's extracted wires, tried on
+``top-eco-6`` as ``top-eco-7``, moved setup on the router's extraction from
+-45.1 ps to -27.6 ps, and it is now part of the flow. The last rounds gained
+three guards from sign-off and flat timing (run record "Top setup closure",
+section ECO rounds):
+
+- slew is repaired once more with ``scan_en`` free and a 15% margin, because
+  sign-off judges the scan enable tree, which case analysis hid from repair
+  (one leaf at 0.36 ns against 0.32 ns);
+- the output ports keep 12 ps of hold margin in both modes, because flat timing
+  counts their budgets from the whole array's mean clock arrival;
+- a tile's clock moves only where its registers stay within 38 ps of the top's.
+
+The final layout (``top-eco-13``) met setup by 4.7 ps at SS and hold by 0.9 ps
+at FF in sign-off (``top-signoff-9``), and the flat array by 4.1 and 3.4 ps
+(``flat-timing-3``).
+
+Tile shift-mode budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode only ``scan_in`` and ``scan_out`` meet the tester, and they may
+change at the mean clock arrival. Every other tile port meets a register of the
+top, which shifts on the same clock, so those ports keep the functional 40 ps
+hold budget. The hold repair at the tile's ports no longer pads the functional
+inputs to 0 ps. The ``scan_out`` pins keep 15 ps of hold margin, because flat
+timing counts their budget from the mean clock arrival of the whole array. The
+routed tile went from 30,588 to 28,595 cells and from 5.98 to 5.57 mW over the
+whole workload run, with its drop unchanged at 0.30% (``tile-signoff-8``).
+
+Grid halo at the tile edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's M5 and M6 straps stop one halo (four rows, 1.08 um) short of each
+tile's south and north edges. Left to the strap pitch, they had ended 0.17 to
+1.6 um below the tiles, and under ``u_tile_1``, where they came closest, the
+router left 31 M5 spacing violations along the tile's south pins
+(``top-eco-6``). Every layout since has routed with no violation. At the west
+and east edges the straps run on to the tiles: a halo there raised the top's
+VSS drop to 1.83% (``top-ir-5``).
+
+Per-instance drop report
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The report takes the tiles by their exact instance names. The delay buffers
+  in front of the tiles' clock pins had been counted as tiles, with the tile's
+  own drop added, and are now counted with the top's cells.
+- The tile's own drop, from its sign-off run at the workload's power, is now
+  scaled to 1.25 times the peak power like the top's share. The last recorded
+  report (``top-ir-4``) added it unscaled, 0.30%, to the top's drop at each
+  tile. On the final layout every row passes (``top-ir-6``): the top's cells
+  and SRAMs 1.50% (VDD) and 1.54% (VSS), the worst tile 1.47% in all.
+- The report ends in a verdict line, and continuous integration runs it on a
+  bad case (a tile at 0.70%, 0.875% once scaled) that must fail.
+
+Final-netlist equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eq-final-tile`` and ``make eq-final-top`` prove each level's final
+netlist equal to its RTL, with ``scan_en`` (and at the top ``scan_mode``) held
+low. Both sides start from a reset. In the tile it is held for 4 cycles,
+because the tree's copies of each clock gate leave registers that only the
+reset pairs. At the top both resets are held for 8 cycles, which pass the
+synchronizers and the tiles' reset registers. Until then only the placed tile was proved, and the routed tile
+gave no answer. These checks stand behind the functional constraints' false
+paths to the SI pins, and both are steps of ``make signoff``.
+
+The tile's own testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile had been graded by the top's testbench through ``u_tile_0``. It now
+has a testbench of its own at its ports, written from the specification and
+the interface description, with eleven runs (run record "Tile sign-off",
+section The tile's own testbench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 11 runs pass
+   * - coverage
+     - lines 100% (301 of 301), branches 100% (79 of 79)
+   * - gate-level simulation
+     - 22 of 22, both netlists from four starts
+   * - mutants
+     - 25 of 30 caught, 19 of 20 in control logic
+
+The mutant check stays at 25 of 30, with the same five survivors as under the
+top's testbench. None of them changes a tile port under the stimulus that the
+specification allows.
+
+Pipelined column, tried and withdrawn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every setup miss of ``top-signoff-4`` lay on wire across the 750 um column. We
+tried an RTL with one more register stage in each half of the column for the
+broadcast, a collector register per half with replicated half valids, and the
+core reset registered in the dispatcher. The top latency grew from ``L + 4`` to
+``L + 6``, and the RTL checks passed, but the layout did not route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement of the new stages
+     - Result
+   * - ``top-route-15``
+     - free
+     - the stages drifted toward mid-height; 27,071 router violations and
+       -103.9 ps on the flow's extraction
+   * - ``top-place-6``, ``top-route-16``
+     - held between the middle tiles of each half
+     - +148.7 ps at placement, but global routing asked for up to 658% of the
+       tracks in the 20 um east spine; stopped before detailed routing
+
+The change was withdrawn, and the frozen RTL stays (run record "RTL freeze",
+section Pipelined column paths, tried and withdrawn).
+
+Flow, limits and documents
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make views`` builds both levels' views and ``make signoff`` runs the
+  release's sign-off, listing each step's verdict.
+- The sign-off power check of both levels averages the workload run over its
+  window of full issue, which both testbenches print, where it had averaged the
+  whole run with its loading. The tile's power rose from 5.57 to 9.13 mW and its
+  drop from 0.30% to 0.35% on the window (``tile-signoff-9``).
+- The limits are copied unchanged from the locked set. They include the SRAM
+  power offsets that bring each SRAM to its specified total in the sign-off
+  drop check, and the tile's die-area goal.
+- ``make bump-map`` draws the bump lattice over the final layout with each
+  tile's offset, and ``make scan-map`` writes the scan chain map from the final
+  netlists.
+- The integration notes are rewritten for chip integration.
+
+Known issues
+------------
+
+The open items of this release, and the sign-off state of each level, are
+listed in the status section of the README.
