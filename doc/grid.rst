@@ -566,8 +566,8 @@ The drop report's own count rounds each M7 strap up to 11 tracks, so it reads
    * - top (``top-route-18``, ``top-eco-13``, ``top-signoff-9``)
      - 258 markers before detailed routing
      - 0
-     - @@TOP_SETUP@@
-     - @@TOP_HOLD@@
+     - +4.7
+     - +0.9
 
 Signal shares come from ``scripts/tracks.py`` on each level's final DEF (mean
 wire over a layer's length, in tracks), the overflow from each level's global
