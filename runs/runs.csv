@@ -68,5 +68,15 @@ top-place-6,2026-12-24,top,place,148.7,0.0,10.6,,,28586,,trial: pipelined column
 top-route-16,2026-12-24,top,route,,,,,,,,trial: global routing of top-place-6 asked for up to 658% of the tracks in the east spine beside the collector halves; stopped
 top-eco-9,2026-12-24,top,eco,-54.0,-227.0,3.2,,0,,,trial: a 15% slew margin ahead of the timing repair of both functional rounds; 3304 buffers in the last round against 1426
 top-route-17,2026-12-24,top,route,-119.5,-5429.5,-0.7,,0,28137,3440.8,committed flow from synthesis: top-route-14 reproduced
-top-eco-10,2026-12-24,top,eco,20.3,0.0,3.2,,0,,,committed flow: as top-eco-8 with the last round ending in a slew repair at a 15% margin
+top-eco-10,2026-12-24,top,eco,20.3,0.0,3.2,,0,,,as top-eco-8 with the last round ending in a slew repair at a 15% margin; sign-off (top-signoff-7 stopped after its electrical check) still read the scan enable leaf at 0.36 ns
 tile-signoff-9,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,OPEN on mutants only (25 of 30) with the tile's own testbench; recorded; 9.13 mW and 0.35% drop over the workload window
+top-signoff-7,2026-12-24,top,signoff,,,,,,,,on top-eco-10; stopped after slack and electrical for a new layout: slack passed and 12 SE pins of one scan enable leaf at 0.36 ns failed electrical
+top-eco-11,2026-12-24,top,eco,6.8,0.0,3.4,,0,,,last round repairs slew with scan_en free and gives the output ports 12 ps of hold margin; flat shift FF hold -5.1 ps at 12 AXI outputs; u_tile_7 +66.8 ps from the top's registers
+top-signoff-8,2026-12-24,top,signoff,,,,,,,,on top-eco-11; stopped after routing for a new layout: electrical and slack passed
+top-eco-12,2026-12-24,top,eco,-31.8,-94.9,2.9,,0,,,trial: tile clock moves held within 38 ps of the top's registers on the grid of top-route-14
+top-route-18,2026-12-24,top,route,-63.6,-2290.5,0.1,258,0,32568,,committed flow: channel straps keep the halo at the tiles' south and north edges only
+top-eco-13,2026-12-24,top,eco,2.5,0.0,3.4,,0,,,final layout: four rounds with clock moves held within 38 ps and the output hold round in shift mode
+flat-timing-3,2026-12-24,array,flat,4.1,,3.4,,,,,on top-eco-13 and tile-route-5: setup at SS and hold at FF met in both modes (func FF hold +3.5 ps)
+tile-signoff-10,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,with --release: FAIL on the mutant check alone (an open item fails under the release bars); 27 checks passed with the record
+top-ir-5,2026-12-24,top,ir,,,,,,,,on top-eco-11 at 1.25x over the workload window: top cells 1.48% VDD and 1.83% VSS beside the column's west edge where the straps stopped one halo short; IR DROP FAIL
+top-ir-6,2026-12-24,top,ir,,,,,,,,on top-eco-13 at 1.25x over the workload window: top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all (u_tile_4 VDD) with its own 0.43%; SRAMs at 6/4/1 mW; IR DROP PASS

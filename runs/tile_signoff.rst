@@ -262,12 +262,57 @@ Two points came up while writing the testbench:
   and the synthesized netlist.
 
 A copy of the tile RTL whose QoS data register loads one cycle early fails all
-11 runs, in the simulator and in Verilator. The record check and power were
-not run with the new testbench. ``runs/signoff.csv`` still holds the top
-testbench's figures (``bench_cycles`` 6,047 and its workload window). The
-first step of ``make bench-tile``, which CI runs, still requires the tile's
-design file to name the top's testbench and now fails until that step is
-changed.
+11 runs, in the simulator and in Verilator. ``make bench-tile`` no longer
+requires the tile's design file to name the top's testbench.
+
+Shift budgets and the workload window
+-------------------------------------
+
+The tile's shift-mode ports, but ``scan_in`` and ``scan_out``, keep the
+functional 40 ps (``tile-route-5``), and the power check takes the mean over
+the window of full issue that the tile's testbench prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tile-signoff-7``
+     - ``tile-signoff-8``
+     - ``tile-signoff-9``
+   * - placed cells
+     - 30,588
+     - 28,595
+     - 28,595
+   * - setup, hold (ps)
+     - +9.0, +5.7
+     - +18.2, +4.4
+     - +18.2, +4.4
+   * - power (mW)
+     - 5.98, whole run
+     - 5.57, whole run
+     - 9.13, window
+   * - drop (% of 0.63 V)
+     - 0.30
+     - 0.30
+     - 0.35
+   * - verdict
+     - OPEN: mutants
+     - FAIL: record (figures changed)
+     - OPEN: mutants, recorded
+
+.. code-block:: text
+
+   SIGNOFF OPEN hed_tile (not signed off): 26 passed; open: mutants; not applicable: frozen,
+            macros, antenna, rebuilt, levels, faults, record
+
+Under the release bars (``--release``, ``tile-signoff-10``) the same layout
+fails on the mutant check alone, since an open item fails there:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL hed_tile (not signed off): 27 passed; failed: mutants; not applicable: frozen,
+            macros, antenna, rebuilt, levels, faults
 
 Open
 ----
@@ -277,4 +322,4 @@ Open
   that the specification allows (see The tile's own testbench above).
 - The drop is the tile's own, fed at every M6 strap. Its share of the drop
   under the top's bumps is the top's figure.
-- The DRC deck ran on 36 of the die's 80 windows.
+- The DRC deck ran on 36 of the die's 80 windows (``tile-signoff-9``).

@@ -162,3 +162,144 @@ The 31 M5 spacing violations along the south pins of ``u_tile_1`` stay. The
 channel's M5 straps end 0.17 um below that tile, where the rows stop, and the
 wires into the tile's pins pass their ends. Under the other tiles the straps
 end over 1 um below the edge.
+
+Second round
+============
+
+The second round took the top from ``top-signoff-4`` (setup -53.2 ps at 71
+endpoints, 31 router violations, flat hold -5.7 ps) to the final layout. The
+tile came first, since the top reads its views.
+
+Tile shift budgets
+------------------
+
+About 3,000 hold buffers per tile padded functional inputs to the shift mode's
+0 ps. Shift mode never samples a D pin, and every port but ``scan_in`` and
+``scan_out`` meets a register of the top, so those ports now keep the
+functional 40 ps in shift mode too, in the tile's constraints, its repair and
+its sign-off configuration. The chain ends keep 15 ps of hold margin, for
+flat timing's later mean clock arrival (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile figure
+     - ``tile-signoff-7``
+     - ``tile-signoff-8``
+   * - placed cells
+     - 30,588
+     - 28,595
+   * - cell area (um2)
+     - 4,800.0
+     - 4,665.0
+   * - power over the whole workload run (mW)
+     - 5.98
+     - 5.57
+   * - static drop (% of 0.63 V)
+     - 0.30
+     - 0.30
+   * - setup and hold slack (ps)
+     - +9.0, +5.7
+     - +18.2, +4.4
+
+``tile-signoff-9`` then recorded the tile with its own testbench and the power
+taken over the workload's window of full issue: 9.13 mW and 0.35%, and OPEN on
+the mutant check alone (25 of 30).
+
+Grid at the tile edges
+----------------------
+
+The channel straps ended wherever their pitch fell, 0.17 to 1.6 um below the
+tiles, and the wires into the south pins of ``u_tile_1`` passed the nearest
+ends (31 M5 spacing violations). The tiles' grid now carries a halo of four
+rows, so every M5 strap ends 1.06 um or more from each tile edge. The first
+route with it (``top-route-14``) and every layout after it had no router
+violation.
+
+Pipelined RTL, withdrawn
+------------------------
+
+Registers per half of the column on the broadcast and the collector, and a
+reset register in the dispatcher, were built at the RTL, with the
+specification and benches, and placed twice. Placed freely, the stages drifted
+to mid-height and the route ended with 27,071 violations (``top-route-15``).
+Held between the middle tiles of each half, they met +148.7 ps at placement
+(``top-place-6``) but asked for up to 658% of the tracks in the 20 um east
+spine beside the collector halves (``top-route-16``, stopped). The RTL freeze
+notes keep the record. The frozen RTL stays, and the column's paths close by
+the ECO rounds.
+
+ECO rounds
+----------
+
+The functional round now runs twice, the second on the first one's extracted
+wires. Two findings of sign-off and flat timing added steps to the last
+rounds:
+
+- Sign-off read a leaf of the scan enable tree at 0.36 ns against the 0.32 ns
+  slew limit (``top-signoff-6``). Case analysis hid it from the flow's repair,
+  and a slew margin alone did nothing for it. The last functional round repairs
+  slew with ``scan_en`` free and a 15% margin, after the setup repair. Put
+  ahead of the setup repair, the margin took the round from +18.8 to -54.0 ps
+  (``top-eco-9``), because repair then took another course (3,304 buffers
+  against 1,426).
+- Flat timing counts the output budgets from the whole array's mean clock
+  arrival, 8.8 ps after the top's own at FF. The collector's outputs missed
+  hold by 6.0 ps at 117 ports in functional mode, and the AXI outputs by 5.1 ps
+  at 12 ports in shift mode. The last functional round and a fourth round under
+  the shift constraints give the output ports a hold margin of 12 ps, with
+  every other endpoint set aside. Hold repair at 3 ps comes last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps, flow extraction)
+     - Hold WNS (ps)
+     - Router violations
+   * - ``top-route-14`` (route)
+     - -119.5
+     - -0.7
+     - 0
+   * - after the shift round
+     - (not timed for setup)
+     - 3.2
+     - 0
+   * - after the first functional round
+     - -27.5
+     - 3.0
+     - 0
+   * - ``top-eco-8``, after the second functional round
+     - +18.8
+     - 3.2
+     - 0
+   * - ``top-eco-11``, with the slew and output hold steps
+     - +6.8
+     - 3.4
+     - 0
+   * - ``top-eco-12``, clock moves held within 38 ps (trial)
+     - -31.8
+     - 2.9
+     - 0
+   * - ``top-route-18`` (route, grid halo at south and north edges only)
+     - -63.6
+     - 0.1
+     - 0
+   * - ``top-eco-13``, final: four rounds with both guards
+     - +2.5
+     - 3.4
+     - 0
+
+Two more findings shaped the last runs:
+
+- The ECO's clock moves add up over two functional rounds. On ``top-eco-11``
+  ``u_tile_7`` stood +66.8 ps from the mean of the top's registers, against
+  the 42 ps to which both levels' port budgets hold the tiles, and ``make
+  targets`` failed. A move is now made only where the tile stays within 38 ps
+  after it. On the old grid that alone left -31.8 ps (``top-eco-12``).
+- The halo at the tiles' west and east edges took the top's straps from the
+  cells beside the column, where the clock root and the broadcast's repair
+  buffers stand in the gap by the SRAM stack: the per-instance report read
+  1.83% on VSS (``top-ir-5``). The halo now holds at the south and north
+  edges only, where the pins are, and the same flow reached +2.5 ps on that
+  grid (``top-eco-13``), with the drop at 1.54%.
