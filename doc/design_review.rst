@@ -180,19 +180,21 @@ run that now shows it.
        collector, and a reset register in the dispatcher, were built and
        withdrawn: the stages did not route in the 20 um east spine (the RTL
        freeze notes, ``top-route-15`` and ``top-route-16``). The frozen RTL
-       closes with the ECO's two functional rounds on extracted wires.
-     - sign-off slack and flat timing on the final layout (the top's closure
-       record)
+       closes with the ECO's two functional rounds on extracted wires, with
+       each tile's clock held within 38 ps of the top's registers.
+     - sign-off setup +4.7 ps at SS (``top-signoff-9``) and flat setup
+       +4.1 ps (``flat-timing-3``)
    * - R2
      - The channels' M5 and M6 supply straps ended wherever their pitch fell,
        0.17 to 1.6 um below the tiles. Under ``u_tile_1`` the wires into the
        south pins passed the strap ends and the router left 31 M5 spacing
        violations.
      - moderate
-     - The tiles' grid carries a halo of four rows, so every channel strap
-       stops one halo from each tile edge (1.06 um or more after trimming).
-     - router violations 0 and the routing and DRC checks of the top's
-       sign-off
+     - The tiles' grid carries a halo of four rows at their south and north
+       edges, so every channel strap stops one halo from the tiles above and
+       below it (1.06 um or more after trimming) in all eight channels.
+     - no router violation since ``top-route-14``, and the routing check of
+       ``top-signoff-9``
    * - R3
      - The per-instance drop report added the tile's own drop at the
        workload's power to the top's drop at 1.25 times.
@@ -225,11 +227,11 @@ run that now shows it.
      - The equivalence of each level's final netlist with ``scan_en`` low
        against its RTL runs in ``make`` (``eq-final-tile``,
        ``eq-final-top``) and is named beside the exception.
-     - both equivalence checks pass
+     - both checks prove the final netlists equivalent
    * - R7
      - Flat hold in shift mode at FF missed by 5.7 ps at ``scan_out[3]``,
        where a tile's last chain flip-flop drives a top output directly and
        the budget counts from the whole array's mean clock arrival.
      - minor
      - The tile's chain ends keep 15 ps of hold margin in the tile's repair.
-     - flat timing of the final layouts
+     - flat hold in shift mode at FF +3.4 ps (``flat-timing-3``)
