@@ -14,3 +14,19 @@ hed_tile,setup_slack_ns,0.018245
 hed_tile,synth_cells,22053
 hed_tile,timed_endpoints,27456
 hed_tile,wire_length_um,246114
+hed_top,bench_cycles,6047
+hed_top,bench_throughput_gbps,800
+hed_top,bench_workload_from_ns,2961.42
+hed_top,bench_workload_to_ns,5026.14
+hed_top,cell_area_um2,3754.95
+hed_top,core_area_um2,138069
+hed_top,die_area_um2,138069
+hed_top,excepted_endpoints,2983
+hed_top,exceptions,9
+hed_top,hold_slack_ns,0.000921
+hed_top,max_delays_ns,0.84
+hed_top,period_ns,0.84
+hed_top,setup_slack_ns,0.004715
+hed_top,synth_cells,8677
+hed_top,timed_endpoints,23781
+hed_top,wire_length_um,1.63265e+06

@@ -161,3 +161,42 @@ macro, 4.4 mW where the requirements say 1 mW, and its worst drop lies at that
 macro. The project's per-instance report, which takes the SRAMs at 6, 4 and
 1 mW as the requirements say, stands in (see the record of the project's own
 checks).
+
+Release run
+-----------
+
+The final layout (``top-eco-13``, from the scripts of commit ``397596a``) ran
+whole with ``--record`` (``top-signoff-9``). The tile's report that the
+``levels`` check reads is ``tile-signoff-9``.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 529 s
+   PASS  electrical   13 of 13 items passed, 870 s
+   PASS  slack        36 of 36 items passed, 872 s
+   OPEN  power        0 of 1 items passed, 784 s
+   OPEN  ir           0 of 1 items passed, 784 s
+   FAIL  clocks       11 of 13 items passed, 1076 s
+           fail slew/func/TT: 72.418 ps (at most 60), u_map_server.qos_return_load$_DFF_P_/CLK; 11 of 2901 pins over
+   PASS  routing      6 of 6 items passed, 1657 s
+   PASS  mutants      2 of 2 items passed, 3409 s
+   PASS  drc          3 of 3 items passed, 4239 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail hed_tile: .../signoff/hed_tile/report.json says OPEN [open: listed at the block's level]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hed_top (not signed off): 25 passed; failed: clocks; open: power, ir, levels;
+            not applicable: frozen, antenna, rebuilt, faults, record
+
+- Setup at SS +4.7 ps and hold at FF +0.9 ps, in both modes; 32,706 placed
+  cells and 3,755 um2 of cell area; lines 100% and branches 99.3%; mutants 30
+  of 30; no router or DRC violation (the deck ran on 296 of 1,479 windows).
+- The clock slew check fails at TT only, on 11 pins whose worst sits on a
+  BUFx8 leaf of 13 sinks spread over 96 um beside the SRAM stack. The ECO's
+  leaf check, which doubles a leaf whose sinks see over 55 ps, judges SS
+  alone. It was found in this last whole run, and no later layout has run; it
+  is listed in ``signoff/pending``.
+- Power and the drop stop on the locked limits' offset of -2.4 mW for the QoS
+  map (``tool:`` rows). Over the workload window the kit's placeholder
+  Liberty gives the SRAMs 3.61, 3.57 and 3.48 mW, which the offsets would bring
+  to 6.21, 4.17 and 1.08 mW. The per-instance drop report stands in and passes
+  (``top-ir-6``).

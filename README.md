@@ -9,14 +9,20 @@ clock is 1,190 MHz (840 ps), one minimum-size frame per cycle.
 
 ![Routed top: eight tiles in one column, the SRAM stack in the west spine](doc/images/hed_top_routed.png)
 
-The design is **not signed off**. Both levels reach GDS and hand-off views by
-`make`. The tile's whole sign-off run ends OPEN on its mutant check alone. The
-top's last whole run (`top-signoff-5`) ends OPEN: it misses setup by 53.2 ps at
-71 endpoints, keeps 31 router spacing violations under one tile and reads
-2.27% of IR drop where the check overcharges an SRAM; its LVS, DRC and
-electrical checks pass.
-The RTL is frozen at commit `c5afaca` (`runs/rtl_freeze.rst`). The figures
-below come from the scripts of commit `440a121` and the runs named in the last
+This is **release 1.0**, which is **not signed off**. Both levels reach GDS and
+hand-off views by `make`. The tile's whole sign-off run ends OPEN on its mutant
+check alone (25 of 30 mutants caught, 85% needed). The top's run (`top-signoff-9`)
+ends **FAIL** on one check: 11 clock pins read up to 72.4 ps of slew at TT
+against 60 ps. It meets setup by 4.7 ps and hold by 0.9 ps,
+and passes DRC, LVS, routing and electrical; its power and drop checks stop on
+the locked limits' negative SRAM power offset (`tool:` rows), and its `levels`
+check stays open while the tile is.
+Flat timing of the whole array, the per-instance drop report, the equivalence of
+both final netlists with their RTL, the scan shift of all 36 chains, the
+four-state reset and every other target of the project's own checks pass on the
+final layouts. The RTL is the one frozen at commit `c5afaca`
+(`runs/rtl_freeze.rst`); a pipelined column was tried and withdrawn. The figures
+below come from the scripts of commit `397596a` and the runs named in the last
 column.
 
 ## Targets and results
@@ -28,61 +34,62 @@ give the reports behind them. "Sign-off" means the installed `signoff` command.
 | --- | --- | --- |
 | Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` |
 | Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`), measured in simulation at every tile's pins | `make targets` |
-| Core clock 840 ps at SS with 5% OCV | tile: +9.0 ps setup (sign-off); top: **-53.2 ps** setup at SS, 71 of 9,841 endpoints (sign-off); flat: -42.4 ps at 63 endpoints | tile-signoff-7, top-signoff-4, flat-timing-2 |
-| Hold at every corner, both modes | tile: +5.7 ps (sign-off); top: +1.0 ps, shift mode at FF (sign-off); flat: -5.7 ps at one output port (`scan_out[3]`), whose budget moves with the flat mean arrival | tile-signoff-7, top-signoff-4, flat-timing-2 |
-| SLVT at most 28% of instances at each level | tile 11.9% of logic cells (10.2% of all instances), top 0.0% | `make targets` on tile-route-4, top-eco-6 |
-| Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um (1.199), 55.8% at the floorplan, 65.9% routed | `make targets` |
-| Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets`, tile-signoff-7 |
-| Channels at most 12 um; top signals to M7, M8 and M9 power only | 11.86 um between tiles, 11.90 um under tile 0; signals on M1 to M7; only VDD and VSS on M8 and M9 | `make targets` on top-eco-6 |
-| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.30% (sign-off, workload power); top by the project's per-instance report: 1.21% at the top's cells and SRAMs, 0.97% in all at the worst tile with its own 0.30% (estimate: SRAMs at the assumed 6, 4 and 1 mW); the top's sign-off check reads 2.27% at the QoS map, where it charges that SRAM 4.4 mW | tile-signoff-7, top-ir-4, top-signoff-4 |
-| Scan: 36 chains on `scan_in[35:0]` and `scan_out[35:0]` | 32 tile chains of 1,637 flip-flops and 4 top chains of 725 or 726 shift without a mismatch in the final netlists | `make scan-shift-top` |
+| Core clock 840 ps at SS with 5% OCV | tile +18.2 ps, top +4.7 ps setup at SS (sign-off); flat array +4.1 ps | tile-signoff-9, top-signoff-9, flat-timing-3 |
+| Hold at every corner, both modes | tile +4.4 ps, top +0.9 ps at FF (sign-off); flat array +3.5 ps (functional) and +3.4 ps (shift) at FF | tile-signoff-9, top-signoff-9, flat-timing-3 |
+| SLVT at most 28% of instances at each level | tile 7.3% of logic cells (7.0% of all instances), top 0.0% | `make targets` on tile-route-5, top-eco-13 |
+| Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um (1.199, 7,660 um2 against the 7,700 um2 goal), 55.8% at the floorplan, 64.0% routed | `make targets`, tile-signoff-9 |
+| Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets`, tile-signoff-9 |
+| Channels at most 12 um; top signals to M7, M8 and M9 power only | 11.86 um between tiles, 11.90 um under tile 0; signals on M1 to M7; only VDD and VSS on M8 and M9 | `make targets` on top-eco-13 |
+| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.43% (0.35% at the workload, sign-off); top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all (estimate: SRAMs at the specified 6, 4 and 1 mW). The top's sign-off drop check stops on the locked limits' negative SRAM offset, so the per-instance report stands in | tile-signoff-9, top-ir-6 |
+| Scan: 36 chains on `scan_in[35:0]` and `scan_out[35:0]` | 32 tile chains of 1,637 flip-flops and 4 top chains of 725 or 726 shift without a mismatch in the final netlists | `make scan-shift-top`, `doc/scan_map.rst` |
 | No control output unknown after reset (four-state) | none at the top from cycle r+3, none at the tile | `make reset-x-top`, `reset-x-tile` |
-| Coverage at least 90% of lines and branches | tile 100% and 100%; top 100% and 99.3% | tile-signoff-7, top-signoff-4 |
-| Clock balance of the tiles against the top's registers | tiles from -23.5 to +39.8 ps of the top registers' mean, within the 42 ps that the project holds them to | `make targets` on top-eco-6 |
-| About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 30,588 routed; top 8,679 synthesized, 32,232 routed | tile-route-4, top-eco-6 |
-| Sign-off at both levels | tile: OPEN, 26 checks pass, mutants 25 of 30 (83.3%, 85% needed); top: OPEN, 25 checks pass; open: setup, routing, IR, levels, record | tile-signoff-7, top-signoff-5 |
+| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 100% and 99.3% | tile-signoff-9, top-signoff-9 |
+| Final netlists equal to the RTL (scan off) | both levels proved equivalent from a reset | `make eq-final-tile`, `eq-final-top` |
+| Clock balance of the tiles against the top's registers | tiles from -28.1 to +14.0 ps of the top registers' mean, within 42 ps | `make targets` on top-eco-13 |
+| About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 28,595 routed; top 8,688 synthesized, 32,706 routed | tile-signoff-9, top-signoff-9 |
+| Sign-off at both levels | tile: OPEN, mutants 25 of 30 (83.3%, 85% needed), FAIL under the release bars for that item alone; top: FAIL on clock slew at TT (11 pins, 72.4 ps against 60 ps); open: power and ir (`tool:`), levels | tile-signoff-9, tile-signoff-10, top-signoff-9 |
 
 ## Status
 
 Closed:
 
-- specification, interface description, design review (DR-1 to DR-14) and
-  integration notes in `doc/`;
+- specification, interface description, design review (DR-1 to DR-14 and
+  R1 to R7), grid plan with its bump map, integration notes with the scan
+  chain map, and release notes in `doc/`;
 - the reference model and its tests, the RTL of both levels at `THREADS` = 4
-  and 3, and the twelve-run testbench, which passes at both levels in RTL and in
-  both levels' synthesized and final netlists;
-- RTL freeze at `c5afaca`, with coverage in continuous integration;
-- the tile from synthesis to GDS and views by `make`, signed off but for the
-  mutant check (`runs/tile_signoff.rst`);
+  and 3, the top's twelve-run testbench and the tile's own eleven-run testbench;
+- the tile from synthesis to GDS and views by `make`, with shift-mode port
+  budgets from the top's context (`runs/tile_signoff.rst`);
 - the top from synthesis through placement, clock tree, shift-mode hold,
-  routing and two scripted ECO rounds (shift-mode hold, then functional setup
-  with clock skew between the tiles) to GDS and views by `make`, with whole
-  sign-off runs (`runs/top_cts_route.rst`, `runs/top_closure.rst`,
-  `runs/top_signoff.rst`); its LVS, DRC and slew, capacitance and fanout
-  checks pass;
-- the project's own checks: scan shift through all 36 chains, four-state reset,
-  per-instance drop, the clock balance of the tiles, and the other targets that
-  sign-off does not measure (`runs/own_checks.rst`).
+  routing and four scripted ECO rounds to GDS and views by `make`
+  (`runs/top_closure.rst`, `runs/top_signoff.rst`): setup, hold, data slew
+  and load, routing, DRC and LVS pass in sign-off;
+- the array's flat timing in both modes, the per-instance drop report, the
+  equivalence of both final netlists, scan shift, four-state reset and the
+  other targets that sign-off does not measure (`runs/own_checks.rst`);
+- `make signoff` runs the release's sign-off and lists every verdict; `make
+  views` builds the hand-off views of both levels.
 
 Open (each is a row of `signoff/pending`):
 
-- the tile's mutant check: 25 of 30 caught, 85% needed; the five survivors
-  change reset values, enables and a thread numbering that no stimulus at the
-  ports can reveal, by the reasoning in the pending row and a scratch
-  side-by-side simulation, and the bench has no run left to add;
-- the top's setup: 71 endpoints miss by up to 53.2 ps at SS, the collector
-  bits of `u_tile_0` and the broadcast to `u_tile_7` at the two ends of the
-  750 um column (`runs/top_closure.rst`);
-- the top's routing: 31 M5 spacing violations along the south pins of
-  `u_tile_1`, where the channel's supply straps end 0.17 um below the tile;
-- the top's IR drop check, which reads 2.27% at the QoS map because the locked
-  SRAM powers are added to the SRAM Liberty's placeholder power; the
-  per-instance report with the specified powers stands in;
-- the top's `levels` check, open while the tile is, and its `record` row, which
-  waits for a run with nothing else open;
-- own checks: flat setup (-42.4 ps, the top's own end-tile paths) and flat
-  hold at the output `scan_out[3]` in shift mode at FF (-5.7 ps, where the
-  flat mean arrival moves the port budget).
+- the top's clock slew at TT: 72.4 ps against 60 ps at 11 of 2,901 clock
+  pins, the worst at `u_map_server.qos_return_load` on a BUFx8 leaf whose 13
+  sinks spread over 96 um beside the SRAM stack (`top-signoff-9`). The ECO's
+  leaf check judges SS alone, where this leaf passes; it was found in the last
+  whole run, and the fix (the same check at TT) has not been run;
+
+- the tile's mutant check: 25 of 30 caught, 85% needed. Three testbenches (the
+  top's, a side-by-side simulation of each mutant, the tile's own at its ports)
+  left the same five survivors, which change reset values, enables and a thread
+  numbering that no stimulus at the ports can reveal (reasoning in the pending
+  row). The top's `levels` check stays open while the tile is;
+- `tool:` the top's power and drop checks stop with "power.macro_mw:
+  fakeram7_64x28 must be a macro of the layout, with a power above zero" on the
+  locked limits' offset of -2.4 mW for the QoS map. Over the workload window the
+  kit's placeholder Liberty gives the three SRAMs 3.61, 3.57 and 3.48 mW, so the
+  offsets would bring them to 6.21, 4.17 and 1.08 mW, 0.21 and 0.17 mW off the
+  specification's 6 and 4 mW. The project's per-instance drop report, with the
+  SRAMs at exactly 6, 4 and 1 mW, stands in and passes.
 
 ## Test command
 
@@ -99,8 +106,12 @@ levels, the scan shift and four-state reset of the placed netlists, and every
 own check on its bad inputs. It ends with a line `N passed, N failed`.
 
 `make` rebuilds every result from the committed files, both levels to GDS and
-views, then runs the netlist checks, `make targets` and `make flat-timing`;
-`make signoff-tile` and `make signoff-top` run the whole sign-off of each level.
+views, then runs the netlist checks, the equivalence of both final netlists,
+`make targets`, `make flat-timing` and the drop report's bad case. `make
+signoff` runs the whole sign-off of the tile and then the top, the flat timing,
+the per-instance drop report (`make ir-top`), the final-netlist equivalence and
+the own checks, and lists each verdict in `build/signoff/verdicts.txt`. `make
+views` builds the hand-off views of both levels (integration notes).
 
 ## Tools
 
@@ -113,10 +124,10 @@ and Python 3.11 (pytest). The ASAP7 platform is read from `$FLOW_HOME`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface description, design review, integration notes, images |
+| `doc/` | specification, interface description, design review, grid plan and bump map, integration notes and scan chain map, release notes, images |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | self-checking testbench of the array, scan shift and four-state reset benches |
+| `tb/` | self-checking testbenches of the array and of the tile, scan shift and four-state reset benches |
 | `model/` | Python reference model and the directed-vector generator |
 | `tests/` | model tests, test cases and the bad inputs of the own checks |
 | `constraints/` | SDC by level and mode |
