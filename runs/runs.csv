@@ -81,3 +81,4 @@ tile-signoff-10,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,with --release
 top-ir-5,2026-12-24,top,ir,,,,,,,,on top-eco-11 at 1.25x over the workload window: top cells 1.48% VDD and 1.83% VSS beside the column's west edge where the straps stopped one halo short; IR DROP FAIL
 top-ir-6,2026-12-24,top,ir,,,,,,,,on top-eco-13 at 1.25x over the workload window: top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all (u_tile_4 VDD) with its own 0.43%; SRAMs at 6/4/1 mW; IR DROP PASS
 top-signoff-9,2026-12-24,top,signoff,4.7,,0.9,,0,32706,3755.0,on top-eco-13 with --record: FAIL on clocks (11 clock pins of one leaf at 72.4 ps at TT against 60); open power and ir (tool: negative SRAM offset) and levels (tile open); DRC LVS routing slack electrical pass
+top-signoff-10,2026-12-24,top,signoff,4.7,,0.9,,0,32706,3755.0,with --release on top-eco-13: FAIL on clocks; power and ir (tool rows) and levels fail under the release bars; record passes 18 of 18

@@ -200,3 +200,16 @@ whole with ``--record`` (``top-signoff-9``). The tile's report that the
   Liberty gives the SRAMs 3.61, 3.57 and 3.48 mW, which the offsets would bring
   to 6.21, 4.17 and 1.08 mW. The per-instance drop report stands in and passes
   (``top-ir-6``).
+
+Under the release bars (``--release``, ``top-signoff-10``) every open item
+fails, and the recorded figures match the run:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 1154 s
+   ERROR ir           0 of 1 items passed, 1154 s
+   FAIL  clocks       11 of 13 items passed, 1331 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL hed_top (not signed off): 26 passed; failed: power, ir, clocks, levels;
+            not applicable: frozen, antenna, rebuilt, faults

@@ -47,7 +47,7 @@ give the reports behind them. "Sign-off" means the installed `signoff` command.
 | Final netlists equal to the RTL (scan off) | both levels proved equivalent from a reset | `make eq-final-tile`, `eq-final-top` |
 | Clock balance of the tiles against the top's registers | tiles from -28.1 to +14.0 ps of the top registers' mean, within 42 ps | `make targets` on top-eco-13 |
 | About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 28,595 routed; top 8,688 synthesized, 32,706 routed | tile-signoff-9, top-signoff-9 |
-| Sign-off at both levels | tile: OPEN, mutants 25 of 30 (83.3%, 85% needed), FAIL under the release bars for that item alone; top: FAIL on clock slew at TT (11 pins, 72.4 ps against 60 ps); open: power and ir (`tool:`), levels | tile-signoff-9, tile-signoff-10, top-signoff-9 |
+| Sign-off at both levels | tile: OPEN, mutants 25 of 30 (83.3%, 85% needed), FAIL under the release bars for that item alone; top: FAIL on clock slew at TT (11 pins, 72.4 ps against 60 ps); open: power and ir (`tool:`), levels; under the release bars FAIL on clocks, power, ir and levels | tile-signoff-9, tile-signoff-10, top-signoff-9, top-signoff-10 |
 
 ## Status
 
