@@ -58,6 +58,47 @@ proc output_hold {margin} {
   unset_path_exceptions -hold -to $other_ends
 }
 
+# CLOCK LEAVES
+# A leaf buffer whose sinks see more than 55 ps of slew at SS (the clock's
+# limit is 60 ps) takes a buffer about twice as strong, again until its sinks
+# meet 55 ps or it has the strongest. One step was not always enough: a BUFx4
+# leaf that also clocks two SRAMs (57 fF) became a BUFx8 and still gave its
+# sinks 72 ps at TT in sign-off (top-signoff-9). Slow leaves are sought among
+# every clock pin of a register, an SRAM or a tile.
+proc clock_leaves {} {
+  set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+  set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set slow_leaves [dict create]
+    foreach pin $clock_pins {
+      set slew [get_property $pin slew_max]
+      set name [get_full_name [get_nets -of_objects $pin]]
+      if {$slew > 55.0 && (![dict exists $slow_leaves $name] || [dict get $slow_leaves $name] < $slew)} {
+        dict set slow_leaves $name $slew
+      }
+    }
+    set resized 0
+    dict for {name slew} $slow_leaves {
+      foreach driver [get_pins -of_objects [get_nets $name] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[dict exists $larger $master]} {
+          replace_cell $inst [dict get $larger $master]
+          incr resized
+          puts [format "clock leaf %s (%.1f ps): %s %s to %s" $name $slew [get_full_name $inst] $master \
+            [dict get $larger $master]]
+        } else {
+          puts [format "clock leaf %s (%.1f ps): %s %s is the strongest" $name $slew [get_full_name $inst] $master]
+        }
+      }
+    }
+    if {!$resized} {
+      break
+    }
+  }
+}
+
 remove_fillers
 set before [placement_of $block]
 set pins_before [pins_of $block]
@@ -164,7 +205,9 @@ if {$step eq "setup"} {
 } elseif {$step eq "output_hold"} {
   # OUTPUT HOLD IN SHIFT MODE
   # The shift constraints, after the functional rounds, for the output ports
-  # alone.
+  # alone, and the clock leaves again, since the functional rounds resize
+  # and move cells.
+  clock_leaves
   output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
 } else {
   # SHIFT MODE
@@ -175,29 +218,7 @@ if {$step eq "setup"} {
   # SLEW AND LOAD
   repair_design -slew_margin 10 -cap_margin 10
 
-  # CLOCK LEAVES
-  # A leaf buffer whose sinks see more than 55 ps of slew at SS takes a buffer
-  # about twice as strong, since the clock's limit is 60 ps.
-  set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-    BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  set larger [dict create {*}$larger]
-  set slow_leaves {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > 55.0} {
-      dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-  foreach name [dict keys $slow_leaves] {
-    set net [get_nets $name]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      set inst [get_cells -of_objects $driver]
-      set master [get_property $inst ref_name]
-      if {[dict exists $larger $master]} {
-        replace_cell $inst [dict get $larger $master]
-        puts "clock leaf [get_full_name $net]: [get_full_name $inst] $master to [dict get $larger $master]"
-      }
-    }
-  }
+  clock_leaves
 
   # HOLD IN SHIFT MODE
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
