@@ -86,10 +86,12 @@ $(TOP)/5_route.odb $(TOP)/5_route.def $(TOP)/5_route.spef $(TOP)/5_route.sdc &: 
 	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP)/reports/route_summary.txt; exit $$status
 
 # TOP ECO
-# Four rounds on the routed database, each routing its touched nets again. The first takes the shift constraints:
-# slew and load repair, the clock leaves that are too slow, and hold in shift mode. The second and third take the
-# functional constraints and repair setup, then hold, on the extracted wires; they follow the first because its
-# repairs know nothing of functional setup. The fourth gives the output ports a hold margin in shift mode.
+# Five rounds on the routed database, each routing its touched nets again. The first takes the shift constraints:
+# slew and load repair, one step up for the clock leaves that are too slow, and hold in shift mode. The second and
+# third take the functional constraints and repair setup, then hold, on the extracted wires; they follow the first
+# because its repairs know nothing of functional setup. The fourth gives the output ports a hold margin in shift
+# mode. The fifth resizes the clock leaves that are still too slow until they meet, and repairs hold on what their
+# sinks launch, in shift mode, leaving the rest of the layout as it was.
 TOP_ECO_SCRIPTS := $(addprefix flow/top/,setup.tcl eco.tcl) $(TOP_HOOKS)
 
 $(TOP)/eco_shift.stamp: FORCE | $(TOP)/5_route.odb
@@ -127,15 +129,25 @@ $(TOP)/5_4_setup.odb $(TOP)/5_4_setup.def $(TOP)/5_4_setup.spef &: $(TOP)/eco_2.
 	    TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) $(call layout,flow/top/eco.tcl,$(TOP)/logs/5_4_setup.log); \
 	    status=$$?; tail -6 $(TOP)/logs/5_4_setup.log; exit $$status
 
-# The last round takes the shift constraints again, for the output ports' hold margin alone.
+# The fourth round takes the shift constraints again, for the output ports' hold margin alone.
 $(TOP)/eco_3.stamp: FORCE | $(TOP)/5_4_setup.odb
 	@$(call stamp,$@,$(TOP)/5_4_setup.def $(TOP)/5_4_setup.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_SHIFT_SDC) \
 	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_OUTPUT_HOLD_MARGIN))
 
-# The hand-off SDC stays the functional one that the routing session resolved.
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_3.stamp
+$(TOP)/5_5_hold.odb $(TOP)/5_5_hold.def $(TOP)/5_5_hold.spef &: $(TOP)/eco_3.stamp
 	TOP_DB=$(TOP)/5_4_setup.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) TOP_ECO_STEP=output_hold \
-	    TOP_ECO_SPEF=$(TOP)/5_4_setup.spef TOP_ECO_RESULT=6_final TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) \
+	    TOP_ECO_SPEF=$(TOP)/5_4_setup.spef TOP_ECO_RESULT=5_5_hold TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) \
+	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/5_5_hold.log); status=$$?; \
+	    tail -6 $(TOP)/logs/5_5_hold.log; exit $$status
+
+# The last round: the clock leaves. The hand-off SDC stays the functional one that the routing session resolved.
+$(TOP)/eco_4.stamp: FORCE | $(TOP)/5_5_hold.odb
+	@$(call stamp,$@,$(TOP)/5_5_hold.def $(TOP)/5_5_hold.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_SHIFT_SDC) \
+	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_4.stamp
+	TOP_DB=$(TOP)/5_5_hold.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) TOP_ECO_STEP=leaves \
+	    TOP_ECO_SPEF=$(TOP)/5_5_hold.spef TOP_ECO_RESULT=6_final \
 	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
 	    tail -6 $(TOP)/logs/6_eco.log; cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 

@@ -60,16 +60,21 @@ proc output_hold {margin} {
 
 # CLOCK LEAVES
 # A leaf buffer whose sinks see more than 55 ps of slew at SS (the clock's
-# limit is 60 ps) takes a buffer about twice as strong, again until its sinks
-# meet 55 ps or it has the strongest. One step was not always enough: a BUFx4
-# leaf that also clocks two SRAMs (57 fF) became a BUFx8 and still gave its
-# sinks 72 ps at TT in sign-off (top-signoff-9). Slow leaves are sought among
-# every clock pin of a register, an SRAM or a tile.
-proc clock_leaves {} {
+# limit is 60 ps) takes a buffer about twice as strong, for up to PASSES
+# steps or until its sinks meet 55 ps. The first round takes one step; one
+# step left a BUFx4 leaf that also clocks two SRAMs (57 fF) a BUFx8, and its
+# sinks at 72 ps at TT in sign-off (top-signoff-9), so the last round takes
+# as many as it needs. Taken in the first round, the second step moved the
+# functional rounds' result by some 50 endpoints and left -2.9 ps
+# (top-eco-14). Slow leaves are sought among the clock pins of registers,
+# SRAMs and tiles. The result is the sorted names of the resized leaves'
+# sinks.
+proc clock_leaves {passes} {
+  set sinks {}
   set larger [dict create BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
     BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
   set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]]
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set slow_leaves [dict create]
     foreach pin $clock_pins {
       set slew [get_property $pin slew_max]
@@ -86,6 +91,9 @@ proc clock_leaves {} {
         if {[dict exists $larger $master]} {
           replace_cell $inst [dict get $larger $master]
           incr resized
+          foreach sink [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            lappend sinks [get_full_name $sink]
+          }
           puts [format "clock leaf %s (%.1f ps): %s %s to %s" $name $slew [get_full_name $inst] $master \
             [dict get $larger $master]]
         } else {
@@ -97,6 +105,7 @@ proc clock_leaves {} {
       break
     }
   }
+  return [lsort -unique $sinks]
 }
 
 remove_fillers
@@ -205,10 +214,28 @@ if {$step eq "setup"} {
 } elseif {$step eq "output_hold"} {
   # OUTPUT HOLD IN SHIFT MODE
   # The shift constraints, after the functional rounds, for the output ports
-  # alone, and the clock leaves again, since the functional rounds resize
-  # and move cells.
-  clock_leaves
+  # alone.
   output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
+} elseif {$step eq "leaves"} {
+  # CLOCK LEAVES, TO THE END
+  # The shift constraints. Every leaf still above 55 ps at SS is resized until
+  # it meets, and hold is repaired on the paths that its sinks launch, since
+  # they now start earlier: on the final layout of top-eco-13, the QoS map's
+  # leaf as a BUFx16f moved one scan path from +1.0 to -5.1 ps at FF.
+  # Other paths are set aside, so that the rest of the layout stays.
+  set sinks [clock_leaves 4]
+  if {[llength $sinks]} {
+    set starts [all_inputs]
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]] {
+      if {[lsearch -exact -sorted $sinks [get_full_name $pin]] < 0} {
+        lappend starts $pin
+      }
+    }
+    set_false_path -hold -from $starts
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 3
+    unset_path_exceptions -hold -from $starts
+  }
 } else {
   # SHIFT MODE
   # The shift constraints, so that hold on the chains and on the reset and
@@ -218,7 +245,7 @@ if {$step eq "setup"} {
   # SLEW AND LOAD
   repair_design -slew_margin 10 -cap_margin 10
 
-  clock_leaves
+  clock_leaves 1
 
   # HOLD IN SHIFT MODE
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
