@@ -308,12 +308,18 @@ netlist-checks-placed:
 	$(MAKE) --no-print-directory -k $(NETLIST_CHECKS) TEST_TILE_NETLIST=$(TILE)/3_place.v TEST_TOP_NETLIST=$(TOP)/3_place.v
 
 # ALL
-# The checks run once both layouts stand, and each one runs even when another fails.
+# Both layouts, then the release's sign-off (whose reports the flat timing and the drop report read), then every own
+# check on its bad input. Each step runs even when another fails.
 all: layouts
-	$(MAKE) --no-print-directory -k checks
+	$(MAKE) --no-print-directory -k signoff bad-checks
+
+BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-bad
+
+bad-checks: $(BAD_CHECKS)
 
 layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
 
+# The own checks alone; flat timing compares with both levels' sign-off runs, which must stand.
 checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad
 
 # CONTINUOUS INTEGRATION
@@ -361,4 +367,4 @@ signoff:
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for both levels.
 views: handoff-tile handoff-top
 
-.PHONY: all ci signoff views
+.PHONY: all ci signoff views bad-checks

@@ -82,3 +82,6 @@ top-ir-5,2026-12-24,top,ir,,,,,,,,on top-eco-11 at 1.25x over the workload windo
 top-ir-6,2026-12-24,top,ir,,,,,,,,on top-eco-13 at 1.25x over the workload window: top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all (u_tile_4 VDD) with its own 0.43%; SRAMs at 6/4/1 mW; IR DROP PASS
 top-signoff-9,2026-12-24,top,signoff,4.7,,0.9,,0,32706,3755.0,on top-eco-13 with --record: FAIL on clocks (11 clock pins of one leaf at 72.4 ps at TT against 60); open power and ir (tool: negative SRAM offset) and levels (tile open); DRC LVS routing slack electrical pass
 top-signoff-10,2026-12-24,top,signoff,4.7,,0.9,,0,32706,3755.0,with --release on top-eco-13: FAIL on clocks; power and ir (tool rows) and levels fail under the release bars; record passes 18 of 18
+top-eco-14,2026-12-24,top,eco,-2.9,-4.9,3.2,,0,,,trial (scripts of 280aadf): the first round resized the clock leaves until they met 55 ps at SS (leaf 69 BUFx4 to BUFx16f); the functional rounds then ended 2.9 ps short at four collector endpoints behind u_tile_0's valid
+top-eco-15,2026-12-24,top,eco,-2.1,-4.5,3.2,,0,,,trial (scripts of 07f1851): a third functional round on top-eco-14's extracted wires moved the miss to u_tile_0/prog_data[153] instead of closing it
+top-signoff-11,2026-12-24,top,signoff,,,,,,,,power and ir tried again (--only) with sign-off 1.6d on top-eco-13: both still stop on the negative macro_mw of the locked limits (fakeram7_64x28 must have a power above zero)
