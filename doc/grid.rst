@@ -430,11 +430,12 @@ the worst of every instance that is not a tile. The report ends with
 
 Every row is within its limits (1.6% for the top grid, 0.8% for the tile's own
 share and 3.0% in all), and the report ends ``IR DROP PASS: 18 rows within the
-limits`` (run ``top-ir-6``, on the final layout ``top-eco-13``). The tiles draw
+limits`` (run ``top-ir-7``, on the final layout ``top-eco-16``; ``top-ir-6`` on
+``top-eco-13`` read the same table). The tiles draw
 9.13 mW each, from the tile's own sign-off run over its workload window
-(``tile-signoff-9``, 0.35% of its own, 0.43% at 1.25 times), the top's cells
-40.34 mW from the top's sign-off run over the workload window
-(``top-signoff-9``), and the SRAMs 6, 4 and 1 mW. Every figure rests on the
+(``tile-signoff-11``, 0.35% of its own, 0.43% at 1.25 times), the top's cells
+40.35 mW from the top's sign-off run over the workload window
+(``top-signoff-13``), and the SRAMs 6, 4 and 1 mW. Every figure rests on the
 SRAMs' assumed power and is an estimate.
 
 - The worst drop of the top's own cells lies beside the column's west edge at
@@ -558,12 +559,12 @@ The drop report's own count rounds each M7 strap up to 11 tracks, so it reads
      - Router violations
      - Worst setup slack, SS (ps)
      - Worst hold slack, FF (ps)
-   * - tile (``tile-route-5``, ``tile-signoff-9``)
+   * - tile (``tile-route-5``, ``tile-signoff-11``)
      - 2 gcell edges over the 25% reserve
      - 0
      - +18.2
      - +4.4
-   * - top (``top-route-18``, ``top-eco-13``, ``top-signoff-9``)
+   * - top (``top-route-18``, ``top-eco-16``, ``top-signoff-13``)
      - 258 markers before detailed routing
      - 0
      - +4.7

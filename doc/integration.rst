@@ -155,8 +155,8 @@ SI pin is sampled.
 The chip's clock tree must deliver ``clk`` so that the top's registers line up
 with the registers that face them, because every port budget counts from the
 mean clock arrival at the top's registers. On the final layout
-(``top-eco-13``) that arrival was 546.3 ps after the ``clk`` pin at SS, and the
-tiles' registers lay from -28.1 to +14.0 ps around it (``make targets``).
+(``top-eco-16``) that arrival was 546.1 ps after the ``clk`` pin at SS, and the
+tiles' registers lay from -27.9 to +14.2 ps around it (``make targets``).
 
 Resets
 ------

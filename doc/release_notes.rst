@@ -109,9 +109,26 @@ section ECO rounds):
   counts their budgets from the whole array's mean clock arrival;
 - a tile's clock moves only where its registers stay within 38 ps of the top's.
 
-The final layout (``top-eco-13``) met setup by 4.7 ps at SS and hold by 0.9 ps
+That layout (``top-eco-13``) met setup by 4.7 ps at SS and hold by 0.9 ps
 at FF in sign-off (``top-signoff-9``), and the flat array by 4.1 and 3.4 ps
-(``flat-timing-3``).
+(``flat-timing-3``), but one clock leaf failed the slew limit at TT (next
+section).
+
+Clock leaves
+~~~~~~~~~~~~
+
+Sign-off read 72.4 ps of clock slew at TT, against 60 ps, at 11 of 2,901 clock
+pins, all on one leaf that drives the clock pins of two SRAMs beside eleven
+flip-flops (57 fF). The first ECO round had taken it one step up, from BUFx4 to
+BUFx8, and no further. Taking every step there moved the functional rounds'
+result to -2.9 ps (``top-eco-14``), and a third functional round did not bring
+it back (``top-eco-15``). A fifth ECO round, after the others, now resizes each
+leaf still over 55 ps at SS until it meets, and repairs hold on the paths that
+its sinks launch, with the rest of the layout left as it was (run record "Top
+setup closure", section Clock leaves). On the final layout (``top-eco-16``) the
+clock slew at TT is 46.6 ps and the top registers' skew 34.3 ps, setup +4.7 ps
+at SS and hold +0.9 ps at FF in sign-off (``top-signoff-13``), and the flat
+array meets by +4.2 ps (setup) and +3.4 ps (hold, ``flat-timing-4``).
 
 Tile shift-mode budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +162,7 @@ Per-instance drop report
 - The tile's own drop, from its sign-off run at the workload's power, is now
   scaled to 1.25 times the peak power like the top's share. The last recorded
   report (``top-ir-4``) added it unscaled, 0.30%, to the top's drop at each
-  tile. On the final layout every row passes (``top-ir-6``): the top's cells
+  tile. On the final layout every row passes (``top-ir-7``): the top's cells
   and SRAMs 1.50% (VDD) and 1.54% (VSS), the worst tile 1.47% in all.
 - The report ends in a verdict line, and continuous integration runs it on a
   bad case (a tile at 0.70%, 0.875% once scaled) that must fail.
@@ -219,7 +236,15 @@ Flow, limits and documents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``make views`` builds both levels' views and ``make signoff`` runs the
-  release's sign-off, listing each step's verdict.
+  release's sign-off, listing each step's verdict. For this release a clean
+  checkout built both layouts, equal in their DEFs to the working build, and
+  ``make signoff`` there passed all eleven steps (tile OPEN, top OPEN, flat
+  timing, drop report, both equivalences, scan shift and reset at both levels,
+  targets) in 105 minutes.
+- ``make`` now runs ``make signoff`` after the layouts, since the drop report
+  takes the top's workload power from its sign-off run and the flat timing
+  compares with both levels' runs; the layouts alone no longer run the drop
+  report.
 - The sign-off power check of both levels averages the workload run over its
   window of full issue, which both testbenches print, where it had averaged the
   whole run with its loading. The tile's power rose from 5.57 to 9.13 mW and its

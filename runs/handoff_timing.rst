@@ -3,8 +3,9 @@ Hand-off timing
 
 The worst path of each level and of the flat array, by mode, corner and check,
 on the layouts of release 1.0: the tile of ``tile-route-5`` (sign-off run
-``tile-signoff-9``), the top of ``top-eco-13`` (``top-signoff-9``) and both
-together (``flat-timing-3``). Slacks are in ps. The level runs time each level
+``tile-signoff-11``), the top of ``top-eco-16`` (``top-signoff-13``) and both
+together (``flat-timing-4``), all from ``make signoff`` on a clean checkout.
+Slacks are in ps. The level runs time each level
 by itself, the top with the tile's Liberty views. The flat runs link the tile's
 netlist and parasitics under all eight instances, with the top's constraints,
 and count every port budget from the whole array's mean clock arrival.
@@ -60,25 +61,25 @@ The top
    * - func, SS
      - +4.7
      - ``u_tile_7`` to ``u_collector.hdr_out_data[499]``
-     - +8.3
+     - +8.5
      - ``u_dispatch.input_data[7]`` to ``u_dispatch.delay_data[7]``
    * - func, TT
-     - +143.6
+     - +144.0
      - the label map's read port to ``u_mem_engine.result_data[26]``
      - +7.1
      - ``u_dispatch.input_data[473]`` to ``u_dispatch.delay_data[473]``
    * - func, FF
-     - +187.8
+     - +189.0
      - the label map's read port to ``u_mem_engine.result_data[8]``
      - +0.9
      - ``u_dispatch.delay_data[289]`` to ``u_dispatch.tile_data[289]``
    * - shift, SS
-     - +3,632.3
+     - +3,634.1
      - ``scan_in[29]`` to ``u_tile_7``
-     - +8.3
+     - +8.5
      - as in func
    * - shift, FF
-     - +4,165.7
+     - +4,165.6
      - ``u_tile_7`` to ``scan_out[29]``
      - +0.9
      - as in func
@@ -95,28 +96,28 @@ The flat array
      - Hold
      - Worst hold path
    * - func, SS
-     - +4.1
+     - +4.2
      - ``u_dispatch.tile_data[183]`` to ``u_tile_7/header_data[183]``
-     - +9.6
+     - +9.7
      - ``u_dispatch.input_data[7]`` to ``u_dispatch.delay_data[7]``
    * - func, FF
-     - +176.9
+     - +178.1
      - the label map's read port to ``u_mem_engine.result_data[8]``
      - +3.5
      - ``u_dispatch.delay_data[289]`` to ``u_dispatch.tile_data[289]``
    * - shift, SS
-     - +3,559.2
+     - +3,559.8
      - ``scan_in[29]`` to ``u_tile_7/program_data[97]`` (SI)
-     - +8.9
+     - +9.1
      - ``u_dispatch.tile_data[260]`` to ``u_dispatch.delay_data[403]`` (SI)
    * - shift, FF
-     - +4,103.6
+     - +4,104.2
      - ``u_tile_7/program_data[234]`` to ``scan_out[29]``
      - +3.4
      - ``u_dispatch.delay_data[61]`` to ``u_axi_slave.request_data[15]`` (SI)
 
 Inside the tiles the flat runs read setup at SS +41.7 ps and hold at FF
-+4.4 ps, and across the tile boundary setup at SS +4.1 ps (top to tile) and
++4.4 ps, and across the tile boundary setup at SS +4.2 ps (top to tile) and
 +4.5 ps (tile to top, ``u_tile_0``'s valid into the collector), hold at FF
 +13.6 and +17.6 ps. Each session's summary is
 ``build/flat/MODE_CORNER/summary.txt``, and sign-off's reports lie under

@@ -85,3 +85,9 @@ top-signoff-10,2026-12-24,top,signoff,4.7,,0.9,,0,32706,3755.0,with --release on
 top-eco-14,2026-12-24,top,eco,-2.9,-4.9,3.2,,0,,,trial (scripts of 280aadf): the first round resized the clock leaves until they met 55 ps at SS (leaf 69 BUFx4 to BUFx16f); the functional rounds then ended 2.9 ps short at four collector endpoints behind u_tile_0's valid
 top-eco-15,2026-12-24,top,eco,-2.1,-4.5,3.2,,0,,,trial (scripts of 07f1851): a third functional round on top-eco-14's extracted wires moved the miss to u_tile_0/prog_data[153] instead of closing it
 top-signoff-11,2026-12-24,top,signoff,,,,,,,,power and ir tried again (--only) with sign-off 1.6d on top-eco-13: both still stop on the negative macro_mw of the locked limits (fakeram7_64x28 must have a power above zero)
+top-eco-16,2026-12-24,top,eco,2.5,0.0,3.4,,0,32716,,final layout (scripts of 2d48e9c): rounds one to four give top-eco-13 byte for byte; a fifth round takes clock leaf 69 from BUFx8 to BUFx16f (62.2 ps at SS) with 10 hold buffers on three endpoints; a clean checkout built the same DEFs of both levels
+top-signoff-12,2026-12-24,top,signoff,4.7,,0.9,,0,32716,3755.7,on top-eco-16 with --record: clock slew 46.6 ps at TT; FAIL only on the stale pending row hed_top:clocks (nothing failed under it) which was then removed; open power and ir (tool) and levels
+tile-signoff-11,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,make signoff on a clean checkout (9096bf6): OPEN on mutants only (25 of 30); figures equal to tile-signoff-9
+top-signoff-13,2026-12-24,top,signoff,4.7,,0.9,,0,32716,3755.7,make signoff on a clean checkout (9096bf6) on top-eco-16: OPEN on power and ir (tool) and levels; clocks 46.6 ps at TT; record 18 of 18
+flat-timing-4,2026-12-24,array,flat,4.2,,3.4,,,,,make signoff on top-eco-16 and tile-route-5: func SS setup +4.2 and FF hold +3.5; shift SS hold +9.1 and FF hold +3.4; no failing endpoint
+top-ir-7,2026-12-24,top,ir,,,,,,,,make signoff on top-eco-16 at 1.25x over the workload window: top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all with its own 0.43%; IR DROP PASS

@@ -303,3 +303,55 @@ Two more findings shaped the last runs:
   1.83% on VSS (``top-ir-5``). The halo now holds at the south and north
   edges only, where the pins are, and the same flow reached +2.5 ps on that
   grid (``top-eco-13``), with the drop at 1.54%.
+
+Clock leaves
+------------
+
+The whole sign-off run of ``top-eco-13`` (``top-signoff-9``) failed its clock
+slew check at TT: 72.4 ps against 60 ps at 11 of 2,901 clock pins, all on the
+leaf ``clknet_leaf_69_clk``. That leaf drives the clock pins of two SRAMs (the
+microcode store and the QoS map, 25 fF each) beside ten flip-flops of the
+memory engine's wait counter and one of the map server, 57 fF in all. The first
+ECO round's leaf check had found it at 193 ps at SS and taken it one step up,
+from BUFx4 to BUFx8, which left 105.5 ps at SS; the check took no second step.
+
+- Taking every step in the first round (``top-eco-14``, a BUFx16f, 62.2 ps at
+  SS) moved the functional rounds' result: the second functional round ended
+  at -2.9 ps at four collector endpoints behind ``u_tile_0``'s valid.
+- A third functional round on those extracted wires (``top-eco-15``) moved the
+  miss to ``u_tile_0/prog_data[153]`` at -2.1 ps instead of closing it: each
+  round's reroute shifts some 50 endpoints by a few ps.
+- The first round keeps its one step, so rounds one to four give the layout of
+  ``top-eco-13`` again, byte for byte in the DEF. A fifth round, under the
+  shift constraints, resizes every leaf still over 55 ps at SS until it meets
+  or has the strongest buffer, and repairs hold on the paths that its sinks
+  launch, with every other path set aside. Checked first on ``top-eco-13``
+  with sign-off's parasitics, the BUFx16f left functional setup and hold as
+  they were and moved one scan path (``qos_return_load`` to
+  ``tile_program[238]/SI``) from +1.0 to -5.1 ps at FF. In the round the leaf
+  went to BUFx16f (62.2 ps at SS), 10 hold buffers went on three endpoints and
+  19 nets were routed again (``top-eco-16``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps, flow extraction)
+     - Hold WNS (ps)
+     - Router violations
+   * - ``top-eco-14``, every leaf step in the first round (trial)
+     - -2.9
+     - 3.2
+     - 0
+   * - ``top-eco-15``, a third functional round (trial)
+     - -2.1
+     - 3.2
+     - 0
+   * - ``top-eco-16``, final: the fifth round on the clock leaves
+     - +2.5
+     - 3.4 (shift), 3.5 (functional)
+     - 0
+
+On ``top-eco-16`` the top registers' clock skew at SS fell from 51.1 to 36.0 ps
+and the tiles stand from -27.9 to +14.2 ps of the top registers' mean (``make
+targets``).

@@ -162,10 +162,10 @@ macro. The project's per-instance report, which takes the SRAMs at 6, 4 and
 1 mW as the requirements say, stands in (see the record of the project's own
 checks).
 
-Release run
------------
+Earlier release run
+-------------------
 
-The final layout (``top-eco-13``, from the scripts of commit ``397596a``) ran
+The layout before the last ECO round (``top-eco-13``, from the scripts of commit ``397596a``) ran
 whole with ``--record`` (``top-signoff-9``). The tile's report that the
 ``levels`` check reads is ``tile-signoff-9``.
 
@@ -213,3 +213,68 @@ fails, and the recorded figures match the run:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF FAIL hed_top (not signed off): 26 passed; failed: power, ir, clocks, levels;
             not applicable: frozen, antenna, rebuilt, faults
+
+Final runs
+----------
+
+The clock slew at TT failed on one leaf that the first ECO round had taken only
+one step up (run record "Top setup closure", section Clock leaves). A fifth ECO
+round resizes such leaves until they meet, on a layout that rounds one to four
+give unchanged (``top-eco-16``, from the scripts of commit ``2d48e9c``). Its
+whole run with ``--record`` (``top-signoff-12``) failed on one item only: the
+``hed_top:clocks`` row of ``signoff/pending``, under which nothing failed any
+more. The row was taken out.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 537 s
+   OPEN  power        0 of 1 items passed, 888 s
+   OPEN  ir           0 of 1 items passed, 888 s
+   PASS  electrical   13 of 13 items passed, 930 s
+   PASS  slack        36 of 36 items passed, 930 s
+   FAIL  clocks       13 of 14 items passed, 1144 s
+           fail pending/*: nothing fails under the pending row hed_top:clocks: remove the row
+   PASS  routing      6 of 6 items passed, 1670 s
+   PASS  mutants      2 of 2 items passed, 3255 s
+   PASS  drc          3 of 3 items passed, 4263 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hed_top (not signed off): 25 passed; failed: clocks; open: power, ir, levels;
+            not applicable: frozen, antenna, rebuilt, faults, record
+
+- Clock slew at TT 46.6 ps (at most 60), at the same flip-flop
+  ``u_map_server.qos_return_load``, 0 of 2,901 pins over; the top registers'
+  skew 34.3 ps (51.4 ps before).
+- Setup at SS +4.7 ps (``u_tile_7/hdr_out_data[499]`` to the collector), hold
+  at FF +0.9 ps (``u_dispatch.delay_data[289]`` to ``tile_data[289]``), the
+  same in both modes; 3,755.7 um2 of cell area; lines 100% and branches 99.3%;
+  mutants 30 of 30; no router or DRC violation (296 of 1,479 windows).
+- Power and the drop still stop on the locked limits' offset of -2.4 mW for the
+  QoS map (``tool:`` rows; sign-off 1.6d read the ``top-eco-13`` layout the
+  same way, ``top-signoff-11``).
+
+``make signoff`` then ran on a clean checkout of commit ``9096bf6``, whose
+layouts a clean checkout of ``2d48e9c`` had built equal in their DEFs to
+``top-eco-16``: the tile's whole run (``tile-signoff-11``, OPEN on mutants, its
+figures equal to ``tile-signoff-9``), then the top's (``top-signoff-13``):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 644 s
+   PASS  electrical   13 of 13 items passed, 702 s
+   PASS  slack        36 of 36 items passed, 702 s
+   OPEN  power        0 of 1 items passed, 935 s
+   OPEN  ir           0 of 1 items passed, 935 s
+   PASS  clocks       13 of 13 items passed, 1240 s
+   PASS  routing      6 of 6 items passed, 1836 s
+   PASS  mutants      2 of 2 items passed, 3360 s
+   PASS  drc          3 of 3 items passed, 4530 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN hed_top (not signed off): 27 passed; open: power, ir, levels;
+            not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of ``top-signoff-12``. The steps after it passed:
+flat timing (``flat-timing-4``), the drop report (``top-ir-7``), both
+final-netlist equivalences, scan shift and reset at both levels, and ``make
+targets``; the whole took 105 minutes.
