@@ -91,3 +91,4 @@ tile-signoff-11,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665.0,make signoff o
 top-signoff-13,2026-12-24,top,signoff,4.7,,0.9,,0,32716,3755.7,make signoff on a clean checkout (9096bf6) on top-eco-16: OPEN on power and ir (tool) and levels; clocks 46.6 ps at TT; record 18 of 18
 flat-timing-4,2026-12-24,array,flat,4.2,,3.4,,,,,make signoff on top-eco-16 and tile-route-5: func SS setup +4.2 and FF hold +3.5; shift SS hold +9.1 and FF hold +3.4; no failing endpoint
 top-ir-7,2026-12-24,top,ir,,,,,,,,make signoff on top-eco-16 at 1.25x over the workload window: top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all with its own 0.43%; IR DROP PASS
+top-signoff-14,2026-12-24,top,signoff,4.7,,0.9,,0,32716,3755.7,with --release on top-eco-16: FAIL on power and ir (tool rows) and levels (tile open) only; clocks pass; record 18 of 18

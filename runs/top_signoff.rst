@@ -278,3 +278,20 @@ Its figures equal those of ``top-signoff-12``. The steps after it passed:
 flat timing (``flat-timing-4``), the drop report (``top-ir-7``), both
 final-netlist equivalences, scan shift and reset at both levels, and ``make
 targets``; the whole took 105 minutes.
+
+Under the release bars (``--release``, ``top-signoff-14``, on the same layout)
+the open items fail, and nothing else does:
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 998 s
+   ERROR power        0 of 1 items passed, 1917 s
+   ERROR ir           0 of 1 items passed, 1917 s
+   PASS  drc          3 of 3 items passed, 4398 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL hed_top (not signed off): 27 passed; failed: power, ir, levels;
+            not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run (``tile-signoff-10``) stands for its unchanged layout:
+FAIL on the mutant check alone.
