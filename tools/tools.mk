@@ -40,3 +40,8 @@ equivalence = python3 tools/eq_job.py --top $(1) --reference $(2) --netlist $(3)
     --threads $(TOOL_THREADS) --out $(9) && \
     ( cd "$$(realpath $(9))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ); \
     status=$$?; tail -1 $(9)/run.log; exit $$status
+
+# $(call equivalence_verdict,TOP,DIR): the verdict of the check in DIR as one result line in the project's words
+equivalence_verdict = if grep -q 'Verdict: EQUIVALENT (exit 0)' $(2)/run.log; then \
+    echo "EQUIVALENCE PASS: $(1) final netlist equivalent to its RTL ($(2)/run.log)"; \
+    else echo "EQUIVALENCE FAIL: $(1) final netlist not proved equivalent ($(2)/run.log)"; exit 1; fi
