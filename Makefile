@@ -280,6 +280,7 @@ views-tile: $(TILE_VIEWS)
 handoff-tile: $(TILE_VIEWS) $(TILE)/6_final.gds
 eq-tile: $(TILE)/eq/equivalent
 eq-final-tile: $(TILE)/eq_final/equivalent
+	@$(call equivalence_verdict,hed_tile,$(TILE)/eq_final)
 count-tile: $(TILE)/reports/cell_counts.txt
 
 clean-tile:
@@ -313,14 +314,15 @@ netlist-checks-placed:
 all: layouts
 	$(MAKE) --no-print-directory -k signoff bad-checks
 
-BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-bad
+BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad
 
 bad-checks: $(BAD_CHECKS)
 
 layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
 
 # The own checks alone; flat timing compares with both levels' sign-off runs, which must stand.
-checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad
+checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad \
+    verdicts-bad
 
 # CONTINUOUS INTEGRATION
 # Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
@@ -329,7 +331,7 @@ checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-ti
 CI_DIR := $(BUILD)/ci
 CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed
 CI_TOP_STEPS := bench-top test-model mutants-top
-CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad mutants-tile
+CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad mutants-tile
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -348,23 +350,35 @@ ci:
 
 # SIGN-OFF OF THE RELEASE
 # The whole sign-off of the tile and then the top, then the array's flat timing, the per-instance drop report, the
-# final netlists' equivalence and the project's own checks. Each step runs even when another fails, and every verdict
-# is printed and kept in build/signoff/verdicts.txt.
+# final netlists' equivalence and the project's own checks. Each step runs even when another fails. Every step's
+# verdict (PASS, OPEN or FAIL) and result line is printed and kept in build/signoff/verdicts.txt, and the target
+# fails unless every step passed.
 SIGNOFF_STEPS := signoff-tile signoff-top flat-timing ir-top eq-final-tile eq-final-top scan-shift-tile scan-shift-top \
     reset-x-tile reset-x-top targets
 
 signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
 	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/step-$$step.log 2>&1; then result=pass; \
-	    else result=fail; fi; \
-	    echo "$$result $$step: $$(grep -v '^make' $(BUILD)/signoff/step-$$step.log | tail -1)" \
+	    $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/step-$$step.log 2>&1; status=$$?; \
+	    python3 scripts/step_verdict.py --step $$step --log $(BUILD)/signoff/step-$$step.log --status $$status \
 	        | tee -a $(BUILD)/signoff/verdicts.txt; \
 	done
-	@! grep -q '^fail' $(BUILD)/signoff/verdicts.txt
+	@! grep -qv '^PASS ' $(BUILD)/signoff/verdicts.txt
+
+# The verdict list on the logs of steps that open, fail or end without a result line.
+VERDICTS_BAD := tests/cases/verdicts_bad
+
+verdicts-bad:
+	@mkdir -p $(BUILD)/test && rm -f $(BUILD)/test/verdicts_bad.txt
+	@while read -r step status expected; do \
+	    python3 scripts/step_verdict.py --step $$step --log $(VERDICTS_BAD)/$$step.log --status $$status \
+	        | tee -a $(BUILD)/test/verdicts_bad.txt; \
+	    grep -q "^$$expected $$step: " $(BUILD)/test/verdicts_bad.txt || { echo "$$step is not $$expected" >&2; exit 1; }; \
+	done < $(VERDICTS_BAD)/expected.txt
+	@! grep -q '^PASS ' $(BUILD)/test/verdicts_bad.txt || { echo "a bad step passed" >&2; exit 1; }
 
 # VIEWS FOR HAND-OFF
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for both levels.
 views: handoff-tile handoff-top
 
-.PHONY: all ci signoff views bad-checks
+.PHONY: all ci signoff verdicts-bad views bad-checks

@@ -314,7 +314,9 @@ gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
 handoff-top: $(TOP_VIEWS) $(TOP)/6_final.gds
 ir-top: $(TOP_IR)/ir_report.txt
+	@tail -1 $<
 eq-final-top: $(TOP)/eq_final/equivalent
+	@$(call equivalence_verdict,hed_top,$(TOP)/eq_final)
 
 clean-top:
 	rm -rf $(TOP)
