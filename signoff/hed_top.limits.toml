@@ -13,12 +13,14 @@ top_supply_layer = "M9"
 corner = "SS"
 # The SRAMs have no characterized power. The specification takes 6 mW for the
 # microcode store, 4 mW for the label map and 1 mW for the QoS map. The check
-# adds macro_mw to the power that the kit's placeholder Liberty gives each SRAM
-# on the workload, about 3.4 mW for each of the three, so these figures bring
-# each total to the specification's.
-macro_mw.fakeram7_256x256 = 2.6
-macro_mw.fakeram7_2048x39 = 0.6
-macro_mw.fakeram7_64x28 = -2.4
+# adds macro_mw, which must be above zero, to the power that the kit's
+# placeholder Liberty gives each SRAM over the workload window: 3.61, 3.57 and
+# 3.48 mW (top sign-off of the first release). The first two offsets bring the
+# microcode store and the label map to 6 and 4 mW. The QoS map takes no offset
+# and is charged its placeholder 3.48 mW, about 2.5 mW more than the
+# specification's 1 mW: power and drop are judged on the safe side there.
+macro_mw.fakeram7_256x256 = 2.39
+macro_mw.fakeram7_2048x39 = 0.43
 
 [[timing.clock]]
 name = "clk"
