@@ -262,11 +262,13 @@ mutants-tile:
 	signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --only mutants --out $(BUILD)/signoff/mutants-tile
 
 # TILE SIGN-OFF
-# One whole sign-off run at a time on this machine, whichever level it is for.
+# One whole sign-off run at a time on this machine, whichever level it is for. SIGNOFF_OPTIONS passes --record or
+# --release to both levels' runs.
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
+SIGNOFF_OPTIONS ?=
 
 signoff-tile: $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/1_synth.v
-	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/hed_tile.toml --out $(BUILD)/signoff/hed_tile \
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) signoff/hed_tile.toml --out $(BUILD)/signoff/hed_tile \
 	    > $(BUILD)/signoff/hed_tile.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/hed_tile.log; exit $$status
 
 # TILE TARGETS

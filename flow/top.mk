@@ -246,7 +246,7 @@ $(TOP)/eq_final/equivalent: $(TOP)/eq_final.stamp $(TOP)/ref/hed_top.ref.v
 # One whole sign-off run at a time on this machine, so each waits for the lock.
 signoff-top: $(TOP)/6_final.def $(TOP)/6_final.gds
 	mkdir -p $(BUILD)/signoff
-	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) signoff/hed_top.toml --out $(BUILD)/signoff/hed_top \
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) signoff/hed_top.toml --out $(BUILD)/signoff/hed_top \
 	    > $(BUILD)/signoff/hed_top.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/hed_top.log; exit $$status
 
 # TOP CHECKS AND PICTURE
