@@ -75,7 +75,7 @@ $(TOP)/4_1_shift.odb $(TOP)/4_1_shift.def &: $(TOP)/shift.stamp
 	    exit $$status
 
 # TOP ROUTING
-TOP_ROUTE_SCRIPTS := $(addprefix flow/top/,setup.tcl route.tcl long_nets.tcl report.tcl) $(TOP_HOOKS)
+TOP_ROUTE_SCRIPTS := $(addprefix flow/top/,sram_grid.tcl setup.tcl route.tcl long_nets.tcl report.tcl) $(TOP_HOOKS)
 
 $(TOP)/route.stamp: FORCE | $(TOP)/4_1_shift.odb
 	@$(call stamp,$@,$(TOP)/4_1_shift.def $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) flow/common.tcl $(TOP_ROUTE_SCRIPTS),\

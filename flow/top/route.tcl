@@ -5,6 +5,8 @@ set out $::env(TOP_BUILD)
 set reports $out/reports
 set_propagated_clock [all_clocks]
 
+source flow/top/sram_grid.tcl
+
 # GLOBAL ROUTE
 # Signals and the clock use M2 to M7, and M8 and M9 carry the supply alone.
 # The long nets along the column, which placement priced on M4 and M7, may
