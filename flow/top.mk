@@ -140,14 +140,28 @@ $(TOP)/5_5_hold.odb $(TOP)/5_5_hold.def $(TOP)/5_5_hold.spef &: $(TOP)/eco_3.sta
 	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/5_5_hold.log); status=$$?; \
 	    tail -6 $(TOP)/logs/5_5_hold.log; exit $$status
 
-# The last round: the clock leaves. The hand-off SDC stays the functional one that the routing session resolved.
+# The fifth round: the clock leaves.
 $(TOP)/eco_4.stamp: FORCE | $(TOP)/5_5_hold.odb
 	@$(call stamp,$@,$(TOP)/5_5_hold.def $(TOP)/5_5_hold.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_SHIFT_SDC) \
 	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_4.stamp
+$(TOP)/5_6_leaves.odb $(TOP)/5_6_leaves.def $(TOP)/5_6_leaves.spef &: $(TOP)/eco_4.stamp
 	TOP_DB=$(TOP)/5_5_hold.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) TOP_ECO_STEP=leaves \
-	    TOP_ECO_SPEF=$(TOP)/5_5_hold.spef TOP_ECO_RESULT=6_final \
+	    TOP_ECO_SPEF=$(TOP)/5_5_hold.spef TOP_ECO_RESULT=5_6_leaves \
+	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/5_6_leaves.log); status=$$?; \
+	    tail -6 $(TOP)/logs/5_6_leaves.log; exit $$status
+
+# The last round: hold on the top's own registers under the functional constraints, with a margin against
+# sign-off's extraction. The hand-off SDC stays the functional one that the routing session resolved.
+TOP_ECO_FINAL_HOLD_MARGIN := 8
+
+$(TOP)/eco_5.stamp: FORCE | $(TOP)/5_6_leaves.odb
+	@$(call stamp,$@,$(TOP)/5_6_leaves.def $(TOP)/5_6_leaves.spef $(TILE_LIB) $(TILE_LIB_FF) $(TOP_FUNC_SDC) \
+	    flow/common.tcl $(TOP_ECO_SCRIPTS),$(TOOL_VERSIONS) $(TOP_ECO_FINAL_HOLD_MARGIN))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/eco_5.stamp
+	TOP_DB=$(TOP)/5_6_leaves.odb TOP_CORNERS="SS FF" TOP_ECO_STEP=final_hold \
+	    TOP_ECO_SPEF=$(TOP)/5_6_leaves.spef TOP_ECO_RESULT=6_final TOP_ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN) \
 	    $(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log); status=$$?; \
 	    tail -6 $(TOP)/logs/6_eco.log; cp $(TOP)/5_route.sdc $(TOP)/6_final.sdc; exit $$status
 

@@ -236,6 +236,26 @@ if {$step eq "setup"} {
     repair_timing -hold -hold_margin 3
     unset_path_exceptions -hold -from $starts
   }
+} elseif {$step eq "final_hold"} {
+  # HOLD FOR SIGN-OFF
+  # The functional constraints, so that setup keeps its own slack. Sign-off
+  # reads hold on some paths between two clock gates' trees 5.4 ps worse at
+  # FF than this flow: with the QoS map's straps, the delay register into the
+  # dispatch register of u_dispatch met by 3.8 ps here and missed by 1.6 ps
+  # there (top-signoff-17). The data pins of the top's own registers keep a
+  # larger margin to end. The output ports and the tiles', SRAMs' and clock
+  # gates' pins keep theirs from the rounds before.
+  set other_ends [concat [all_outputs] [get_pins -hierarchical */SI] [get_pins -hierarchical */SE]]
+  foreach master {hed_tile fakeram7_* ICG*} {
+    set cells [get_cells -quiet -filter "ref_name =~ $master" *]
+    if {[llength $cells]} {
+      set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
+    }
+  }
+  set_false_path -hold -to $other_ends
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_HOLD_MARGIN)
+  unset_path_exceptions -hold -to $other_ends
 } else {
   # SHIFT MODE
   # The shift constraints, so that hold on the chains and on the reset and
