@@ -157,8 +157,8 @@ Findings from reading the landed layout
 ---------------------------------------
 
 A second reading, of the landed layouts and their scripts rather than the
-plan, gave seven findings. Each is listed with its fix and with the check or
-run that now shows it.
+plan, gave seven findings, and a reading of release 1.0 three more (R8 to
+R10). Each is listed with its fix and with the check or run that now shows it.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,39 @@ run that now shows it.
      - minor
      - The tile's chain ends keep 15 ps of hold margin in the tile's repair.
      - flat hold in shift mode at FF +3.4 ps (``flat-timing-3``)
+   * - R8
+     - The top's power and drop were never judged in sign-off. The limits gave
+       the QoS map a negative power offset, which the check refused, and the
+       per-instance drop report stood in. Once the check ran, it read 1.90%
+       (VDD) and 1.96% (VSS) at the QoS map, which it charges the kit's
+       placeholder 3.48 mW at one point (``top-signoff-15``).
+     - moderate
+     - The QoS map has M5, M6 and M7 straps of its own, halfway between the
+       top's, with its M7 on the M8 straps over the macro. They go in at the
+       start of routing, so the placement and clock tree stay as they were.
+     - the sign-off power and drop checks, 1.54% (VDD) and 1.50% (VSS) at
+       the QoS map (``top-signoff-18``), and ``make ir-top`` (``top-ir-9``)
+   * - R9
+     - The tile's five mutant survivors were argued to be unreachable, but the
+       check's proofs had found counterexamples for four of them and run out
+       of time on the fifth, and nobody had read them.
+     - moderate
+     - Each counterexample was rebuilt on a model of our own and read. All
+       need ``scan_en`` high, a reset shorter than five cycles or headers
+       closer than eight cycles. Survivors 15 and 17 are equivalent with
+       ``scan_en`` low, and 12, 13, 26 and 92 ran 30 million cycles of legal
+       traffic each beside the RTL without a difference. No test was added,
+       and the check stays open at 25 of 30.
+     - the run record "Tile mutant survivors" (``tile-mutants-1``) and the
+       pending row of the mutant check
+   * - R10
+     - The release's verdict list called a step ``pass`` when its command
+       exited 0, so an open sign-off read as passed, and the equivalence
+       steps showed a ``touch`` command in place of their result.
+     - minor
+     - Each step's verdict (PASS, OPEN or FAIL) comes from its result line
+       and exit status, a step with no result line fails, and the equivalence
+       and drop steps print their result also when they are up to date.
+       ``make signoff`` fails unless every step passes.
+     - ``make verdicts-bad``, on an open run, a failed run, a step with no
+       result line, a pass line before an error exit and a missed target

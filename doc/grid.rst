@@ -316,6 +316,61 @@ them, one of each net every 2.16 um, and get a via at every crossing with a
 rail of their net. That is 15 to 16 straps of each net over the microcode
 store, 9 to 10 over the label map and 7 over the QoS map.
 
+The QoS map is only 6 um tall, so the top's M6 crosses it with one VDD and two
+VSS straps, and all its current climbed through 7 VDD and 14 VSS M5 to M6 vias
+and one to two M6 to M7 arrays. The sign-off's drop check charges it the kit's
+placeholder 3.48 mW, at a single point in the middle of the macro, and read
+1.90% (VDD) and 1.96% (VSS) there (``top-signoff-15``), against 1.6%. The QoS
+map therefore has straps of its own (``flow/top/sram_grid.tcl``):
+
+- M5 straps of each net halfway between the top's, so every rail meets an M5
+  strap of its net every 1.08 um (0.54 um apart in pairs) instead of every
+  2.16 um.
+- M6 straps halfway between the top's, one VDD and two VSS over the macro.
+- M7 straps halfway between the top's (one VDD, two VSS), which land on the M8
+  straps that cross the macro, so the current no longer runs along M6 to the
+  top's M7.
+- Vias at every crossing, with the 0.078 um cut pitch from M6 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over the QoS map
+     - ``top-eco-16``
+     - with its own straps
+   * - M4 to M5 vias, VDD and VSS
+     - 56 and 56
+     - 104 and 112
+   * - M5 to M6 vias
+     - 7 and 14
+     - 26 and 56
+   * - M6 to M7 arrays
+     - 1 and 2
+     - 4 and 12
+   * - M7 to M8 arrays
+     - 2 and 1
+     - 4 and 3
+   * - M5 tracks taken (of 305)
+     - 49 (16%)
+     - 94 (31%)
+   * - M6 tracks taken (of 94)
+     - 16 (18%)
+     - 33 (35%)
+   * - M7 tracks taken (of 229)
+     - 19 (8%)
+     - 48 (21%)
+
+The straps go in at the start of routing, after the clock tree. Placed in the
+floorplan, they changed the placer's routing estimate and with it the whole
+placement, and setup after routing missed by 125 to 156 ps (``top-grid-1`` and
+``top-grid-2``). With M5 and M6 alone, inserted at routing, the first setup
+round still ended 4.2 ns short in total (``top-grid-3``). With M7 as well, the
+five ECO rounds close as before, and the sign-off check reads 1.54% (VDD) and
+1.50% (VSS) at the QoS map (``top-signoff-16``). Of those 9.72 and 9.44 mV,
+the cells beside the macro read 6.0 and 6.6 mV as well. The rest builds
+between the macro's rails and M8, where the check feeds the whole current in
+at the middle of each rail.
+
 Drop by instance
 ----------------
 
@@ -437,6 +492,13 @@ limits`` (run ``top-ir-7``, on the final layout ``top-eco-16``; ``top-ir-6`` on
 40.35 mW from the top's sign-off run over the workload window
 (``top-signoff-13``), and the SRAMs 6, 4 and 1 mW. Every figure rests on the
 SRAMs' assumed power and is an estimate.
+
+On the current layout ``top-eco-18``, with the QoS map's own straps, the same
+report reads 1.51% (VDD) and 1.46% (VSS) for the top's cells and SRAMs, and
+1.46% in all at the worst tile (``u_tile_4``, VDD), with the top's cells at
+38.59 mW from ``top-signoff-18`` (run ``top-ir-9``, ``IR DROP PASS``). The
+grid now takes 19.3% of the M5 tracks, 17.9% of M6 and 14.5% of M7, against
+17.8%, 17.8% and 13.2% before.
 
 - The worst drop of the top's own cells lies beside the column's west edge at
   mid-height, where the clock root and the repair buffers of the broadcast

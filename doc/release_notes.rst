@@ -257,6 +257,36 @@ Flow, limits and documents
   netlists.
 - The integration notes are rewritten for chip integration.
 
+After release 1.0
+-----------------
+
+Release 1.0 was not signed off, and neither is the layout that follows it, so
+it carries no new release number. Release 1.1 waits for SIGNOFF PASS at both
+levels. These changes were made on the way.
+
+- The locked limits now give only the microcode store and the label map a
+  power offset (2.39 and 0.43 mW), and charge the QoS map its placeholder
+  3.48 mW, 2.5 mW over the specified 1 mW. The sign-off run's power and drop
+  checks therefore ran for the first time, and the two pending rows that had
+  stood for them were removed.
+- The drop check failed at the QoS map (1.90% on VDD, 1.96% on VSS, against
+  1.6%). The QoS map now has M5, M6 and M7 straps of its own, inserted at the
+  start of the top's routing (grid plan, section SRAMs). The placement and
+  clock tree are those of release 1.0, and the five ECO rounds close as
+  before (``top-eco-17``).
+- On that layout sign-off missed hold at FF by 1.6 ps at ten dispatch register
+  bits, on paths between two clock gates' trees that it reads 5.4 ps worse
+  than our flow. A sixth ECO round repairs hold on the data pins of the top's
+  own registers with an 8 ps margin under the functional constraints (run
+  record "Top setup closure, first round", section Hold against sign-off). The
+  current layout is ``top-eco-18``, and the tile's is unchanged.
+- The tile's five mutant survivors were read one by one (run record "Tile
+  mutant survivors"). None has a counterexample within the legal stimulus, the
+  testbench is unchanged and the mutant check stays open at 25 of 30.
+- ``make signoff`` labels each step PASS, OPEN or FAIL from its result line
+  and fails unless every step passes. ``make signoff SIGNOFF_OPTIONS=--record``
+  records both levels.
+
 Known issues
 ------------
 

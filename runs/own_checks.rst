@@ -6,8 +6,8 @@ four-state reset, flat timing across the hierarchy, the drop at each tile
 instance, and the targets that no sign-off check measures. Each has bad inputs
 in ``tests/cases`` that it must reject, and continuous integration runs those.
 The first section gives every check on the final layouts, the tile of
-``tile-route-5`` and the top of ``top-eco-16``, as ``make signoff`` ran them
-from a clean checkout. The sections after it keep the
+``tile-route-5`` and the top of ``top-eco-18``, each step of ``make signoff``
+run on its own in a clean checkout of commit ``be3c4dd``. The sections after it keep the
 detail of the runs on the earlier layouts (the tile of ``tile-route-4`` and the
 top of ``top-eco-6``), as the figures there say.
 
@@ -31,20 +31,20 @@ On the final layouts
      - equivalent at both levels, from a reset of 4 (tile) and 8 (top) cycles
      - ``make eq-final-tile``, ``eq-final-top``
    * - flat timing, functional mode
-     - setup at SS +4.2 ps, hold at FF +3.5 ps, no endpoint failing of 109,252
-     - ``flat-timing-4``
+     - setup at SS +3.3 ps, hold at FF +4.1 ps, no endpoint failing
+     - ``flat-timing-6``
    * - flat timing, shift mode
-     - hold at SS +9.1 ps and at FF +3.4 ps, no endpoint failing of 112,217
-     - ``flat-timing-4``
+     - hold at SS +8.2 ps and at FF +3.5 ps, no endpoint failing
+     - ``flat-timing-6``
    * - per-instance drop at 1.25 times the peak
-     - top cells and SRAMs 1.50% (VDD) and 1.54% (VSS), worst tile 1.47% in
-       all with its own 0.43%; ``IR DROP PASS`` (estimate: SRAMs at 6, 4 and
-       1 mW)
-     - ``top-ir-7``
+     - top cells and SRAMs 1.51% (VDD) and 1.46% (VSS), worst tile
+       1.46% in all with its own 0.43%; ``IR DROP PASS`` (estimate: SRAMs
+       at 6, 4 and 1 mW)
+     - ``top-ir-9``
    * - targets that sign-off does not measure
      - 32 lines, none failed: SLVT 7.3% (tile) and 0.0% (top), tile outline
        1.199 and 55.8% at the floorplan, pin sides and layers, channels 11.86 and
-       11.90 um, tiles -27.9 to +14.2 ps from the top registers' mean, tile
+       11.90 um, tiles -13.8 to +26.1 ps from the top registers' mean, tile
        latency 38 cycles
      - ``make targets``
 

@@ -92,3 +92,23 @@ top-signoff-13,2026-12-24,top,signoff,4.7,,0.9,,0,32716,3755.7,make signoff on a
 flat-timing-4,2026-12-24,array,flat,4.2,,3.4,,,,,make signoff on top-eco-16 and tile-route-5: func SS setup +4.2 and FF hold +3.5; shift SS hold +9.1 and FF hold +3.4; no failing endpoint
 top-ir-7,2026-12-24,top,ir,,,,,,,,make signoff on top-eco-16 at 1.25x over the workload window: top cells and SRAMs 1.50% VDD and 1.54% VSS; worst tile 1.47% in all with its own 0.43%; IR DROP PASS
 top-signoff-14,2026-12-24,top,signoff,4.7,,0.9,,0,32716,3755.7,with --release on top-eco-16: FAIL on power and ir (tool rows) and levels (tile open) only; clocks pass; record 18 of 18
+top-signoff-15,2026-12-24,top,signoff,,,,,,,,--only power and ir on top-eco-16 under the new locked limits: power 126.84 mW passes (SRAMs 6.00 and 3.99 mW with their offsets and the QoS map at its placeholder 3.48 mW); drop fails at the QoS map with 1.90% VDD (12.0 mV) and 1.96% VSS (12.3 mV) against 1.6%
+tile-mutants-1,2026-12-24,tile,signoff,,,,,,,,--only mutants with patience = 10: 25 of 30 and 19 of 20 in 283 s as in tile-signoff-11; the proof of survivor 17 still stops at its 20 s CPU limit so patience does not reach it; no counterexample within the legal stimulus for any survivor; testbench unchanged
+top-grid-1,2026-12-24,top,route,-156.3,-21661.2,-0.8,,0,,,trial: QoS map straps on M5 and M6 in the floorplan; the placement moved everywhere and the first setup round ended at -12298.6 ps total; stopped
+top-grid-2,2026-12-24,top,route,-125.0,-3075.9,0.4,,0,,,trial: QoS map straps on M5 to M7 in the floorplan; the placement moved everywhere; stopped in favour of inserting the straps after the clock tree
+top-grid-3,2026-12-24,top,route,-95.6,-4507.9,1.3,,0,,,trial: QoS map straps on M5 and M6 only at the start of routing; the first setup round ended at -4200.0 ps total; stopped
+top-grid-4,2026-12-24,top,eco,,0.0,3.2,,0,,,trial build of the QoS map straps on M5 to M7 at the start of routing (the scripts of 8eb5291 but for comments): route -38.2 ps and -1064.1 ps total; all five ECO rounds as before end with no setup violation and 0 router violations
+top-signoff-16,2026-12-24,top,signoff,,,,,,,,--only power and ir on top-grid-4: power 124.82 mW; drop passes at the QoS map with 1.54% VDD (9.72 mV) and 1.50% VSS (9.44 mV)
+tile-signoff-12,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665,with --release on tile-route-5 at a65b2f4: FAIL on mutants alone (25 of 30); record 17 of 17
+top-eco-17,2026-12-24,top,eco,,0.0,3.2,,0,,,layout of a65b2f4 in a clean checkout whose build folder held the stages of release 1.0 up to the clock tree: routing and the five ECO rounds ran again and the DEF equals that of top-grid-4; the QoS map has its own M5 to M7 straps
+tile-signoff-13,2026-12-24,tile,signoff,18.2,,4.4,,0,28595,4665,make signoff SIGNOFF_OPTIONS=--record on a clean checkout of a65b2f4: OPEN on mutants alone (25 of 30); the same 15 figures recorded
+top-signoff-17,2026-12-24,top,signoff,2.5,,-1.6,,0,29727,3532.9,make signoff SIGNOFF_OPTIONS=--record on a clean checkout of a65b2f4 on top-eco-17: FAIL on slack (hold -1.6 ps at FF in both modes at u_dispatch.tile_data[192] from delay_data across two clock gates; 10 endpoints) and open levels; power 124.82 mW and ir (1.54% VDD and 1.50% VSS at the QoS map) pass; DRC LVS routing clocks and mutants pass
+flat-timing-5,2026-12-24,array,flat,3.3,,3.2,,,,,make signoff on top-eco-17: flat func SS setup +3.3 and FF hold +3.2; shift SS hold +8.2 and FF hold +3.2; FLAT TIMING PASS
+top-ir-8,2026-12-24,top,ir,,,,,,,,make signoff on top-eco-17 at 1.25x over the workload window: top cells and SRAMs 1.49% VDD and 1.45% VSS; worst tile 1.45% in all with its own 0.43%; IR DROP PASS
+top-hold-1,2026-12-24,top,eco,,0.0,,,0,,,trial: the leaves round ends with hold repair at 6 and 8 ps margin on every endpoint under the shift constraints; 2587 and 2562 hold buffers (scan chain links among them); not used
+top-hold-2,2026-12-24,top,eco,-30.2,,,,0,,,trial: the same on register data pins only under the shift constraints; 1887 and 2186 buffers; sign-off timing (--only timing) then missed functional setup at SS by 25.4 and 30.2 ps at the collector; not used
+top-eco-18,2026-12-24,top,eco,3.2,0.0,3.5,,0,,,scripts of be3c4dd: after the leaves round a last round under the functional constraints repairs hold at 8 ps on the top's own register data pins (2316 hold buffers); 0 router violations
+top-ir-9,2026-12-24,top,ir,,,,,,,,make ir-top on top-eco-18 at 1.25x over the workload window (top cells 38.59 mW from top-signoff-18): top cells and SRAMs 1.51% VDD and 1.46% VSS; worst tile 1.46% in all with its own 0.43%; IR DROP PASS; the grid takes 19.3% of M5 17.9% of M6 and 14.5% of M7
+top-signoff-18,2026-12-24,top,signoff,2.5,,1.7,,0,32043,3668.2,make signoff-top SIGNOFF_OPTIONS=--record in a clean checkout of be3c4dd on top-eco-18: OPEN on levels alone (the tile is OPEN); clock slew 46.0 ps at TT; power 125.09 mW; drop 1.54% VDD and 1.50% VSS at the QoS map; DRC LVS routing and mutants pass; 17 figures recorded
+top-signoff-19,2026-12-24,top,signoff,2.5,,1.7,,0,32043,3668.2,with --release on top-eco-18: FAIL on levels alone; record 19 of 19
+flat-timing-6,2026-12-24,array,flat,3.3,,4.1,,,,,on top-eco-18 and tile-route-5: flat func SS setup +3.3 and FF hold +4.1; shift SS hold +8.2 and FF hold +3.5; FLAT TIMING PASS; eq-final scan-shift reset-x and targets (32 lines 0 failed) pass on the same layouts

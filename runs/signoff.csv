@@ -18,15 +18,16 @@ hed_top,bench_cycles,6047
 hed_top,bench_throughput_gbps,800
 hed_top,bench_workload_from_ns,2961.42
 hed_top,bench_workload_to_ns,5026.14
-hed_top,cell_area_um2,3755.71
+hed_top,cell_area_um2,3668.15
 hed_top,core_area_um2,138069
 hed_top,die_area_um2,138069
 hed_top,excepted_endpoints,2983
 hed_top,exceptions,9
-hed_top,hold_slack_ns,0.000903
+hed_top,hold_slack_ns,0.001721
 hed_top,max_delays_ns,0.84
 hed_top,period_ns,0.84
-hed_top,setup_slack_ns,0.004715
+hed_top,power_mw,125.088
+hed_top,setup_slack_ns,0.002456
 hed_top,synth_cells,8677
 hed_top,timed_endpoints,23781
-hed_top,wire_length_um,1.63265e+06
+hed_top,wire_length_um,1.56827e+06

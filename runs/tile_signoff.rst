@@ -314,12 +314,35 @@ fails on the mutant check alone, since an open item fails there:
    SIGNOFF FAIL hed_tile (not signed off): 27 passed; failed: mutants; not applicable: frozen,
             macros, antenna, rebuilt, levels, faults
 
+Survivors read, and the runs after release 1.0
+----------------------------------------------
+
+The survivors' proofs and counterexamples were read one by one (run record
+"Tile mutant survivors", ``tile-mutants-1``). None has a counterexample within
+the legal stimulus, so the testbench and the layout stay as they were, and the
+pending row now gives each survivor's verdict. Both runs below are on
+``tile-route-5`` at commit ``a65b2f4``.
+
+- ``tile-signoff-12``, under ``--release``: FAIL on the mutant check alone,
+  record 17 of 17.
+- ``tile-signoff-13``, the tile's part of ``make signoff
+  SIGNOFF_OPTIONS=--record`` on a clean checkout: OPEN on the mutant check
+  alone, with the same 15 figures recorded.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1438 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hed_tile (not signed off): 26 passed; open: mutants; not applicable: frozen,
+            macros, antenna, rebuilt, levels, faults, record
+
 Open
 ----
 
 - ``mutants``: 25 of 30 mutants caught (83.3%, 85% needed), also with the
-  tile's own testbench. The five survivors change no port under the stimulus
-  that the specification allows (see The tile's own testbench above).
+  tile's own testbench. No survivor has a counterexample within the stimulus
+  that the specification allows (run record "Tile mutant survivors").
 - The drop is the tile's own, fed at every M6 strap. Its share of the drop
   under the top's bumps is the top's figure.
 - The DRC deck ran on 36 of the die's 80 windows (``tile-signoff-9``).

@@ -355,3 +355,33 @@ from BUFx4 to BUFx8, which left 105.5 ps at SS; the check took no second step.
 On ``top-eco-16`` the top registers' clock skew at SS fell from 51.1 to 36.0 ps
 and the tiles stand from -27.9 to +14.2 ps of the top registers' mean (``make
 targets``).
+
+Hold against sign-off
+---------------------
+
+With the QoS map's straps inserted at routing (``top-eco-17``), the top's
+whole sign-off run failed hold at FF by 1.6 ps in both modes
+(``top-signoff-17``), at ten dispatch register bits:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 558 s
+           fail hold/func/FF: -0.001628 ns (at least 0), u_dispatch.delay_data[192]$_DFF_P_/QN to u_dispatch.tile_data[192]$_DFF_P_/D; 10 of 9835 endpoints miss, by 0.006414 ns in all
+
+The path launches from the delay register under ``u_delay_gate`` and is
+captured by the dispatch register under ``u_dispatch_gate``, whose clock arrives
+55 ps later. This flow read it at +3.8 ps, so sign-off reads such paths 5.4 ps
+worse than our 3 ps hold margin allows for. A last round now repairs hold on the
+data pins of the top's own registers with an 8 ps margin, under the functional
+constraints. Two trials came first:
+
+- Under the shift constraints on every endpoint, the repair took some 2,600
+  buffers, most of them on scan chain links (``top-hold-1``).
+- Under the shift constraints on register data pins only, it took 1,887 (6 ps)
+  and 2,186 (8 ps) buffers, and sign-off's timing then missed functional setup
+  at SS by 25.4 and 30.2 ps at the collector (``top-hold-2``), since the shift
+  constraints do not time those paths the same way.
+
+Under the functional constraints the repair keeps setup's own slack. It put in
+2,316 hold buffers, and the round ended with setup +3.2 ps and no router
+violation (``top-eco-18``). Sign-off then met hold by +1.7 ps at FF and setup by +2.5 ps at SS (``top-signoff-18``).

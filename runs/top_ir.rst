@@ -216,3 +216,84 @@ buffers with the top's cells.
 
 All are within the limits and are estimates. Signals now fill 12.3% of the M5
 tracks, 8.1% of M6 and 21.5% of M7 on average.
+
+The QoS map under the sign-off's charge
+---------------------------------------
+
+With limits that give the SRAMs only positive offsets, the sign-off run's own
+power and drop checks ran for the first time. On ``top-eco-16``
+(``top-signoff-15``) power passed at 126.8 mW, with the microcode store at
+6.00 mW, the label map at 3.99 mW and the QoS map at its placeholder 3.48 mW.
+The drop failed at the QoS map:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 708 s
+           fail drop/VDD: 1.8971 % (at most 1.6), 12 mV at u_map_server.u_qos_ram.u_macro (25.973, 502.32)
+           fail drop/VSS: 1.9597 % (at most 1.6), 12.3 mV at u_map_server.u_qos_ram.u_macro (25.973, 501.936)
+
+The check feeds each SRAM's current into its M4 rails at the middle of the
+macro. We read the branch currents of ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` around the macro. The cells beside it read 6.3 mV
+(VDD) and 7.3 mV (VSS), so about 5 to 6 mV built up between the macro's rails
+and M7. There, 5.5 mA of each net ran along the rails to the nearest M5 strap,
+up through 7 VDD and 14 VSS two-cut M5 to M6 vias onto the single M6 strap of
+each net that crosses the 6 um tall macro, and along M6 for up to 3 um to the
+top's M7 straps. The largest single currents were 1.2 mA through one M6 to
+M7 array and 0.65 mA through one M5 to M6 via.
+
+The fix gives the QoS map straps of its own on M5, M6 and M7, halfway between
+the top's, with M7 landing on the M8 straps over the macro (grid plan, SRAMs).
+Three trials led to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - QoS map straps
+     - Inserted
+     - Result
+   * - ``top-grid-1``
+     - M5 and M6
+     - in the floorplan
+     - placement moved, route -156.3 ps, first setup round -12.3 ns total
+   * - ``top-grid-2``
+     - M5, M6 and M7
+     - in the floorplan
+     - placement moved, route -125.0 ps
+   * - ``top-grid-3``
+     - M5 and M6
+     - at routing
+     - route -95.6 ps, first setup round -4.2 ns total
+   * - ``top-grid-4``
+     - M5, M6 and M7
+     - at routing
+     - route -38.2 ps, all five ECO rounds close as before, 0 router
+       violations
+
+On ``top-grid-4`` (``top-signoff-16``) both rails pass:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 898 s
+           drop/VDD: 1.5435 % (at most 1.6), 9.72 mV at u_map_server.u_qos_ram.u_macro (25.973, 502.32)
+           drop/VSS: 1.4987 % (at most 1.6), 9.44 mV at u_map_server.u_qos_ram.u_macro (25.973, 501.936)
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the QoS map
+     - ``top-signoff-15``
+     - ``top-signoff-16``
+   * - VDD
+     - 12.0 mV (1.90%)
+     - 9.72 mV (1.54%)
+   * - VSS
+     - 12.3 mV (1.96%)
+     - 9.44 mV (1.50%)
+   * - beside the macro, VDD and VSS
+     - 6.3 and 7.3 mV
+     - 6.0 and 6.6 mV
+
+Both figures are estimates. The check charges the QoS map about 2.5 mW more
+than the specified 1 mW, which it cannot take off the placeholder's power.

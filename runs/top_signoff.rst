@@ -295,3 +295,47 @@ the open items fail, and nothing else does:
 
 The tile's release run (``tile-signoff-10``) stands for its unchanged layout:
 FAIL on the mutant check alone.
+
+Runs after release 1.0
+----------------------
+
+The locked limits now give the microcode store and the label map offsets of
+2.39 and 0.43 mW and charge the QoS map its placeholder 3.48 mW, so the power
+and drop checks ran. Their two pending rows were removed.
+
+- ``top-signoff-15`` (``--only power,ir`` on ``top-eco-16``): power 126.8 mW,
+  drop 1.90% (VDD) and 1.96% (VSS) at the QoS map. The QoS map then got straps
+  of its own (run record "Top static drop and grid tracks", section The QoS map
+  under the sign-off's charge).
+- ``top-signoff-17`` (``make signoff SIGNOFF_OPTIONS=--record`` on a clean
+  checkout of ``a65b2f4``, layout ``top-eco-17``): power, drop (1.54% and
+  1.50%), DRC, LVS, routing, clocks and mutants passed, and the run failed on
+  hold at FF by 1.6 ps at ten dispatch register bits. A last ECO round on hold
+  followed (run record "Top setup closure, first round", section Hold against
+  sign-off).
+- ``top-signoff-18`` (``make signoff-top SIGNOFF_OPTIONS=--record`` in a clean
+  checkout of ``be3c4dd``, layout ``top-eco-18``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 550 s
+   PASS  ir           2 of 2 items passed, 1209 s
+   PASS  drc          3 of 3 items passed, 3499 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hed_top (not signed off): 28 passed; open: levels; not applicable: frozen,
+            antenna, rebuilt, faults, record
+
+- ``top-signoff-19`` (``--release`` on the same layout):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL hed_top (not signed off): 29 passed; failed: levels; not applicable: frozen,
+            antenna, rebuilt, faults
+
+The steps after it ran one by one in the same checkout: flat timing
+(``flat-timing-6``), the drop report (``top-ir-9``), both final-netlist
+equivalences, scan shift and reset at both levels, and ``make targets``, all
+passing.
