@@ -182,11 +182,23 @@ and have no effect. Every other access ends with OKAY (``00``).
      - headers out
      - SLVERR
      - headers sent on ``hdr_out_*`` since the core reset, modulo 2^32
+   * - ``0x900C``
+     - errored headers
+     - SLVERR
+     - headers sent on ``hdr_out_*`` with ``hdr_out_error`` high since the core
+       reset, modulo 2^32
 
 The headers-in counter steps one cycle after a header is accepted and the
 headers-out counter in the cycle in which ``hdr_out_valid`` is high, so a read
 in the same cycle as a header may or may not count it. The order is free
 within those two cycles.
+
+The errored-headers counter steps in the cycle after such a header leaves,
+because one register stage carries the error flag from the collector's output
+register to the memory engine. A read in the cycle of that header or in the
+next may or may not count it, and the order is free within those two cycles.
+The core reset clears the counter and the AXI reset does not. It exists from
+release 1.1 on; in release 1.0 a read of ``0x900C`` ends with SLVERR.
 
 A write to staging alone (microcode words 0 to 6, label word 0) and every
 access to the ``0x9000`` registers takes no SRAM cycle. The staging registers
