@@ -298,6 +298,9 @@ clean-tile:
 # Its early sign-off check is one of them.
 -include flow/top.mk
 
+# ECO 1 ON THE ROUTED TOP
+include flow/eco.mk
+
 # NETLIST AND TARGET CHECKS
 include flow/test.mk
 include flow/targets.mk
@@ -320,7 +323,7 @@ BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-b
 
 bad-checks: $(BAD_CHECKS)
 
-layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL)
+layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL) handoff-eco picture-eco-routed
 
 # The own checks alone; flat timing compares with both levels' sign-off runs, which must stand.
 checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad \
@@ -333,6 +336,7 @@ checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-ti
 CI_DIR := $(BUILD)/ci
 CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed
 CI_TOP_STEPS := bench-top test-model mutants-top
+CI_ECO_STEPS := test-model-eco bench-eco-bad bench-eco
 CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad mutants-tile
 
 ci:
@@ -342,7 +346,8 @@ ci:
 	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=pass; else result=fail; fi; \
 	    echo "$$result $$step $$(( $$(date +%s) - start ))s" | tee -a $(CI_DIR)/results.txt; \
 	done; }; \
-	run_line $(CI_FLOW_STEPS) & run_line $(CI_TOP_STEPS) & run_line $(CI_TILE_STEPS) & wait
+	run_line $(CI_FLOW_STEPS) & run_line $(CI_TOP_STEPS) & run_line $(CI_TILE_STEPS) & run_line $(CI_ECO_STEPS) & \
+	    wait
 	@for log in $(CI_DIR)/*.log; do \
 	    grep -q "^fail $$(basename $$log .log) " $(CI_DIR)/results.txt && { echo "==== $$log"; tail -25 $$log; }; \
 	done; true
@@ -355,8 +360,8 @@ ci:
 # final netlists' equivalence and the project's own checks. Each step runs even when another fails. Every step's
 # verdict (PASS, OPEN or FAIL) and result line is printed and kept in build/signoff/verdicts.txt, and the target
 # fails unless every step passed.
-SIGNOFF_STEPS := signoff-tile signoff-top flat-timing ir-top eq-final-tile eq-final-top scan-shift-tile scan-shift-top \
-    reset-x-tile reset-x-top targets
+SIGNOFF_STEPS := signoff-tile signoff-eco-record signoff-eco-release flat-timing-eco ir-eco eq-final-tile eq-final-eco \
+    scan-shift-tile scan-shift-eco reset-x-tile reset-x-eco targets-eco
 
 signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
@@ -381,6 +386,6 @@ verdicts-bad:
 
 # VIEWS FOR HAND-OFF
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for both levels.
-views: handoff-tile handoff-top
+views: handoff-tile handoff-eco
 
 .PHONY: all ci signoff verdicts-bad views bad-checks

@@ -11,10 +11,14 @@ what chip integration needs beyond it.
 Views and how to build them
 ---------------------------
 
-``make views`` builds the hand-off views of both levels. It first brings
-whatever part of either flow is missing or out of date up to date, from the RTL
-on. ``make handoff-tile`` and ``make handoff-top`` build one level each. The
-paths below are relative to the checkout.
+``make views`` builds the hand-off views of both levels. From release 1.1 on
+the top's views come from the ECO layout, which adds the errored-headers
+register at ``0x900C`` (see Registers added by ECO 1 below). ``make`` first
+brings whatever part of either flow is missing or out of date up to date, from
+the RTL on: the tile, the top's layout of release 1.0 and its later rounds,
+then the ECO on that layout. ``make handoff-tile`` and ``make handoff-eco``
+build one level each, and ``make handoff-top`` still builds the views of the
+top without the ECO. The paths below are relative to the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +28,27 @@ paths below are relative to the checkout.
      - ``hed_top``
    * - GDS
      - ``build/tile/6_final.gds``
-     - ``build/top/6_final.gds``, with the tile's GDS merged under all eight
+     - ``build/eco/6_final.gds``, with the tile's GDS merged under all eight
        instances
    * - LEF abstract
      - ``build/tile/views/hed_tile.lef``
-     - ``build/top/views/hed_top.lef``
+     - ``build/eco/views/hed_top.lef``
    * - Liberty at SS, TT and FF
      - ``build/tile/views/hed_tile_SS.lib``, ``hed_tile_TT.lib``,
        ``hed_tile_FF.lib``
-     - ``build/top/views/hed_top_SS.lib``, ``hed_top_TT.lib``,
+     - ``build/eco/views/hed_top_SS.lib``, ``hed_top_TT.lib``,
        ``hed_top_FF.lib``
    * - netlist
      - ``build/tile/views/hed_tile.v``
-     - ``build/top/views/hed_top.v``
+     - ``build/eco/views/hed_top.v``
    * - SPEF at SS, TT and FF
      - ``build/tile/views/hed_tile_SS.spef``, ``hed_tile_TT.spef``,
        ``hed_tile_FF.spef``
-     - ``build/top/views/hed_top_SS.spef``, ``hed_top_TT.spef``,
+     - ``build/eco/views/hed_top_SS.spef``, ``hed_top_TT.spef``,
        ``hed_top_FF.spef``
    * - SDC
      - ``build/tile/views/hed_tile.func.sdc``, ``hed_tile.shift.sdc``
-     - ``build/top/views/hed_top.sdc`` (functional mode),
+     - ``build/eco/views/hed_top.sdc`` (functional mode),
        ``hed_top.shift.sdc``
 
 Note the following about these views:
@@ -64,6 +68,33 @@ Note the following about these views:
   two copies find the mean arrival through a Tcl file of the sign-off command
   (``/opt/signoff/sdc.tcl``), so a timer that reads them needs that file.
 - The tile's netlist leaves out the tap and fill cells.
+
+Registers added by ECO 1
+------------------------
+
+Release 1.1 adds one read-only register to the AXI map, with no other change
+of behaviour. Its timing is given in the interface description beside the
+other counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Reset
+     - Logic
+   * - ``0x900C``
+     - errored headers: headers sent with ``hdr_out_error`` high, modulo 2^32
+     - cleared by the core reset, kept through the AXI reset
+     - ``u_collector.header_errored`` (a copy of the output register of
+       ``hdr_out_error``), one stage ``u_mem_engine.errored_sent`` and the
+       32-bit counter ``u_mem_engine.headers_errored`` behind the clock gate
+       ``u_mem_engine.u_errored_gate``
+
+A read of ``0x900C`` took SLVERR in release 1.0. Software that must run on
+both releases can read the register once and take SLVERR as "not present".
+The ECO's 34 flip-flops are scan flip-flops on one of the top's chains, as the
+scan chain map shows.
 
 ``make signoff`` runs the release's sign-off. Every step runs even when another
 fails, each verdict is printed and kept in ``build/signoff/verdicts.txt``, and
