@@ -114,7 +114,7 @@ index 30c4328..ab2f86f 100644
      hdr_out_len <= merged_len;
      hdr_out_used <= merged_used;
 diff --git a/rtl/hed_mem_engine.sv b/rtl/hed_mem_engine.sv
-index 858249e..dd63ce9 100644
+index 858249e..6c37156 100644
 --- a/rtl/hed_mem_engine.sv
 +++ b/rtl/hed_mem_engine.sv
 @@ -20,6 +20,7 @@ module hed_mem_engine (
@@ -125,7 +125,7 @@ index 858249e..dd63ce9 100644
    input  logic         label_busy,
    input  logic         qos_busy,
  
-@@ -71,6 +72,10 @@ module hed_mem_engine (
+@@ -71,6 +72,11 @@ module hed_mem_engine (
    logic              status_read;
    logic [31:0]       headers_in;
    logic [31:0]       headers_out;
@@ -133,10 +133,11 @@ index 858249e..dd63ce9 100644
 +  logic              errored_enable;
 +  logic              errored_clock;
 +  logic [31:0]       headers_errored;
++  logic              errored_low_full;
    logic              result_load;
    logic [31:0]       register_data;
    logic [31:0]       result_next;
-@@ -199,12 +204,37 @@ module hed_mem_engine (
+@@ -199,12 +205,43 @@ module hed_mem_engine (
      end
    end
  
@@ -156,11 +157,17 @@ index 858249e..dd63ce9 100644
 +    .gated_clk   (errored_clock)
 +  );
 +
++  // The upper half steps on a flag registered with the lower half, so that no carry runs through all 32 bits.
 +  always_ff @(posedge errored_clock) begin
 +    if (core_reset) begin
 +      headers_errored <= '0;
++      errored_low_full <= 1'b0;
 +    end else begin
-+      headers_errored <= headers_errored + 32'd1;
++      headers_errored[15:0] <= headers_errored[15:0] + 16'd1;
++      if (errored_low_full) begin
++        headers_errored[31:16] <= headers_errored[31:16] + 16'd1;
++      end
++      errored_low_full <= headers_errored[15:0] == 16'hFFFE;
 +    end
 +  end
 +
