@@ -166,6 +166,15 @@ eco-layout: $(ECO)/6_final.gds $(ECO_VIEWS)
 
 .PHONY: eco-layout
 
+# FROZEN CELLS
+# The sign-off configuration's [frozen] table lists by name the start cells that the ECO removed, which are the
+# gates swept from the rewired inputs. It is generated from the change stage's report and committed.
+ECO_FROZEN_TOML := signoff/hed_top_errcount.frozen.toml
+
+eco-frozen: $(ECO)/1_change.odb
+	python3 scripts/eco_frozen.py --removed $(ECO)/reports/eco_removed.txt --start $(TOP)/6_final.def \
+	    --out $(ECO_FROZEN_TOML)
+
 # CHECKS OF THE ECO LAYOUT
 # The own checks of the top, run on the ECO layout: the final netlist against the patched RTL, flat timing of the
 # array, the per-instance drop, scan shift, the four-state reset and the targets. Each writes into the ECO's folder.
@@ -194,6 +203,10 @@ ECO_CHECK_VARIABLES := FLAT=$(ECO)/flat FLAT_TOP_NETLIST=$(ECO)/6_final.v FLAT_T
 
 flat-timing-eco scan-shift-eco reset-x-eco targets-eco: | $(ECO)/6_final.odb
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES) $(patsubst %-eco,%,$@)$(if $(filter scan-shift-eco reset-x-eco,$@),-top)
+
+# The scan chain map of the release comes from the ECO's netlist.
+scan-map-eco: | $(ECO)/6_final.v
+	$(MAKE) --no-print-directory scan-map SCAN_MAP_TOP_NETLIST=$(ECO)/6_final.v
 
 # PER-INSTANCE DROP OF THE ECO LAYOUT
 ECO_IR := $(ECO)/ir
@@ -242,5 +255,5 @@ picture-eco-routed: $(ECO)/6_final.def
 	    PICTURE_LEFS="$(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl > $(ECO)/logs/picture_routed.log 2>&1
 
-.PHONY: eq-final-eco flat-timing-eco scan-shift-eco reset-x-eco targets-eco ir-eco signoff-eco signoff-eco-record \
+.PHONY: eco-frozen scan-map-eco eq-final-eco flat-timing-eco scan-shift-eco reset-x-eco targets-eco ir-eco signoff-eco signoff-eco-record \
     signoff-eco-release handoff-eco picture-eco-routed

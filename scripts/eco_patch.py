@@ -6,8 +6,10 @@ synthesis restructures logic far from the change, so nets are matched by value:
 both netlists are simulated on the same random words at their registers, macros
 and ports, and a patched net whose words equal a frozen net's is taken from the
 routed database at that net's driver, whose name resizing and buffering keep.
+A net that is almost always 0 or 1 on these words is never matched.
 What has no match is new logic. A register whose next state differs, or that
---changed names (a change too rare for random words), is rewired to its new cone.
+--changed names (a change too rare for random words), is rewired to its new cone;
+a named register's cone is copied whole, down to registers, macros and ports.
 The result is a Tcl file of data for the layout session.
 """
 
@@ -22,8 +24,10 @@ REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+);", re.M)
-WIDTH = 1 << 16
+PART = 1 << 15
+WIDTH = 3 * PART
 MASK = (1 << WIDTH) - 1
+RARE = 64
 
 
 def is_kit(master):
@@ -109,6 +113,12 @@ def constant(net):
     return found.group(1) if found else None
 
 
+def telling(word):
+    """A word with few ones or few zeros cannot tell two nets apart."""
+    ones = bin(word).count("1")
+    return RARE <= ones <= WIDTH - RARE
+
+
 class Simulation:
     """Words of one netlist, from the same start words at every boundary."""
 
@@ -119,7 +129,13 @@ class Simulation:
 
     @staticmethod
     def start(key):
-        return random.Random(repr(key)).getrandbits(WIDTH)
+        # One part of even words, one with ones at 15/16 and one at 1/16, so
+        # that wide ANDs and ORs (a counter's carry, a full decode) still move.
+        draw = random.Random(repr(key)).getrandbits
+        even = draw(PART)
+        dense = draw(PART) | draw(PART) | draw(PART) | draw(PART)
+        sparse = draw(PART) & draw(PART) & draw(PART) & draw(PART)
+        return even | dense << PART | sparse << 2 * PART
 
     def word(self, net):
         if net in self.words:
@@ -188,7 +204,7 @@ def main():
     by_value = {}
     for net in list(frozen.driver) + [port for port, direction in frozen.ports.items() if direction == "input"]:
         found = layout_reference(net)
-        if found:
+        if found and telling(frozen_words.word(net)):
             by_value.setdefault(frozen_words.word(net), found)
 
     # NEW AND CHANGED REGISTERS
@@ -217,7 +233,8 @@ def main():
     changed_names = {name for name, _, _ in changed}
     for name, (master, pins) in frozen.cells.items():
         if REGISTER.match(master) and name not in changed_names and name in layout.cells and "D" in pins:
-            by_value.setdefault(frozen_words.word(pins["D"]), ("pin", name, "D"))
+            if telling(frozen_words.word(pins["D"])):
+                by_value.setdefault(frozen_words.word(pins["D"]), ("pin", name, "D"))
 
     # NEW LOGIC
     new_cells = {}
@@ -226,11 +243,11 @@ def main():
     def new_net(net):
         return net_names.setdefault(net, f"{args.prefix}net_{len(net_names)}")
 
-    def reference(net):
+    def reference(net, exact=False):
         value = constant(net)
         if value is not None:
             return ("const", value)
-        if net in patched.ports:
+        if patched.ports.get(net) == "input":
             return ("port", net)
         name, pin = patched.driver[net]
         if name in new_registers:
@@ -239,7 +256,7 @@ def main():
             if name not in layout.cells:
                 sys.exit(f"{name} drives {net} but is not in the layout")
             return ("pin", name, pin)
-        found = by_value.get(patched_words.word(net))
+        found = None if exact else by_value.get(patched_words.word(net))
         if found:
             return found
         if name not in new_cells:
@@ -250,7 +267,7 @@ def main():
                 if cell_pin in OUTPUTS:
                     connections.append((cell_pin, ("new", new_net(cell_net))))
                 else:
-                    connections.append((cell_pin, reference(cell_net)))
+                    connections.append((cell_pin, reference(cell_net, exact)))
             new_cells[name] = (master, connections)
         return ("new", new_net(net))
 
@@ -268,7 +285,10 @@ def main():
             else:
                 connections.append((pin, reference(net)))
         registers_out.append((name, master, connections))
-    rewires = [(name, pin, reference(patched.cells[name][1][pin]), why) for name, pin, why in changed]
+    # A named register's change is too rare for random words to see, so no net of
+    # its new cone is taken by value: the cone is copied down to registers, macros
+    # and ports.
+    rewires = [(name, pin, reference(patched.cells[name][1][pin], why == "named"), why) for name, pin, why in changed]
 
     # TCL DATA
     def tcl_reference(ref):

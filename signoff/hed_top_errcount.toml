@@ -1,4 +1,7 @@
-include = "signoff/hed_top.limits.toml"
+# The [frozen] table is generated: the ECO starts from the top's routed layout
+# (top-eco-18), whose pins, pin order, outline and cell places stay, but for
+# the gates that the ECO removed.
+include = ["signoff/hed_top.limits.toml", "signoff/hed_top_errcount.frozen.toml"]
 design = "designs/hed_top_errcount.json"
 
 # The tile's views come from its own flow. -D tile_views=FOLDER points them
@@ -20,14 +23,6 @@ synth = "build/eco/1_synth.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
 
-# The ECO starts from the top's routed layout of release 1.0 and its later
-# rounds (top-eco-18). Only new cells move. The pins, their order and the
-# outline stay.
-[frozen]
-start = "build/top/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = ""
 
 [[macro]]
 name = "hed_tile"

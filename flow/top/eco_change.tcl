@@ -55,8 +55,9 @@ proc net_of {reference} {
     port {
       set net [[$block findBTerm $name] getNet]
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        return [[[lindex $loads 0] getInst] findITerm Y] getNet]
+      set first [lindex $loads 0]
+      if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+        return [[[$first getInst] findITerm Y] getNet]
       }
       return $net
     }
@@ -75,6 +76,9 @@ foreach entry [concat $eco_registers $eco_cells] {
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   lappend new_insts $inst
+  if {[string match SDF* $master]} {
+    lappend late_pins [list $inst SE scan_enable]
+  }
   foreach pair $pins {
     lassign $pair pin reference
     if {[lindex $reference 0] in {clock scan_enable}} {
