@@ -26,6 +26,15 @@ proc centre_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # NETS OF THE PATCH
 # A port is taken behind its input buffer, where the layout's logic reads it.
 proc net_of {reference} {
@@ -40,7 +49,7 @@ proc net_of {reference} {
       return $net
     }
     pin {
-      set inst [$block findInst $name]
+      set inst [find_inst $name]
       if {$inst eq "NULL"} {
         error "ECO: $name is not in the layout"
       }
@@ -56,7 +65,7 @@ proc net_of {reference} {
       set net [[$block findBTerm $name] getNet]
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       set first [lindex $loads 0]
-      if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[$first getInst] getMaster] getName]]} {
         return [[[$first getInst] findITerm Y] getNet]
       }
       return $net
@@ -74,7 +83,8 @@ foreach entry [concat $eco_registers $eco_cells] {
   if {[regexp {^DFF([HL])QNx(\d)_(.*)$} $master -> edge drive flavour]} {
     set master SDF${edge}x${drive}_$flavour
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  # The database keeps the brackets of flattened register names escaped.
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   lappend new_insts $inst
   if {[string match SDF* $master]} {
     lappend late_pins [list $inst SE scan_enable]
@@ -94,7 +104,7 @@ foreach entry [concat $eco_registers $eco_cells] {
 set released {}
 foreach entry $eco_rewires {
   lassign $entry name pin reference
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $name] findITerm $pin]
   lappend released [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [net_of $reference]
@@ -143,7 +153,7 @@ foreach inst $new_insts {
 }
 foreach entry $eco_rewires {
   lassign $entry name pin
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $name] findITerm $pin]
   if {[dict exists $start_nets [[$iterm getNet] getName]]} {
     dict lappend taps [[$iterm getNet] getName] $iterm
   }
@@ -365,7 +375,7 @@ foreach inst $new_insts {
 }
 foreach entry $eco_rewires {
   lassign $entry name pin
-  set net [[[$block findInst $name] findITerm $pin] getNet]
+  set net [[[find_inst $name] findITerm $pin] getNet]
   dict set touched [$net getName] $net
 }
 foreach flop [concat $order [list $next_flop]] {
@@ -411,7 +421,7 @@ foreach inst $new_insts {
 }
 foreach entry $eco_rewires {
   lassign $entry name pin
-  lappend endpoints "$name/$pin"
+  lappend endpoints "[[find_inst $name] getName]/$pin"
 }
 lappend endpoints "[$next_flop getName]/SI"
 set report [open $reports/eco_endpoints.txt w]

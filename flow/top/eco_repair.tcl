@@ -53,7 +53,16 @@ proc pins_of {block} {
   return $pins
 }
 
+proc placement_of {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
 set pins_before [pins_of $block]
+set places_before [placement_of $block]
 global_route -start_incremental
 
 if {$step eq "func"} {
@@ -109,6 +118,17 @@ set touched [dict create]
 dict for {name pins} [pins_of $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
     dict set touched $name [$block findNet $name]
+  }
+}
+# A resized or moved cell's pins no longer meet their wires.
+dict for {name place} [placement_of $block] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
 }
 puts "ECO $step: [dict size $touched] nets to route"
