@@ -258,17 +258,36 @@ proc nearest_flop {inst pin pattern} {
   return $best
 }
 
+# The new scan enables hang on one buffer of their own at their centre, since
+# 36 more pins on one leaf of the scan enable tree broke the slew limit
+# (0.42 ns at SS against 0.32).
+set enable_pins {}
 foreach late $late_pins {
   lassign $late inst pin kind
   if {$kind eq "clock"} {
     set flop [nearest_flop $inst CLK clknet_leaf_*_clk]
     set net [[$flop findITerm CLK] getNet]
+    [$inst findITerm $pin] connect $net
+    puts "ECO: [$inst getName]/$pin on [$net getName]"
   } else {
-    set flop [nearest_flop $inst SE *]
-    set net [[$flop findITerm SE] getNet]
+    lappend enable_pins [$inst findITerm $pin]
   }
-  [$inst findITerm $pin] connect $net
-  puts "ECO: [$inst getName]/$pin on [$net getName]"
+}
+if {[llength $enable_pins]} {
+  set xs [lmap iterm $enable_pins {lindex [centre_of [$iterm getInst]] 0}]
+  set ys [lmap iterm $enable_pins {lindex [centre_of [$iterm getInst]] 1}]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${prefix}scan_enable]
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  set flop [nearest_flop $buffer SE *]
+  [$buffer findITerm A] connect [[$flop findITerm SE] getNet]
+  set enable [odb::dbNet_create $block ${prefix}scan_enable]
+  [$buffer findITerm Y] connect $enable
+  foreach iterm $enable_pins {
+    $iterm connect $enable
+  }
+  lappend new_insts $buffer
+  puts "ECO: [llength $enable_pins] scan enables through [$buffer getName] from [[[$flop findITerm SE] getNet] getName]"
 }
 
 # GATED CLOCK
