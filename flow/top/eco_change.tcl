@@ -21,6 +21,10 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 
+proc centre_of_box {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -141,7 +145,9 @@ while {[llength $released]} {
 # Where the new logic reads an existing net with several pins, it reads it
 # through one buffer of its own, so that the paths of the routed design see one
 # small load where it joins them. A net that the patch reads with one pin takes
-# that pin alone.
+# that pin alone, but for an SRAM's or a tile's output: its tap stands at the
+# pin, since an SRAM output that drove the wire to the result multiplexer
+# itself took 240 ps, and the multiplexer gate 364 ps more.
 set taps [dict create]
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -159,9 +165,12 @@ foreach entry $eco_rewires {
   }
 }
 set tap_index 0
+set pinned [dict create]
 dict for {name loads} $taps {
   set count [llength $loads]
-  if {$count < 2} {
+  set driver [[$block findNet $name] getFirstOutput]
+  set from_macro [expr {$driver ne "NULL" && [regexp {^(fakeram|hed_tile)} [[[$driver getInst] getMaster] getName]]}]
+  if {$count < 2 && !$from_macro} {
     continue
   }
   set master [expr {$count <= 4 ? "BUFx2_ASAP7_75t_L" : $count <= 12 ? "BUFx4_ASAP7_75t_L" : \
@@ -175,6 +184,9 @@ dict for {name loads} $taps {
     $iterm connect $tapped
   }
   lappend new_insts $buffer
+  if {$from_macro} {
+    dict set pinned [$buffer getName] [centre_of_box [$driver getBBox]]
+  }
   incr tap_index
 }
 puts "ECO: $tap_index existing nets read through taps"
@@ -188,9 +200,12 @@ close $report
 # Each new cell starts at the mean of the placed cells on its nets, and a cell
 # that sees only new cells at the mean of those. Legalizing then moves the new
 # cells alone.
-set places [dict create]
+set places $pinned
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $pinned [$inst getName]]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -281,7 +296,7 @@ if {[llength $enable_pins]} {
   $buffer setPlacementStatus PLACED
   set flop [nearest_flop $buffer SE *]
   [$buffer findITerm A] connect [[$flop findITerm SE] getNet]
-  set enable [odb::dbNet_create $block ${prefix}scan_enable]
+  set enable [odb::dbNet_create $block ${prefix}scan_enable_net]
   [$buffer findITerm Y] connect $enable
   foreach iterm $enable_pins {
     $iterm connect $enable
