@@ -157,8 +157,9 @@ Findings from reading the landed layout
 ---------------------------------------
 
 A second reading, of the landed layouts and their scripts rather than the
-plan, gave seven findings, and a reading of release 1.0 three more (R8 to
-R10). Each is listed with its fix and with the check or run that now shows it.
+plan, gave seven findings, a reading of release 1.0 three more (R8 to R10),
+and a reading of the layouts after it two more (R11 and R12). Each is listed
+with its fix and with the check or run that now shows it.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,22 @@ R10). Each is listed with its fix and with the check or run that now shows it.
        ``make signoff`` fails unless every step passes.
      - ``make verdicts-bad``, on an open run, a failed run, a step with no
        result line, a pass line before an error exit and a missed target
+   * - R11
+     - The figures of ``top-eco-18`` came from the top's run and each later
+       step run one by one, in a clean checkout whose build folder held the
+       earlier stages. A release's figures must come from one whole run.
+     - moderate
+     - Release 1.1 is one whole ``make signoff`` from a clean checkout of its
+       commit, with an empty build folder: it builds the tile, the top to
+       ``top-eco-18`` and the ECO, then runs the tile's sign-off, the ECO's
+       configuration with ``--record`` and then ``--release``, and every own
+       check.
+     - not shown yet: the whole run of release 1.1 has not been made
+   * - R12
+     - The README opened with one paragraph of some 300 words that mixed the
+       design, the state of sign-off and the history of the runs.
+     - minor
+     - The README opens with what the design is in a few sentences, the one
+       picture of the ECO layout and the targets table. The status is a short
+       list of what is closed and open, each item with its run and commit.
+     - the README

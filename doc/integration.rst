@@ -88,12 +88,13 @@ other counters.
      - cleared by the core reset, kept through the AXI reset
      - ``u_collector.header_errored`` (a copy of the output register of
        ``hdr_out_error``), one stage ``u_mem_engine.errored_sent`` and the
-       32-bit counter ``u_mem_engine.headers_errored`` behind the clock gate
-       ``u_mem_engine.u_errored_gate``
+       32-bit counter ``u_mem_engine.headers_errored``, whose upper half steps
+       on the registered flag ``u_mem_engine.errored_low_full``, behind the
+       clock gate ``u_mem_engine.u_errored_gate``
 
 A read of ``0x900C`` took SLVERR in release 1.0. Software that must run on
 both releases can read the register once and take SLVERR as "not present".
-The ECO's 34 flip-flops are scan flip-flops on one of the top's chains, as the
+The ECO's 35 flip-flops are scan flip-flops on one of the top's chains, as the
 scan chain map shows.
 
 ``make signoff`` runs the release's sign-off. Every step runs even when another
@@ -344,13 +345,20 @@ own.
      - 1,637
      - 0
      - inverted
-   * - 32, 33, 34
+   * - 32, 33
      - ``hed_top``
      -
-     - 0, 1, 2
+     - 0, 1
      - 725
      - 0
      - inverted
+   * - 34
+     - ``hed_top``
+     -
+     - 2
+     - 760, of them the ECO's 35
+     - 0
+     - true
    * - 35
      - ``hed_top``
      -
@@ -359,7 +367,7 @@ own.
      - 0
      - true
 
-The 36 chains hold 55,285 flip-flops. The longest has 1,637, so a full load
+The 36 chains hold 55,320 flip-flops. The longest has 1,637, so a full load
 takes 1,637 shift cycles, 16.4 us at 10 ns. No lockup latch is needed, because
 each chain lies within one level and shifts on ``clk`` alone. With
 ``scan_mode`` high the divider's gate is open, so the AXI registers shift on

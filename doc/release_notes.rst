@@ -260,9 +260,9 @@ Flow, limits and documents
 After release 1.0
 -----------------
 
-Release 1.0 was not signed off, and neither is the layout that follows it, so
-it carries no new release number. Release 1.1 waits for SIGNOFF PASS at both
-levels. These changes were made on the way.
+Release 1.0 was not signed off, and neither is the layout that follows it:
+the tile's mutant check holds both levels open. These changes were made on the
+layout of release 1.0 and go into release 1.1.
 
 - The locked limits now give only the microcode store and the label map a
   power offset (2.39 and 0.43 mW), and charge the QoS map its placeholder
@@ -286,6 +286,29 @@ levels. These changes were made on the way.
 - ``make signoff`` labels each step PASS, OPEN or FAIL from its result line
   and fails unless every step passes. ``make signoff SIGNOFF_OPTIONS=--record``
   records both levels.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the changes above and its first late
+functional change, ECO 1, made on the routed top. Its figures must come from
+one whole ``make signoff`` on a clean checkout of the release commit, which
+has not been run yet, so release 1.1 is not yet cut. What changed from 1.0:
+
+- The QoS map's own M5, M6 and M7 straps, which bring the top's drop at the
+  QoS map from 1.90% and 1.96% to 1.54% (VDD) and 1.50% (VSS) in sign-off
+  (``top-signoff-18``, grid plan section SRAMs).
+- The sixth ECO round, hold on the top's own register data pins with an 8 ps
+  margin, which took the sign-off hold at FF from -1.6 ps (``top-signoff-17``)
+  to +1.7 ps (``top-signoff-18``).
+- ECO 1, the errored-headers register at ``0x900C`` (interface description,
+  section Register map; integration notes, section Registers added by ECO 1).
+  The frozen RTL and the top's layout ``top-eco-18`` stay as they are, and the
+  change is one patch (``eco/errcount.patch``) that ``make`` applies to a copy
+  and then makes on the routed database as a stage of its own (run record
+  "ECO 1: errored-header count"). The top's sign-off configuration for it is
+  ``signoff/hed_top_errcount.toml``, and the hand-off views of the top come
+  from the ECO layout.
 
 Known issues
 ------------

@@ -11,8 +11,40 @@ run on its own in a clean checkout of commit ``be3c4dd``. The sections after it 
 detail of the runs on the earlier layouts (the tile of ``tile-route-4`` and the
 top of ``top-eco-6``), as the figures there say.
 
-On the final layouts
---------------------
+On the ECO layout
+-----------------
+
+The top's checks on the layout of ECO 1 (``eco1-layout-1``, commit
+``2597047``), each step run on its own in the working checkout, with the tile
+of ``tile-route-5`` (``eco1-checks-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - final netlist against the patched RTL, ``scan_en`` low
+     - equivalent, from a reset of 8 cycles
+     - ``make eq-final-eco``
+   * - scan shift, all 36 chains
+     - pass: 55,320 flip-flops, the top's chain 2 now 760 long with the ECO's
+       35, no mismatch
+     - ``make scan-shift-eco``
+   * - four-state reset
+     - pass, 598 samples, none unknown or wrong
+     - ``make reset-x-eco``
+   * - targets that sign-off does not measure
+     - 32 lines, none failed: top SLVT 0.0% of 32,712 logic cells, channels
+       11.862 and 11.904 um, tiles -17.0 to +22.9 ps from the top registers'
+       mean, tile latency 38 cycles
+     - ``make targets-eco``
+
+Flat timing and the per-instance drop report of the ECO layout had not been
+run when this record was written.
+
+On the final layouts of release 1.0 and after
+----------------------------------------------
 
 .. list-table::
    :header-rows: 1

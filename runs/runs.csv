@@ -112,3 +112,16 @@ top-ir-9,2026-12-24,top,ir,,,,,,,,make ir-top on top-eco-18 at 1.25x over the wo
 top-signoff-18,2026-12-24,top,signoff,2.5,,1.7,,0,32043,3668.2,make signoff-top SIGNOFF_OPTIONS=--record in a clean checkout of be3c4dd on top-eco-18: OPEN on levels alone (the tile is OPEN); clock slew 46.0 ps at TT; power 125.09 mW; drop 1.54% VDD and 1.50% VSS at the QoS map; DRC LVS routing and mutants pass; 17 figures recorded
 top-signoff-19,2026-12-24,top,signoff,2.5,,1.7,,0,32043,3668.2,with --release on top-eco-18: FAIL on levels alone; record 19 of 19
 flat-timing-6,2026-12-24,array,flat,3.3,,4.1,,,,,on top-eco-18 and tile-route-5: flat func SS setup +3.3 and FF hold +4.1; shift SS hold +8.2 and FF hold +3.5; FLAT TIMING PASS; eq-final scan-shift reset-x and targets (32 lines 0 failed) pass on the same layouts
+eco1-bench-1,2026-12-24,top,signoff,,,,,,,,make bench-eco on the first version of the patch (plain 32-bit counter): lock design bench (15 of 15) and coverage (lines 100% branches 99.3%) pass; the patched bench fails on the frozen RTL (make bench-eco-bad)
+eco1-mutants-1,2026-12-24,top,signoff,,,,,,,,make mutants-eco on the first version of the patch: 30 of 30 caught and control 20 of 20 in 742 s; one mutant in the changed result multiplexer caught; none survived
+eco1-trial-1,2026-12-24,top,eco,,,,,0,,,first ECO layout: the new flip-flops' scan enables were left unconnected and the final-netlist equivalence check refused the netlist
+eco1-trial-2,2026-12-24,top,eco,-14.3,,1.4,,0,,,scan enables connected; the request registers' cones were matched by value and the equivalence check found the netlist NOT-EQUIVALENT at s_axi_bresp[1]; a simulation with addresses near 0x9000 showed request_register and request_error wrong
+eco1-trial-3,2026-12-24,top,eco,,,,,0,,,named cones copied whole: sign-off frozen passes with 239 removed cells excepted but equiv finds 16 upper counter bits wrong (the 16-bit carry matched to an old net that is almost always 0 as well)
+eco1-trial-4,2026-12-24,top,eco,-48.7,,1.5,,0,,,nets almost always 0 or 1 never matched and words of three densities: the copied 32-bit ripple carry misses setup by 48.7 ps and repair makes no move on it; the patch's counter was split
+eco1-trial-5,2026-12-24,top,eco,1.9,,1.0,,0,,,split counter: sign-off fails parasitics (67 nets of resized cells left with open wires) and port_buffers (8 ports read ahead of their hold-buffer input cells) and cannot run power (unescaped register names); slack lvs routing gatesim clocks and frozen pass
+eco1-trial-6,2026-12-24,top,eco,,,,,0,,,those three fixed: sign-off electrical fails on the slew of 36 new scan enables on one leaf (0.42 ns at SS against 0.32); parasitics slack lvs frozen equiv and the rest up to sdc pass
+eco1-trial-7,2026-12-24,top,eco,-43.1,,1.9,,0,,,scan enables through one buffer: the label map's outputs drive the long wire to the new result multiplexer (240 ps in the SRAM and 364 ps in the gate) and repair makes no move; taps now stand at SRAM and tile outputs
+eco1-trial-8,2026-12-25,top,eco,5.4,,2.0,,0,,,taps at SRAM and tile outputs (398 taps): flow setup +5.4 ps; sign-off electrical and slack pass but its netlist reader refused the scan enable buffer and its net under one name (rtl structure crossings equiv frozen power ir not run; parasitics fail on that net)
+eco1-layout-1,2026-12-25,top,eco,5.4,,2.0,,0,32712,,ECO 1 on top-eco-18 (scripts of 2597047): 910 cells added and 241 removed; flow setup +5.4 ps and hold +2.0 ps; no router violation
+eco1-signoff-1,2026-12-25,top,signoff,4.3,,2.5,,,32712,,by groups on eco1-layout-1: --only timing,logic and --only power,ir,lvs; every check run passes (frozen: 910 added 241 removed 0 moved 0 resized 2538 nets rerouted; clock slew 46.0 ps at TT); the drop run had not ended; routing drc mutants bench goals record not run
+eco1-checks-1,2026-12-25,top,checks,,,,,,32712,,own checks on eco1-layout-1: eq-final-eco EQUIVALENT; scan shift 36 chains 55320 flip-flops; reset-x pass; targets 32 lines none failed; flat timing and drop report not run

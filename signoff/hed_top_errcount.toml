@@ -296,3 +296,25 @@ sources.VSS = [
   ["M9", 126.300, 777.000],
   ["M9", 126.300, 781.000],
 ]
+
+# ECO TARGETS
+# Derived in the run record "ECO 1: errored-header count": no start cell moves
+# or changes size; the cells added are the patch's 858 (36 registers and clock
+# gate, 422 gates, 398 taps, a clock and a scan enable buffer) and repair
+# buffers up to a tenth of that, 944; the nets rerouted are at most twice the
+# 1,458 that the stages unroute, since the router also rewires neighbours.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 944
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2916
