@@ -39,9 +39,15 @@ of ``tile-route-5`` (``eco1-checks-1``):
        11.862 and 11.904 um, tiles -17.0 to +22.9 ps from the top registers'
        mean, tile latency 38 cycles
      - ``make targets-eco``
+   * - flat timing, functional mode
+     - setup at SS +4.6 ps, hold at FF +4.4 ps, no endpoint failing
+     - ``make flat-timing-eco`` (``flat-timing-7``)
+   * - flat timing, shift mode
+     - hold at SS +5.7 ps and at FF +2.0 ps, no endpoint failing
+     - ``flat-timing-7``
 
-Flat timing and the per-instance drop report of the ECO layout had not been
-run when this record was written.
+The per-instance drop report of the ECO layout had not been run when this
+record was written.
 
 On the final layouts of release 1.0 and after
 ----------------------------------------------

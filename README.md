@@ -20,8 +20,8 @@ give the reports behind them. "Sign-off" means the installed `signoff` command.
 | --- | --- | --- |
 | Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` |
 | Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`), measured in simulation at every tile's pins | `make targets` |
-| Core clock 840 ps at SS with 5% OCV | tile +18.2 ps, top +4.3 ps setup at SS (sign-off, ECO layout); flat array +3.3 ps before the ECO | tile-signoff-13, eco1-signoff-1, flat-timing-6 |
-| Hold at every corner, both modes | tile +4.4 ps, top +2.5 ps (sign-off, ECO layout); flat array +4.1 ps (functional) and +3.5 ps (shift) at FF before the ECO | tile-signoff-13, eco1-signoff-1, flat-timing-6 |
+| Core clock 840 ps at SS with 5% OCV | tile +18.2 ps, top +4.3 ps setup at SS (sign-off, ECO layout); flat array +4.6 ps | tile-signoff-13, eco1-signoff-1, flat-timing-7 |
+| Hold at every corner, both modes | tile +4.4 ps, top +2.5 ps (sign-off, ECO layout); flat array +4.4 ps (functional) and +2.0 ps (shift) at FF | tile-signoff-13, eco1-signoff-1, flat-timing-7 |
 | SLVT at most 28% of instances at each level | tile 7.3% of logic cells (7.0% of all instances), top 0.0% | `make targets-eco` |
 | Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um (1.199, 7,660 um2 against the 7,700 um2 goal), 55.8% at the floorplan, 64.0% routed | `make targets`, tile-signoff-13 |
 | Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets`, tile-signoff-13 |
@@ -55,7 +55,8 @@ Closed:
   frozen RTL (`make bench-eco-bad`, in CI);
 - the ECO layout's own checks: final-netlist equivalence with the patched RTL,
   scan shift of all 36 chains, four-state reset and the targets
-  (`eco1-checks-1`);
+  (`eco1-checks-1`), and flat timing of the array in both modes (`flat-timing-7`:
+  setup +4.6 ps, hold +4.4 ps functional and +2.0 ps shift at FF);
 - the ECO's sign-off configuration by groups (`eco1-signoff-1`): timing,
   logic (equivalence with the patched RTL and the frozen check: 910 cells
   added, 241 removed, none moved or resized), power and LVS pass, with setup
@@ -68,7 +69,7 @@ Open:
   `levels` check of the top open;
 - on the ECO layout, not run yet: the sign-off checks of routing, DRC, drop,
   grid, macros, placement, the bench, coverage, gate simulation and mutants of
-  the final patch, goals and record, and the own flat timing and drop report;
+  the final patch, goals and record, and the own per-instance drop report;
 - release 1.1 as one whole `make signoff` from a clean checkout (R11): not run
   yet.
 
