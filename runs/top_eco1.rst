@@ -252,9 +252,12 @@ run (``eco1-signoff-1``): ``--only timing,logic``, and ``--only power,ir,lvs``.
    figures: synth_cells=8885 setup_slack_ns=0.004297 hold_slack_ns=0.002508
    PASS  power        3 of 3 items passed, 334 s
    PASS  lvs          7 of 7 items passed, 457 s
+   PASS  ir           2 of 2 items passed, 1028 s
+   figures: power_mw=125.52
 
 Setup is +4.3 ps at SS and hold +2.5 ps, clock slew 46.0 ps at TT, as on
-``top-eco-18``. The frozen check gives 910 cells added, 241 removed (all
+``top-eco-18``. Power is 125.52 mW, and the drop 1.55% (VDD, 9.75 mV) and
+1.50% (VSS, 9.48 mV) at the QoS map, against 1.54% and 1.50% before. The frozen check gives 910 cells added, 241 removed (all
 listed in the configuration), none resized and none moved, and 2,538 nets
 rerouted.
 
@@ -267,8 +270,7 @@ added (910 were). The stages unroute 1,458 nets (1,344, 65, 20 and 29), and
 the router also rewires neighbours of those, so at most twice that, 2,916,
 may be rerouted (2,538 were).
 
-Not run on the final layout, and open: the drop check (its run had not ended
-when this record was written), the routing, DRC, grid, macro and placement
+Not run on the final layout, and open: the routing, DRC, grid, macro and placement
 checks, the bench, coverage, gate simulation and mutants on the final patch,
 the goals and the record. The bench, coverage and mutants ran on the first
 version of the patch (``eco1-bench-1``, ``eco1-mutants-1``), and the routing

@@ -59,15 +59,16 @@ Closed:
   setup +4.6 ps, hold +4.4 ps functional and +2.0 ps shift at FF);
 - the ECO's sign-off configuration by groups (`eco1-signoff-1`): timing,
   logic (equivalence with the patched RTL and the frozen check: 910 cells
-  added, 241 removed, none moved or resized), power and LVS pass, with setup
-  +4.3 ps and hold +2.5 ps.
+  added, 241 removed, none moved or resized), power (125.52 mW), drop (1.55%
+  VDD and 1.50% VSS at the QoS map) and LVS pass, with setup +4.3 ps and hold
+  +2.5 ps.
 
 Open:
 
 - the tile's mutant check, 25 of 30 caught with 85% needed, a plain miss in
   `signoff/pending` (`tile-signoff-13`, `runs/tile_mutants.rst`); it holds the
   `levels` check of the top open;
-- on the ECO layout, not run yet: the sign-off checks of routing, DRC, drop,
+- on the ECO layout, not run yet: the sign-off checks of routing, DRC,
   grid, macros, placement, the bench, coverage, gate simulation and mutants of
   the final patch, goals and record, and the own per-instance drop report;
 - release 1.1 as one whole `make signoff` from a clean checkout (R11): not run
