@@ -270,9 +270,38 @@ added (910 were). The stages unroute 1,458 nets (1,344, 65, 20 and 29), and
 the router also rewires neighbours of those, so at most twice that, 2,916,
 may be rerouted (2,538 were).
 
-Not run on the final layout, and open: the routing, DRC, grid, macro and placement
-checks, the bench, coverage, gate simulation and mutants on the final patch,
-the goals and the record. The bench, coverage and mutants ran on the first
-version of the patch (``eco1-bench-1``, ``eco1-mutants-1``), and the routing
-and gate simulation checks passed on ``eco1-trial-5``. A whole run with
-``--record`` and then ``--release`` belongs to the release run of 1.1.
+The groups left out of ``eco1-signoff-1`` then ran on the same layout and
+build folder, in two runs side by side (``eco1-signoff-2``): ``--only
+function`` (the patched RTL's bench, coverage, gate simulation and mutants)
+and ``--only layout,decks,goals``.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 31 s
+   PASS  bench        15 of 15 items passed, 628 s
+   PASS  coverage     3 of 3 items passed, 632 s
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  mutants      2 of 2 items passed, 1223 s
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  grid         7 of 7 items passed, 325 s
+   PASS  lvs          7 of 7 items passed, 490 s
+   PASS  power        3 of 3 items passed, 622 s
+   PASS  macros       19 of 19 items passed, 823 s
+   PASS  ir           2 of 2 items passed, 1331 s
+   PASS  routing      6 of 6 items passed, 1548 s
+   PASS  drc          3 of 3 items passed, 4271 s
+   ERROR goals        0 of 5 items passed, 0 s
+
+The bench passes all 12 runs on the final patch, and the mutants check
+catches 30 of 30 and 20 of 20 in control logic. Coverage is 99.6% of lines
+(478 of 480) and 98.6% of branches (140 of 142): the two lines not reached
+are the step of the counter's upper half (``hed_mem_engine.sv`` lines 231 and
+232, ``headers_errored[31:16]``), which needs 65,535 errored headers and which
+no bench run sends; it was shown only by the 400,000-cycle probe of the
+counter split above, not by the bench, and stays a listed weakness. The other
+branch not reached is the reset synchronizer's, as before the ECO. The routing
+check finds 0 of 38,078 signal nets open and no short, the DRC deck nothing in
+the GDS, and placement, grid and macros nothing. The goals check has no
+figures in a run by groups (cells moved, added and resized come from the
+frozen check, throughput from the bench), so its error here says nothing of
+the goals; they are judged in the whole runs of release 1.1.
