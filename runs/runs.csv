@@ -123,7 +123,7 @@ eco1-trial-6,2026-12-24,top,eco,,,,,0,,,those three fixed: sign-off electrical f
 eco1-trial-7,2026-12-24,top,eco,-43.1,,1.9,,0,,,scan enables through one buffer: the label map's outputs drive the long wire to the new result multiplexer (240 ps in the SRAM and 364 ps in the gate) and repair makes no move; taps now stand at SRAM and tile outputs
 eco1-trial-8,2026-12-25,top,eco,5.4,,2.0,,0,,,taps at SRAM and tile outputs (398 taps): flow setup +5.4 ps; sign-off electrical and slack pass but its netlist reader refused the scan enable buffer and its net under one name (rtl structure crossings equiv frozen power ir not run; parasitics fail on that net)
 eco1-layout-1,2026-12-25,top,eco,5.4,,2.0,,0,32712,,ECO 1 on top-eco-18 (scripts of 2597047): 910 cells added and 241 removed; flow setup +5.4 ps and hold +2.0 ps; no router violation
-eco1-signoff-1,2026-12-25,top,signoff,4.3,,2.5,,,32712,,by groups on eco1-layout-1: --only timing,logic and --only power,ir,lvs; every check run passes (frozen: 910 added 241 removed 0 moved 0 resized 2538 nets rerouted; clock slew 46.0 ps at TT; power 125.52 mW; drop 1.55% VDD and 1.50% VSS at the QoS map); routing drc mutants bench goals record not run
+eco1-signoff-1,2026-12-25,top,signoff,4.3,,2.5,,,32712,,by groups on eco1-layout-1: --only timing;logic and --only power;ir;lvs; every check run passes (frozen: 910 added 241 removed 0 moved 0 resized 2538 nets rerouted; clock slew 46.0 ps at TT; power 125.52 mW; drop 1.55% VDD and 1.50% VSS at the QoS map); routing drc mutants bench goals record not run
 eco1-checks-1,2026-12-25,top,checks,,,,,,32712,,own checks on eco1-layout-1: eq-final-eco EQUIVALENT; scan shift 36 chains 55320 flip-flops; reset-x pass; targets 32 lines none failed; flat timing in flat-timing-7; drop report not run
 flat-timing-7,2026-12-25,array,flat,4.6,,4.4,,,,,make flat-timing-eco on eco1-layout-1 and tile-route-5 against eco1-signoff-1: func SS setup +4.6 and FF hold +4.4; shift SS hold +5.7 and FF hold +2.0; FLAT TIMING PASS
 eco1-signoff-2,2026-12-25,top,signoff,,,,,0,32712,3732.6,by groups on eco1-layout-1 in the same build folder: --only function and --only layout;decks;goals; bench 15/15 coverage 99.6% lines and 98.6% branches (upper counter half not reached) gatesim mutants 30/30 and 20/20 placement grid lvs power 125.52 mW ir 1.55% macros routing (0 of 38078 nets open) drc pass; goals error (no figures in a run by groups)
