@@ -282,7 +282,10 @@ with its fix and with the check or run that now shows it.
        ``top-eco-18`` and the ECO, then runs the tile's sign-off, the ECO's
        configuration with ``--record`` and then ``--release``, and every own
        check.
-     - not shown yet: the whole run of release 1.1 has not been made
+     - ``release-1.1``: ``make signoff`` once and whole on a clean checkout
+       of ``3e2d7f0`` with an empty build folder, 3 h 32 min; its layouts
+       equal ``tile-route-5``, ``top-eco-18`` and ``eco1-layout-1`` (run
+       record "ECO 1: errored-header count", section Release 1.1)
    * - R12
      - The README opened with one paragraph of some 300 words that mixed the
        design, the state of sign-off and the history of the runs.

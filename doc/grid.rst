@@ -499,6 +499,10 @@ report reads 1.51% (VDD) and 1.46% (VSS) for the top's cells and SRAMs, and
 38.59 mW from ``top-signoff-18`` (run ``top-ir-9``, ``IR DROP PASS``). The
 grid now takes 19.3% of the M5 tracks, 17.9% of M6 and 14.5% of M7, against
 17.8%, 17.8% and 13.2% before.
+On the layout of ECO 1, which adds no strap, the report reads 1.51% (VDD) and
+1.50% (VSS) for the top's cells and SRAMs and 1.46% in all at ``u_tile_4``,
+with the top's cells at 39.04 mW (run ``eco1-ir-1`` in the release run of
+1.1, ``IR DROP PASS``).
 
 - The worst drop of the top's own cells lies beside the column's west edge at
   mid-height, where the clock root and the repair buffers of the broadcast

@@ -290,10 +290,14 @@ layout of release 1.0 and go into release 1.1.
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the changes above and its first late
-functional change, ECO 1, made on the routed top. Its figures must come from
-one whole ``make signoff`` on a clean checkout of the release commit, which
-has not been run yet, so release 1.1 is not yet cut. What changed from 1.0:
+Release 1.1 is commit ``3e2d7f0``: release 1.0 with the changes above and its
+first late functional change, ECO 1, made on the routed top. Its figures come
+from one whole ``make signoff`` on a clean checkout of that commit with an
+empty build folder (run ``release-1.1``, 3 h 32 min; run record "ECO 1:
+errored-header count", section Release 1.1). The commits after it add that
+run's records and figures (``runs/``, ``runs/signoff.csv``, README and
+documents) and change no source, script or configuration. What changed from
+1.0:
 
 - The QoS map's own M5, M6 and M7 straps, which bring the top's drop at the
   QoS map from 1.90% and 1.96% to 1.54% (VDD) and 1.50% (VSS) in sign-off
@@ -308,7 +312,11 @@ has not been run yet, so release 1.1 is not yet cut. What changed from 1.0:
   and then makes on the routed database as a stage of its own (run record
   "ECO 1: errored-header count"). The top's sign-off configuration for it is
   ``signoff/hed_top_errcount.toml``, and the hand-off views of the top come
-  from the ECO layout.
+  from the ECO layout. In the release run its sign-off passes every check but
+  ``levels``, which reads the tile's open mutant check (``eco1-signoff-3``
+  with ``--record``, ``eco1-signoff-4`` with ``--release``); flat timing,
+  the per-instance drop report and the own checks pass (``flat-timing-8``,
+  ``eco1-ir-1``, ``eco1-checks-2``).
 
 Known issues
 ------------

@@ -46,8 +46,14 @@ of ``tile-route-5`` (``eco1-checks-1``):
      - hold at SS +5.7 ps and at FF +2.0 ps, no endpoint failing
      - ``flat-timing-7``
 
-The per-instance drop report of the ECO layout had not been run when this
-record was written.
+The release run of 1.1 (``release-1.1``, a whole ``make signoff`` in a clean
+checkout of commit ``3e2d7f0``) ran each of these again on the same layout,
+with the same results (``flat-timing-8``, ``eco1-checks-2``), and the
+per-instance drop report of the ECO layout (``make ir-eco``, ``eco1-ir-1``):
+IR DROP PASS on all 18 rows, with the top's cells at 39.04 mW from the
+record run's workload and the SRAMs at 6, 4 and 1 mW; 1.51% (VDD) and 1.50%
+(VSS) for the top's cells and SRAMs, and 1.46% in all at the worst tile
+(``u_tile_4``, VDD, with its own 0.43%).
 
 On the final layouts of release 1.0 and after
 ----------------------------------------------

@@ -127,3 +127,10 @@ eco1-signoff-1,2026-12-25,top,signoff,4.3,,2.5,,,32712,,by groups on eco1-layout
 eco1-checks-1,2026-12-25,top,checks,,,,,,32712,,own checks on eco1-layout-1: eq-final-eco EQUIVALENT; scan shift 36 chains 55320 flip-flops; reset-x pass; targets 32 lines none failed; flat timing in flat-timing-7; drop report not run
 flat-timing-7,2026-12-25,array,flat,4.6,,4.4,,,,,make flat-timing-eco on eco1-layout-1 and tile-route-5 against eco1-signoff-1: func SS setup +4.6 and FF hold +4.4; shift SS hold +5.7 and FF hold +2.0; FLAT TIMING PASS
 eco1-signoff-2,2026-12-25,top,signoff,,,,,0,32712,3732.6,by groups on eco1-layout-1 in the same build folder: --only function and --only layout;decks;goals; bench 15/15 coverage 99.6% lines and 98.6% branches (upper counter half not reached) gatesim mutants 30/30 and 20/20 placement grid lvs power 125.52 mW ir 1.55% macros routing (0 of 38078 nets open) drc pass; goals error (no figures in a run by groups)
+release-1.1,2026-12-25,array,signoff,4.3,,2.5,,0,32712,3732.6,release 1.1: make signoff once and whole in a clean checkout of 3e2d7f0 with an empty build folder; 12722 s wall (3 h 32 min) at four threads; tile top and ECO DEFs equal to tile-route-5 top-eco-18 and eco1-layout-1; verdicts: tile OPEN (mutants) ECO record OPEN (levels) ECO release FAIL (levels alone) and 9 own steps PASS
+tile-signoff-14,2026-12-25,tile,signoff,18.2,,4.4,,0,28595,4665,tile part of release-1.1 on tile-route-5: OPEN on mutants alone (25 of 30); figures equal to tile-signoff-13
+eco1-signoff-3,2026-12-25,top,signoff,4.3,,2.5,,0,32712,3732.6,release-1.1 with --record on eco1-layout-1: OPEN on levels alone (the tile is OPEN); 29 passed; frozen 910 added 241 removed 0 moved 0 resized 2538 rerouted; goals 5 of 5; power 125.52 mW; drop 1.55% VDD 1.50% VSS; clock slew 46.0 ps at TT; coverage 99.6% and 98.6%; mutants 30/30 and 20/20; DRC clean
+eco1-signoff-4,2026-12-25,top,signoff,4.3,,2.5,,0,32712,3732.6,release-1.1 with --release on eco1-layout-1: FAIL on levels alone; 30 passed; record 19 of 19
+flat-timing-8,2026-12-25,array,flat,4.6,,4.4,,,,,release-1.1 on eco1-layout-1 and tile-route-5: func SS setup +4.6 and FF hold +4.4; shift SS hold +5.7 and FF hold +2.0; FLAT TIMING PASS
+eco1-ir-1,2026-12-25,top,ir,,,,,,,,release-1.1 make ir-eco on eco1-layout-1 (top cells 39.04 mW from eco1-signoff-3): top cells and SRAMs 1.51% VDD and 1.50% VSS; worst tile u_tile_4 1.46% in all with its own 0.43%; IR DROP PASS on 18 rows
+eco1-checks-2,2026-12-25,top,checks,,,,,,32712,,release-1.1: eq-final-tile and eq-final-eco EQUIVALENT; scan shift 36 chains 55320 flip-flops; reset-x pass at both levels; targets 32 lines 0 failed

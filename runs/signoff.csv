@@ -31,3 +31,20 @@ hed_top,setup_slack_ns,0.002456
 hed_top,synth_cells,8677
 hed_top,timed_endpoints,23781
 hed_top,wire_length_um,1.56827e+06
+hed_top_errcount,bench_cycles,6053
+hed_top_errcount,bench_throughput_gbps,800
+hed_top_errcount,bench_workload_from_ns,2961.42
+hed_top_errcount,bench_workload_to_ns,5026.14
+hed_top_errcount,cell_area_um2,3732.58
+hed_top_errcount,core_area_um2,138069
+hed_top_errcount,die_area_um2,138069
+hed_top_errcount,excepted_endpoints,3020
+hed_top_errcount,exceptions,9
+hed_top_errcount,hold_slack_ns,0.002508
+hed_top_errcount,max_delays_ns,0.84
+hed_top_errcount,period_ns,0.84
+hed_top_errcount,power_mw,125.518
+hed_top_errcount,setup_slack_ns,0.004297
+hed_top_errcount,synth_cells,8885
+hed_top_errcount,timed_endpoints,23889
+hed_top_errcount,wire_length_um,1.5888e+06

@@ -305,3 +305,78 @@ the GDS, and placement, grid and macros nothing. The goals check has no
 figures in a run by groups (cells moved, added and resized come from the
 frozen check, throughput from the bench), so its error here says nothing of
 the goals; they are judged in the whole runs of release 1.1.
+
+Release 1.1: the whole run
+--------------------------
+
+Release 1.1 is commit ``3e2d7f0``. ``make signoff`` ran once, whole, in a
+clean checkout of that commit with an empty build folder (``release-1.1``),
+from 03:07:41 to 06:39:43 UTC on 2026-12-25: 12,722 s, 3 h 32 min wall time,
+with the tools at four threads. It built the tile, the top to ``top-eco-18``
+and the ECO, whose DEFs (tile, top and ECO) and patched synthesis netlist are
+byte for byte those of ``tile-route-5``, ``top-eco-18`` and
+``eco1-layout-1``, and then ran each step. Its verdicts
+(``build/signoff/verdicts.txt``):
+
+.. code-block:: text
+
+   OPEN signoff-tile: SIGNOFF OPEN hed_tile (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   OPEN signoff-eco-record: SIGNOFF OPEN hed_top_errcount (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+   FAIL signoff-eco-release: SIGNOFF FAIL hed_top_errcount (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+   PASS flat-timing-eco: FLAT TIMING PASS: 8 checks met
+   PASS ir-eco: IR DROP PASS: 18 rows within the limits
+   PASS eq-final-tile: EQUIVALENCE PASS: hed_tile final netlist equivalent to its RTL (build/tile/eq_final/run.log)
+   PASS eq-final-eco: EQUIVALENCE PASS: hed_top final netlist equivalent to its RTL (build/eco/eq_final/run.log)
+   PASS scan-shift-tile: SCAN SHIFT PASS
+   PASS scan-shift-eco: SCAN SHIFT PASS
+   PASS reset-x-tile: RESET X PASS
+   PASS reset-x-eco: RESET X PASS
+   PASS targets-eco: build/eco/targets/targets.txt: 32 lines, 0 failed
+
+``make signoff`` exits non-zero, as it must while any verdict is not PASS.
+The tile's run (``tile-signoff-14``) is OPEN on its mutant check alone (25 of
+30), as in ``tile-signoff-13``. The ECO configuration with ``--record``
+(``eco1-signoff-3``) is OPEN on ``levels`` alone, which reads the tile's
+OPEN report; it wrote the configuration's figures into ``runs/signoff.csv``.
+With ``--release`` (``eco1-signoff-4``) every check passes but ``levels``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 278 s
+   PASS  slack        36 of 36 items passed, 1240 s
+   PASS  power        3 of 3 items passed, 1524 s
+   PASS  clocks       13 of 13 items passed, 1799 s
+   PASS  coverage     3 of 3 items passed, 1860 s
+   PASS  bench        15 of 15 items passed, 1861 s
+   PASS  ir           2 of 2 items passed, 2049 s
+   PASS  routing      6 of 6 items passed, 2272 s
+   PASS  gatesim      24 of 24 items passed, 2393 s
+   PASS  mutants      2 of 2 items passed, 3530 s
+   PASS  drc          3 of 3 items passed, 4414 s
+   SIGNOFF FAIL hed_top_errcount (not signed off): 30 passed; failed: levels;
+            not applicable: antenna, rebuilt, faults
+
+(The 15 other checks, size to lvs, pass as well.) The figures of both runs
+are those of ``eco1-signoff-1`` and ``eco1-signoff-2``: setup +4.3 ps at SS,
+hold +2.5 ps (shift mode, FF), clock slew 46.0 ps at TT; power 125.52 mW;
+drop 1.55% VDD and 1.50% VSS at the QoS map; 910 cells added, 241 removed,
+none moved or resized, 2,538 nets rerouted, so the goals pass (at most 944
+added and 2,916 rerouted); coverage 99.6% of lines and 98.6% of branches;
+mutants 30 of 30 and 20 of 20; 0 of 38,078 nets open; DRC clean.
+
+The steps after them: flat timing (``flat-timing-8``) has functional setup
++4.6 ps at SS and hold +4.4 ps at FF, shift hold +5.7 ps at SS and +2.0 ps at
+FF. The per-instance drop report (``eco1-ir-1``), with the top's cells at
+39.04 mW from the record run's workload and the SRAMs at 6, 4 and 1 mW, gives
+1.51% VDD and 1.50% VSS for the top's cells and SRAMs and 1.46% in all at the
+worst tile (``u_tile_4``, VDD), within the limits on all 18 rows. Both
+final-netlist equivalences, scan shift at both levels (36 chains, 55,320
+flip-flops), the four-state reset at both levels and the 32 target lines
+pass (``eco1-checks-2``).
+
+After the run, ``make views`` in the same checkout built the hand-off views
+of the tile and of the ECO layout from these layouts.

@@ -20,25 +20,28 @@ give the reports behind them. "Sign-off" means the installed `signoff` command.
 | --- | --- | --- |
 | Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` |
 | Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`), measured in simulation at every tile's pins | `make targets` |
-| Core clock 840 ps at SS with 5% OCV | tile +18.2 ps, top +4.3 ps setup at SS (sign-off, ECO layout); flat array +4.6 ps | tile-signoff-13, eco1-signoff-1, flat-timing-7 |
-| Hold at every corner, both modes | tile +4.4 ps, top +2.5 ps (sign-off, ECO layout); flat array +4.4 ps (functional) and +2.0 ps (shift) at FF | tile-signoff-13, eco1-signoff-1, flat-timing-7 |
+| Core clock 840 ps at SS with 5% OCV | tile +18.2 ps, top +4.3 ps setup at SS (sign-off, ECO layout); flat array +4.6 ps | tile-signoff-14, eco1-signoff-4, flat-timing-8 |
+| Hold at every corner, both modes | tile +4.4 ps, top +2.5 ps (sign-off, ECO layout); flat array +4.4 ps (functional) and +2.0 ps (shift) at FF | tile-signoff-14, eco1-signoff-4, flat-timing-8 |
 | SLVT at most 28% of instances at each level | tile 7.3% of logic cells (7.0% of all instances), top 0.0% | `make targets-eco` |
 | Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um (1.199, 7,660 um2 against the 7,700 um2 goal), 55.8% at the floorplan, 64.0% routed | `make targets`, tile-signoff-13 |
 | Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets`, tile-signoff-13 |
 | Channels at most 12 um; top signals to M7, M8 and M9 power only | 11.86 um between tiles, 11.90 um under tile 0; signals on M1 to M7; only VDD and VSS on M8 and M9 | `make targets-eco` |
-| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.43% (0.35% at the workload, sign-off). Top sign-off check 1.54% VDD and 1.50% VSS at the QoS map, which it charges its placeholder 3.48 mW (2.5 mW over the specified 1 mW). Per-instance report with the SRAMs at 6, 4 and 1 mW: top cells and SRAMs 1.51% VDD and 1.46% VSS, worst tile 1.46% in all. All estimates, resting on the SRAMs' assumed power; before the ECO, whose drop runs are not finished | tile-signoff-13, top-signoff-18, top-ir-9 |
+| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.43% (0.35% at the workload, sign-off). Top sign-off check 1.55% VDD and 1.50% VSS at the QoS map, which it charges its placeholder 3.48 mW (2.5 mW over the specified 1 mW). Per-instance report with the SRAMs at 6, 4 and 1 mW: top cells and SRAMs 1.51% VDD and 1.50% VSS, worst tile 1.46% in all. All estimates, resting on the SRAMs' assumed power | tile-signoff-14, eco1-signoff-4, eco1-ir-1 |
 | Scan: 36 chains on `scan_in[35:0]` and `scan_out[35:0]` | 32 tile chains of 1,637 flip-flops and 4 top chains of 725, 725, 760 (with the ECO's 35) and 726 shift without a mismatch in the final netlists | `make scan-shift-eco`, `doc/scan_map.rst` |
 | No control output unknown after reset (four-state) | none at the top from cycle r+3, none at the tile | `make reset-x-eco`, `reset-x-tile` |
-| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 100% and 99.3% | tile-signoff-13, top-signoff-18 |
+| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 99.6% and 98.6% on the patched RTL (the counter's upper half is not reached) | tile-signoff-14, eco1-signoff-4 |
 | Final netlists equal to the RTL (scan off) | both levels proved equivalent from a reset, the top's ECO layout against the patched RTL | `make eq-final-tile`, `eq-final-eco` |
-| Clock balance of the tiles against the top's registers | tiles from -17.0 to +22.9 ps of the top registers' mean, within 42 ps; clock slew at most 46.0 ps at TT against 60 ps | `make targets-eco`, eco1-signoff-1 |
-| About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 28,595 routed; top 8,885 synthesized (patched RTL), 32,712 logic cells routed | tile-signoff-13, eco1-signoff-1, `make targets-eco` |
-| Sign-off at both levels | tile: OPEN, mutants 25 of 30 (83.3%, 85% needed), FAIL under the release bars on that alone; top before the ECO: OPEN on `levels` alone (top-signoff-18); ECO layout: the groups run pass, the whole run is not made yet | tile-signoff-13, tile-signoff-12, top-signoff-18, eco1-signoff-1 |
+| Clock balance of the tiles against the top's registers | tiles from -17.0 to +22.9 ps of the top registers' mean, within 42 ps; clock slew at most 46.0 ps at TT against 60 ps | `make targets-eco`, eco1-signoff-4 |
+| About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 28,595 routed; top 8,885 synthesized (patched RTL), 32,712 logic cells routed | tile-signoff-14, eco1-signoff-4, `make targets-eco` |
+| Sign-off at both levels | tile: OPEN, mutants 25 of 30 (83.3%, 85% needed), FAIL under the release bars on that alone; ECO layout: OPEN on `levels` alone (the tile is open), FAIL under the release bars on that alone, 30 checks passed | tile-signoff-14, tile-signoff-12, eco1-signoff-3, eco1-signoff-4 |
 
 ## Status
 
-Figures in the table and below come from the ECO layout of commit `2597047`
-(`eco1-layout-1`) and the tile's `tile-route-5`, unless a row names another run.
+Release 1.1 is commit `3e2d7f0`. Figures in the table and below come from its
+whole `make signoff` on a clean checkout with an empty build folder
+(`release-1.1`, 3 h 32 min, `runs/top_eco1.rst`), on the tile's `tile-route-5`
+and the ECO layout `eco1-layout-1`, which that run rebuilt unchanged, unless a
+row names another run. The commits after it add the run's records and documents only.
 
 Closed:
 
@@ -46,33 +49,29 @@ Closed:
   review (DR-1 to DR-14, R1 to R12), grid plan, integration notes, scan chain
   map and release notes in `doc/`;
 - the reference model, the RTL frozen at `c5afaca`, the top's testbench and
-  the tile's own; the tile and the top to GDS and views by `make`
-  (`tile-route-5`, `top-eco-18`, `runs/top_closure.rst`);
+  the tile's own; the tile, the top to `top-eco-18` and ECO 1 on it to GDS and
+  views by `make`;
 - ECO 1, the errored-headers count, as one patch on the frozen RTL
-  (`eco/errcount.patch`) and a scripted stage on the routed top
-  (`runs/top_eco1.rst`): the patched bench, coverage and mutants pass
-  (`eco1-bench-1`, `eco1-mutants-1`), and the patched bench fails on the
-  frozen RTL (`make bench-eco-bad`, in CI);
-- the ECO layout's own checks: final-netlist equivalence with the patched RTL,
-  scan shift of all 36 chains, four-state reset and the targets
-  (`eco1-checks-1`), and flat timing of the array in both modes (`flat-timing-7`:
-  setup +4.6 ps, hold +4.4 ps functional and +2.0 ps shift at FF);
-- the ECO's sign-off configuration by groups (`eco1-signoff-1`): timing,
-  logic (equivalence with the patched RTL and the frozen check: 910 cells
-  added, 241 removed, none moved or resized), power (125.52 mW), drop (1.55%
-  VDD and 1.50% VSS at the QoS map) and LVS pass, with setup +4.3 ps and hold
-  +2.5 ps.
+  (`eco/errcount.patch`) and a scripted stage on the routed top; the patched
+  bench fails on the frozen RTL (`make bench-eco-bad`, in CI);
+- the ECO configuration's sign-off passes every check but `levels`
+  (`eco1-signoff-3` with `--record`, `eco1-signoff-4` with `--release`):
+  timing, DRC, LVS, routing, grid, power, drop, frozen (910 cells added, 241
+  removed, none moved or resized), goals, bench, coverage, gate simulation,
+  mutants (30 of 30) and record;
+- flat timing of the array in both modes (`flat-timing-8`), the per-instance
+  drop report (`eco1-ir-1`), both final-netlist equivalences, scan shift of
+  all 36 chains, four-state reset and targets (`eco1-checks-2`), all PASS.
 
 Open:
 
 - the tile's mutant check, 25 of 30 caught with 85% needed, a plain miss in
-  `signoff/pending` (`tile-signoff-13`, `runs/tile_mutants.rst`); it holds the
-  `levels` check of the top open;
-- on the ECO layout, not run yet: the sign-off checks of routing, DRC,
-  grid, macros, placement, the bench, coverage, gate simulation and mutants of
-  the final patch, goals and record, and the own per-instance drop report;
-- release 1.1 as one whole `make signoff` from a clean checkout (R11): not run
-  yet.
+  `signoff/pending` (`tile-signoff-14`, `runs/tile_mutants.rst`); it holds the
+  `levels` check of the top open, and so the release bars of both levels;
+- no bench run reaches the errored-headers counter's upper half (65,535
+  errored headers needed), so lines 231 and 232 of the patched memory engine
+  are not covered (`eco1-signoff-3`); only a 400,000-cycle probe outside the
+  bench showed that half stepping.
 
 ## Test command
 
