@@ -25,6 +25,9 @@ layout = $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 # $(call simulate,FILE LIST,TOP,SEED,PLUSARGS,LOG)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) $(4) > $(5) 2>&1
 
+# $(call simulate_dump,FILE LIST,TOP,SEED,PLUSARGS,VCD,LOG): the same run, with every signal dumped to VCD
+simulate_dump = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(TOOL_THREADS) -vcd $(5) $(4) > $(6) 2>&1
+
 # EQUIVALENCE
 # $(call reference,TOP,RTL FILES,LIBS,OUT FILE,PORTS LEFT OUT)
 reference = mkdir -p $(dir $(4)) && $(SYNTH_TOOL) ref --top $(1) --threads $(TOOL_THREADS) $(addprefix --lib ,$(3)) \
