@@ -239,6 +239,21 @@ def check_slvt(report, level, design, macros, source):
                f'instances; {physical} fill, decap and tap cells counted)', limit, share <= SLVT_SHARE, source)
 
 
+# LOGIC CELLS
+def check_logic_cells(report, design, macros, limit):
+    logic = spares = 0
+    for name, component in design.components.items():
+        macro = macros.get(component['master'])
+        if macro and (macro['class'].startswith(('BLOCK', 'PAD', 'RING')) or physical_only(macro)):
+            continue
+        if name.startswith('spare_'):
+            spares += 1
+        else:
+            logic += 1
+    report.add('top.logic_cells', f'{logic} routed logic cells, {spares} spare cells apart (tiles, SRAMs, fill, '
+               f'decap and taps left out)', f'at most {limit}', logic <= limit, source_of(design.path))
+
+
 # TILE OUTLINE
 ASPECT_LIMIT = f'{TILE_ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%'
 UTILIZATION_LIMIT = f'{100 * TILE_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} point'
@@ -589,6 +604,10 @@ def run_report(arguments):
     for level, path in (('tile', arguments.tile_def), ('top', arguments.top_def)):
         measure(report, [f'{level}.slvt_cells', f'{level}.slvt_all_instances'], f'at most {100 * SLVT_SHARE:.0f}%',
                 path, lambda: check_slvt(report, level, design(path), macros, source_of(path)))
+    if arguments.max_top_logic_cells is not None:
+        limit = arguments.max_top_logic_cells
+        measure(report, ['top.logic_cells'], f'at most {limit}', arguments.top_def,
+                lambda: check_logic_cells(report, design(arguments.top_def), macros, limit))
     measure(report, ['tile.aspect'], ASPECT_LIMIT, arguments.tile_def,
             lambda: check_aspect(report, design(arguments.tile_def)))
     for name, path, judged in (('tile.utilization_floorplan', arguments.floorplan_def, True),
@@ -664,6 +683,7 @@ def main():
     check.add_argument('--tile-clocks', required=True)
     check.add_argument('--top-clocks', required=True)
     check.add_argument('--latency', action='append', default=[], metavar='RUN=LOG')
+    check.add_argument('--max-top-logic-cells', type=int, metavar='N')
     check.add_argument('--out', required=True)
     check.set_defaults(action=run_report)
 
