@@ -206,8 +206,12 @@ def check_scan(design, macros, target, report):
     components = design['components']
     sequential = {name for name, c in components.items()
                   if re.match(r'(DFF|SDF|ASYNC|DHL|DLL)', c['master'])}
+    # Spare flip-flops stay out of the chains, with their clock pins tied low.
+    spares = {name for name in sequential if name.startswith('spare_')}
+    sequential -= spares
     plain = sorted(name for name in sequential if not components[name]['master'].startswith('SDF'))
-    report.result('scan', not plain, f'{len(sequential)} flip-flops, {len(plain)} without scan {" ".join(plain[:5])}')
+    report.result('scan', not plain, f'{len(sequential)} flip-flops and {len(spares)} spares, {len(plain)} without scan '
+                  f'{" ".join(plain[:5])}')
     sequential -= set(plain)
 
     driver = {}

@@ -354,8 +354,10 @@ class Design:
                 if flop in seen:
                     raise NetlistError(f"{name}: flop {flop} sits on chains {seen[flop]} and {chain['index']}")
                 seen[flop] = chain["index"]
+        # Spare flip-flops stay out of the chains, with their clock pins tied low.
         off_chain = [i.name for i in module.instances
-                     if base_cell(i.cell).startswith(("SDF", "DFF", "ASYNC_DFF")) and i.name not in seen]
+                     if base_cell(i.cell).startswith(("SDF", "DFF", "ASYNC_DFF")) and i.name not in seen
+                     and not i.name.lstrip("\\").startswith("spare_")]
         local = sum(1 for i in module.instances if base_cell(i.cell).startswith("SDF"))
         self.chains[name] = {"chains": chains, "off_chain": off_chain, "local_flops": local}
         return self.chains[name]
