@@ -301,6 +301,12 @@ clean-tile:
 # ECO 1 ON THE ROUTED TOP
 include flow/eco.mk
 
+# POWER AND CELLS BY ROLE
+include flow/power.mk
+
+# POWER RECOVERY BESIDE RELEASE 1.1
+include flow/lp.mk
+
 # NETLIST AND TARGET CHECKS
 include flow/test.mk
 include flow/targets.mk
@@ -319,7 +325,7 @@ netlist-checks-placed:
 all: layouts
 	$(MAKE) --no-print-directory -k signoff bad-checks
 
-BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad
+BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad cells-bad spares-bad
 
 bad-checks: $(BAD_CHECKS)
 
@@ -327,7 +333,7 @@ layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL) handoff-eco pi
 
 # The own checks alone; flat timing compares with both levels' sign-off runs, which must stand.
 checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad \
-    verdicts-bad
+    verdicts-bad cells-bad spares-bad
 
 # CONTINUOUS INTEGRATION
 # Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
@@ -337,7 +343,8 @@ CI_DIR := $(BUILD)/ci
 CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed
 CI_TOP_STEPS := bench-top test-model mutants-top
 CI_ECO_STEPS := test-model-eco bench-eco-bad bench-eco
-CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad mutants-tile
+CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad cells-bad \
+    spares-bad mutants-tile
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)

@@ -1,0 +1,280 @@
+# POWER RECOVERY
+# The low-power layouts of both levels are built beside those of release 1.1, each stage in a folder of its own,
+# until they pass sign-off. The tile keeps release 1.1's synthesis and floorplan, so its outline, pins and pin order
+# stay; the top starts from the patched RTL.
+LP := $(BUILD)/lp
+
+# WORKLOAD DUMP
+# The testbench's workload run on the patched RTL, dumped whole, and cut to its window of full issue (the figures
+# workload_from_ns and workload_to_ns that it prints) for each level's ports.
+LP_VCD := $(LP)/vcd
+
+$(LP_VCD)/sim.stamp: FORCE | $(ECO_SRC)/design.json
+	@$(call stamp,$@,$(ECO_RTL) $(addprefix $(ECO_SRC)/,$(wildcard tb/*.sv)) sim/*.v,$(TOOL_VERSIONS))
+
+$(LP_VCD)/workload.vcd $(LP_VCD)/workload.log &: $(LP_VCD)/sim.stamp
+	python3 -c 'import json; design = json.load(open("$(ECO_SRC)/design.json")); \
+	    [print("$(ECO_SRC)/" + f) for f in design["files"] + design["bench"]["files"]]' > $(LP_VCD)/bench.f
+	ls sim/*.v >> $(LP_VCD)/bench.f
+	$(call simulate_dump,$(LP_VCD)/bench.f,$(BENCH_TOP),1,--timescale 1ns/1ps +test=workload,$(LP_VCD)/workload.vcd,\
+	    $(LP_VCD)/workload.log); status=$$?; tail -2 $(LP_VCD)/workload.log; exit $$status
+	grep -q '^BENCH PASS' $(LP_VCD)/workload.log
+
+LP_WINDOW = $$(awk '/^FIGURE workload_from_ns/ { printf "--from-ps %d ", $$3 * 1000 } \
+    /^FIGURE workload_to_ns/ { printf "--to-ps %d", $$3 * 1000 }' $(LP_VCD)/workload.log)
+
+$(LP_VCD)/tile.vcd: $(LP_VCD)/workload.vcd scripts/vcd_window.py
+	python3 scripts/vcd_window.py --vcd $< --scope $(BENCH_TOP).dut.u_tile_0 $(LP_WINDOW) --out $@
+
+$(LP_VCD)/top.vcd: $(LP_VCD)/workload.vcd scripts/vcd_window.py
+	python3 scripts/vcd_window.py --vcd $< --scope $(BENCH_TOP).dut $(LP_WINDOW) --out $@
+
+# TILE
+# Placement and repairs price the workload's power, and placement and setup repair give slack beyond their target
+# for power, with regular-threshold cells free.
+TILE_LP := $(LP)/tile
+export TILE_POWER_SCOPE := $(BENCH_TOP)/dut/u_tile_0
+export TILE_AREA_PER_POWER := 1
+export TILE_SPARES := 5 5
+TILE_LP_ENV = TILE_DIR=$(TILE_LP) TILE_POWER_VCD=$(LP_VCD)/tile.vcd
+
+$(TILE_LP)/place.stamp: FORCE | $(TILE)/2_floorplan.odb $(LP_VCD)/tile.vcd
+	@$(call stamp,$@,$(TILE)/2_floorplan.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
+	    flow/tile_lp/place.tcl flow/tile/scan_stitch.tcl flow/tile_lp/report.tcl $(wildcard flow/spares.tcl),\
+	    $(TOOL_VERSIONS) $(TILE_DENSITY) $(TILE_TOP_LAYER) $(TILE_AREA_PER_POWER) $(TILE_SPARES))
+
+$(TILE_LP)/3_place.odb $(TILE_LP)/3_place.def $(TILE_LP)/3_place.v &: $(TILE_LP)/place.stamp
+	mkdir -p $(TILE_LP)/logs
+	$(TILE_LP_ENV) TILE_FLOORPLAN_DB=$(TILE)/2_floorplan.odb \
+	    $(call layout,flow/tile_lp/place.tcl,$(TILE_LP)/logs/3_place.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/place_summary.txt; exit $$status
+
+$(TILE_LP)/cts.stamp: FORCE | $(TILE_LP)/3_place.odb
+	@$(call stamp,$@,$(TILE_LP)/3_place.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
+	    flow/tile_lp/cts.tcl flow/tile/clock_gates.tcl flow/tile/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
+	    $(TOOL_VERSIONS) $(TILE_GATE_SINKS) $(TILE_CTS_MAX_SKEW) $(TILE_CTS_MAX_SLEW) $(TILE_MARGINS) \
+	    $(TILE_REPAIR_CORNERS) $(TILE_AREA_PER_POWER))
+
+$(TILE_LP)/4_cts.odb $(TILE_LP)/4_cts.def &: $(TILE_LP)/cts.stamp
+	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/cts.tcl,$(TILE_LP)/logs/4_cts.log); \
+	    status=$$?; sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/cts_summary.txt; exit $$status
+
+$(TILE_LP)/route.stamp: FORCE | $(TILE_LP)/4_cts.odb
+	@$(call stamp,$@,$(TILE_LP)/4_cts.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
+	    flow/tile_lp/route.tcl flow/tile/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
+	    $(TOOL_VERSIONS) $(TILE_TOP_LAYER) $(TILE_LAYER_ADJUSTMENT) $(TILE_MARGINS) $(TILE_REPAIR_CORNERS) \
+	    $(TILE_AREA_PER_POWER))
+
+$(TILE_LP)/6_final.odb $(TILE_LP)/6_final.def $(TILE_LP)/6_final.v $(TILE_LP)/6_final.spef &: $(TILE_LP)/route.stamp
+	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/route.tcl,$(TILE_LP)/logs/5_route.log); \
+	    status=$$?; sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/route_summary.txt; exit $$status
+
+# STAGE POWER
+# Each stage's power over the workload window, with wires estimated after placement and the tree, and extracted
+# after routing. $(call stage_power,LEVEL,DB,PARASITICS,OUT)
+stage_power = $(TILE_LP_ENV) TILE_DIR=$(dir $(4)) POWER_DB=$(2) POWER_PARASITICS=$(3) POWER_VCD=$(LP_VCD)/$(1).vcd \
+    POWER_SCOPE=$(if $(filter tile,$(1)),$(TILE_POWER_SCOPE),$(BENCH_TOP)/dut) POWER_OUT=$(4) \
+    $(call layout,flow/$(1)_lp/power.tcl,$(4).log); status=$$?; tail -n +1 $(4) | sed -n '/^Total/p'; exit $$status
+
+$(TILE_LP)/power/place.txt: $(TILE_LP)/3_place.odb $(LP_VCD)/tile.vcd flow/tile_lp/power.tcl
+	mkdir -p $(dir $@) && $(call stage_power,tile,$<,placement,$@)
+
+$(TILE_LP)/power/cts.txt: $(TILE_LP)/4_cts.odb $(LP_VCD)/tile.vcd flow/tile_lp/power.tcl
+	mkdir -p $(dir $@) && $(call stage_power,tile,$<,cts,$@)
+
+$(TILE_LP)/power/route.txt: $(TILE_LP)/6_final.odb $(LP_VCD)/tile.vcd flow/tile_lp/power.tcl
+	mkdir -p $(dir $@) && $(call stage_power,tile,$<,$(TILE_LP)/6_final.spef,$@)
+
+place-tile-lp: $(TILE_LP)/power/place.txt
+cts-tile-lp: $(TILE_LP)/power/cts.txt
+route-tile-lp: $(TILE_LP)/power/route.txt
+
+.PHONY: place-tile-lp cts-tile-lp route-tile-lp
+
+# TOP
+# The top is laid out afresh from the patched RTL's netlist. Its tiles take the views named by TOP_LP_TILE_VIEWS,
+# release 1.1's until the low-power tile has its own.
+TOP_LP := $(LP)/top
+TOP_LP_TILE_VIEWS := $(TILE)/views
+TOP_LP_TILE_REPORTS := $(TILE)/reports
+export TOP_POWER_SCOPE := $(BENCH_TOP)/dut
+export TOP_AREA_PER_POWER := 1
+export TOP_RECOVERY_MARGIN := 10
+export TOP_SPARES := 3 8
+TOP_LP_TILE_FILES := $(addprefix $(TOP_LP_TILE_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib) \
+    $(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
+TOP_LP_ENV = TOP_BUILD=$(TOP_LP) TOP_POWER_VCD=$(LP_VCD)/top.vcd TILE_LEF=$(TOP_LP_TILE_VIEWS)/hed_tile.lef \
+    TILE_LIB=$(TOP_LP_TILE_VIEWS)/hed_tile_SS.lib TILE_LIB_TT=$(TOP_LP_TILE_VIEWS)/hed_tile_TT.lib \
+    TILE_LIB_FF=$(TOP_LP_TILE_VIEWS)/hed_tile_FF.lib TILE_CLOCK_REPORT=$(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
+TOP_LP_SETTINGS = $(TOOL_VERSIONS) $(TOP_AREA_PER_POWER) $(TOP_RECOVERY_MARGIN) $(TOP_SPARES)
+
+# $(call top_lp_stamp,STAMP,INPUTS): a stage's stamp over its inputs, the tile's views and the shared scripts
+top_lp_stamp = $(call stamp,$(1),$(2) $(TOP_LP_TILE_FILES) $(LP_VCD)/top.vcd flow/common.tcl flow/top_lp/setup.tcl \
+    $(TOP_HOOKS),$(TOP_LP_SETTINGS))
+
+$(TOP_LP)/floorplan.stamp: FORCE | $(ECO)/1_synth.v $(LP_VCD)/top.vcd
+	@$(call top_lp_stamp,$@,$(ECO)/1_synth.v $(TOP_FUNC_SDC) $(TOP_FLOORPLAN_SCRIPTS))
+
+$(TOP_LP)/2_floorplan.odb $(TOP_LP)/2_floorplan.def &: $(TOP_LP)/floorplan.stamp
+	mkdir -p $(TOP_LP)/logs
+	$(TOP_LP_ENV) TOP_NETLIST=$(ECO)/1_synth.v $(call layout,flow/top/floorplan.tcl,$(TOP_LP)/logs/2_floorplan.log)
+
+$(TOP_LP)/place.stamp: FORCE | $(TOP_LP)/2_floorplan.odb $(LP_VCD)/top.vcd
+	@$(call top_lp_stamp,$@,$(TOP_LP)/2_floorplan.def $(TOP_FUNC_SDC) flow/top_lp/place.tcl flow/top/long_nets.tcl \
+	    flow/top/collector_chain.tcl flow/top/wire_room.tcl flow/top/scan_stitch.tcl flow/top_lp/report.tcl \
+	    $(wildcard flow/spares.tcl))
+
+$(TOP_LP)/3_place.odb $(TOP_LP)/3_place.def $(TOP_LP)/3_place.v &: $(TOP_LP)/place.stamp
+	$(TOP_LP_ENV) TOP_DB=$(TOP_LP)/2_floorplan.odb $(call layout,flow/top_lp/place.tcl,$(TOP_LP)/logs/3_place.log); \
+	    status=$$?; sed -n '/^setup_wns_ps/,$$p' $(TOP_LP)/reports/place_summary.txt; exit $$status
+
+$(TOP_LP)/cts.stamp: FORCE | $(TOP_LP)/3_place.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/3_place.def $(TOP_FUNC_SDC) flow/top_lp/cts.tcl flow/top_lp/report.tcl)
+
+$(TOP_LP)/4_cts.odb $(TOP_LP)/4_cts.def &: $(TOP_LP)/cts.stamp
+	$(TOP_LP_ENV) TOP_DB=$(TOP_LP)/3_place.odb TOP_CORNERS="SS FF" $(call layout,flow/top_lp/cts.tcl,$(TOP_LP)/logs/4_cts.log); \
+	    status=$$?; sed -n '/^setup_wns_ps/,/^cells/p' $(TOP_LP)/reports/cts_summary.txt; exit $$status
+
+$(TOP_LP)/shift.stamp: FORCE | $(TOP_LP)/4_cts.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/4_cts.def $(TOP_SHIFT_SDC) flow/top_lp/shift_hold.tcl)
+
+$(TOP_LP)/4_1_shift.odb $(TOP_LP)/4_1_shift.def &: $(TOP_LP)/shift.stamp
+	$(TOP_LP_ENV) TOP_DB=$(TOP_LP)/4_cts.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_SHIFT_SDC) \
+	    $(call layout,flow/top_lp/shift_hold.tcl,$(TOP_LP)/logs/4_1_shift.log); status=$$?; \
+	    tail -2 $(TOP_LP)/logs/4_1_shift.log; exit $$status
+
+$(TOP_LP)/route.stamp: FORCE | $(TOP_LP)/4_1_shift.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/4_1_shift.def $(TOP_FUNC_SDC) flow/top_lp/route.tcl flow/top/sram_grid.tcl \
+	    flow/top/long_nets.tcl flow/top_lp/report.tcl)
+
+$(TOP_LP)/5_route.odb $(TOP_LP)/5_route.def $(TOP_LP)/5_route.spef $(TOP_LP)/5_route.sdc &: $(TOP_LP)/route.stamp
+	$(TOP_LP_ENV) TOP_DB=$(TOP_LP)/4_1_shift.odb TOP_CORNERS="SS FF" \
+	    $(call layout,flow/top_lp/route.tcl,$(TOP_LP)/logs/5_route.log); status=$$?; \
+	    sed -n '/^setup_wns_ps/,/^cells/p' $(TOP_LP)/reports/route_summary.txt; exit $$status
+
+# ECO ROUNDS
+# The same rounds as release 1.1's top, in the same order, each from the last one's extracted wires.
+# $(call top_lp_eco,FROM,RESULT,SDC,STEP,MORE SETTINGS)
+top_lp_eco = $(TOP_LP_ENV) TOP_DB=$(TOP_LP)/$(1).odb TOP_CORNERS="SS FF" TOP_SDC=$(3) TOP_ECO_STEP=$(4) \
+    TOP_ECO_SPEF=$(TOP_LP)/$(1).spef TOP_ECO_RESULT=$(2) $(5) $(call layout,flow/top_lp/eco.tcl,$(TOP_LP)/logs/$(2).log); \
+    status=$$?; tail -6 $(TOP_LP)/logs/$(2).log; exit $$status
+
+$(TOP_LP)/eco_shift.stamp: FORCE | $(TOP_LP)/5_route.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_route.def $(TOP_LP)/5_route.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl)
+
+$(TOP_LP)/5_2_shift.odb $(TOP_LP)/5_2_shift.def $(TOP_LP)/5_2_shift.spef &: $(TOP_LP)/eco_shift.stamp
+	$(call top_lp_eco,5_route,5_2_shift,$(TOP_SHIFT_SDC),shift)
+
+$(TOP_LP)/eco.stamp: FORCE | $(TOP_LP)/5_2_shift.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_2_shift.def $(TOP_LP)/5_2_shift.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl)
+
+$(TOP_LP)/5_3_setup.odb $(TOP_LP)/5_3_setup.def $(TOP_LP)/5_3_setup.spef &: $(TOP_LP)/eco.stamp
+	$(call top_lp_eco,5_2_shift,5_3_setup,$(TOP_FUNC_SDC),setup)
+
+$(TOP_LP)/eco_2.stamp: FORCE | $(TOP_LP)/5_3_setup.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_3_setup.def $(TOP_LP)/5_3_setup.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl) \
+	    && echo '$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN)' >> $@
+
+$(TOP_LP)/5_4_setup.odb $(TOP_LP)/5_4_setup.def $(TOP_LP)/5_4_setup.spef &: $(TOP_LP)/eco_2.stamp
+	$(call top_lp_eco,5_3_setup,5_4_setup,$(TOP_FUNC_SDC),setup,TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	    TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN))
+
+$(TOP_LP)/eco_3.stamp: FORCE | $(TOP_LP)/5_4_setup.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_4_setup.def $(TOP_LP)/5_4_setup.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl)
+
+$(TOP_LP)/5_5_hold.odb $(TOP_LP)/5_5_hold.def $(TOP_LP)/5_5_hold.spef &: $(TOP_LP)/eco_3.stamp
+	$(call top_lp_eco,5_4_setup,5_5_hold,$(TOP_SHIFT_SDC),output_hold,TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN))
+
+$(TOP_LP)/eco_4.stamp: FORCE | $(TOP_LP)/5_5_hold.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_5_hold.def $(TOP_LP)/5_5_hold.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl)
+
+$(TOP_LP)/5_6_leaves.odb $(TOP_LP)/5_6_leaves.def $(TOP_LP)/5_6_leaves.spef &: $(TOP_LP)/eco_4.stamp
+	$(call top_lp_eco,5_5_hold,5_6_leaves,$(TOP_SHIFT_SDC),leaves)
+
+$(TOP_LP)/eco_5.stamp: FORCE | $(TOP_LP)/5_6_leaves.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_6_leaves.def $(TOP_LP)/5_6_leaves.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl) \
+	    && echo '$(TOP_ECO_FINAL_HOLD_MARGIN)' >> $@
+
+$(TOP_LP)/5_7_hold.odb $(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef &: $(TOP_LP)/eco_5.stamp
+	$(call top_lp_eco,5_6_leaves,5_7_hold,$(TOP_FUNC_SDC),final_hold,TOP_ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN))
+
+# POWER RECOVERY ROUND
+$(TOP_LP)/recover.stamp: FORCE | $(TOP_LP)/5_7_hold.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl) \
+	    && echo '$(TOP_ECO_FINAL_HOLD_MARGIN)' >> $@
+
+$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+    $(TOP_LP)/recover.stamp
+	$(call top_lp_eco,5_7_hold,6_final,$(TOP_FUNC_SDC),recover,TOP_ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN)); \
+	    status=$$?; cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc; exit $$status
+
+$(TOP_LP)/power/place.txt: $(TOP_LP)/3_place.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
+	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,placement,$@)
+
+$(TOP_LP)/power/cts.txt: $(TOP_LP)/4_cts.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
+	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,cts,$@)
+
+$(TOP_LP)/power/route.txt: $(TOP_LP)/5_route.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
+	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,$(TOP_LP)/5_route.spef,$@)
+
+$(TOP_LP)/power/final.txt: $(TOP_LP)/6_final.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
+	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,$(TOP_LP)/6_final.spef,$@)
+
+place-top-lp: $(TOP_LP)/power/place.txt
+cts-top-lp: $(TOP_LP)/power/cts.txt
+route-top-lp: $(TOP_LP)/power/route.txt
+eco-top-lp: $(TOP_LP)/power/final.txt
+
+.PHONY: place-top-lp cts-top-lp route-top-lp eco-top-lp
+
+# TILE GDS AND VIEWS
+# As for release 1.1's tile: each corner's timing view and SPEF in a session of its own, from the functional
+# constraints without the driving cells.
+TILE_LP_VIEWS := $(TILE_LP)/views
+
+$(TILE_LP)/gds.stamp: FORCE | $(TILE_LP)/6_final.odb
+	@$(call stamp,$@,$(TILE_LP)/6_final.def flow/tile/gds.py $(TILE_CELL_GDS),$(shell klayout -v))
+
+$(TILE_LP)/6_final.gds: $(TILE_LP)/gds.stamp
+	klayout -zz -r flow/tile/gds.py -rd def_file=$(TILE_LP)/6_final.def -rd gds=$@ > $(TILE_LP)/logs/6_gds.log 2>&1; \
+	    status=$$?; tail -1 $(TILE_LP)/logs/6_gds.log; exit $$status
+
+$(TILE_LP)/views.stamp: FORCE | $(TILE_LP)/6_final.odb
+	@$(call stamp,$@,$(TILE_LP)/6_final.def constraints/hed_tile.func.sdc constraints/hed_tile.shift.sdc \
+	    flow/common.tcl flow/tile_lp/setup.tcl flow/tile_lp/views.tcl flow/tile/clock_report.tcl,$(TOOL_VERSIONS))
+
+$(addprefix $(TILE_LP_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib hed_tile.v) \
+    $(TILE_LP)/reports/views_clock_SS.txt &: $(TILE_LP)/views.stamp
+	mkdir -p $(TILE_LP_VIEWS)
+	cp constraints/hed_tile.func.sdc constraints/hed_tile.shift.sdc $(TILE_LP_VIEWS)/
+	grep -v set_driving_cell $(TILE_FUNC_SDC) > $(TILE_LP_VIEWS)/hed_tile.views.sdc
+	for corner in SS TT FF; do \
+	    TILE_DIR=$(TILE_LP) CORNER=$$corner $(call layout,flow/tile_lp/views.tcl,$(TILE_LP)/logs/7_views_$$corner.log) \
+	        || exit 1; \
+	    echo "$$corner: $$(tr '\n' ' ' < $(TILE_LP)/reports/views_clock_$$corner.txt)"; \
+	done
+
+views-tile-lp: $(TILE_LP_VIEWS)/hed_tile_SS.lib $(TILE_LP)/6_final.gds
+
+.PHONY: views-tile-lp
+
+# SPARE CELLS
+# Each level's groups, with their places for the integration notes, and the check that they are tied, open, off
+# the clock and, with a sign-off power table, drawing leakage only. The bad case has a spare on a clock buffer, a
+# floating input, a spare driving logic, a tie net into logic and a spare drawing internal power.
+SPARES = python3 scripts/spares.py $(addprefix --lef ,$(TARGETS_CELL_LEFS))
+
+spares-tile-lp: $(TILE_LP)/6_final.def
+	$(SPARES) --def $< --table $(TILE_LP)/reports/spares.rst
+
+spares-top-lp: $(TOP_LP)/6_final.def
+	$(SPARES) --def $< --table $(TOP_LP)/reports/spares.rst
+
+spares-bad:
+	mkdir -p $(BUILD)/test
+	if $(SPARES) --def tests/cases/spares_bad.def --power tests/cases/spares_bad_power.tsv \
+	    > $(BUILD)/test/spares_bad.log 2>&1; then echo "the bad spares passed" >&2; exit 1; fi
+	cat $(BUILD)/test/spares_bad.log
+	grep -q '^SPARES FAIL' $(BUILD)/test/spares_bad.log
+
+.PHONY: spares-tile-lp spares-top-lp spares-bad
