@@ -14,7 +14,8 @@ FLAT_LAYOUTS := top=$(TOP)/6_final.def tile=$(TILE)/6_final.def
 # $(call flat_tile_spef,CORNER): the kit has one set of extraction rules, so the routed tile's parasitics serve
 # every corner. The sign-off run's own extraction can be timed instead by giving
 # 'flat_tile_spef=build/signoff/hed_tile/parasitics/$(1).spef' on the command line.
-flat_tile_spef = $(TILE)/6_final.spef
+FLAT_TILE_SPEF := $(TILE)/6_final.spef
+flat_tile_spef = $(FLAT_TILE_SPEF)
 
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))

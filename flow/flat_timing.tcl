@@ -9,7 +9,11 @@ set started [clock milliseconds]
 
 # LIBRARIES
 # The SRAMs have one typical view, which serves every corner under the constraints' derate.
-foreach file [corner_libs $corner] {
+# A layout with regular-threshold logic names that flavour in EXTRA_FLAVOURS.
+if {[info exists ::env(EXTRA_FLAVOURS)]} {
+    set flavours [concat $flavours $::env(EXTRA_FLAVOURS)]
+}
+foreach file [lsort -unique [corner_libs $corner]] {
     read_liberty $file
 }
 foreach file $::env(FLAT_MACRO_LIBS) {

@@ -35,13 +35,14 @@ $(LP_VCD)/top.vcd: $(LP_VCD)/workload.vcd scripts/vcd_window.py
 TILE_LP := $(LP)/tile
 export TILE_POWER_SCOPE := $(BENCH_TOP)/dut/u_tile_0
 export TILE_AREA_PER_POWER := 1
+export TILE_INPUT_MARGIN := 35
 export TILE_SPARES := 5 5
 TILE_LP_ENV = TILE_DIR=$(TILE_LP) TILE_POWER_VCD=$(LP_VCD)/tile.vcd
 
 $(TILE_LP)/place.stamp: FORCE | $(TILE)/2_floorplan.odb $(LP_VCD)/tile.vcd
 	@$(call stamp,$@,$(TILE)/2_floorplan.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
-	    flow/tile_lp/place.tcl flow/tile/scan_stitch.tcl flow/tile_lp/report.tcl $(wildcard flow/spares.tcl),\
-	    $(TOOL_VERSIONS) $(TILE_DENSITY) $(TILE_TOP_LAYER) $(TILE_AREA_PER_POWER) $(TILE_SPARES))
+	    flow/tile_lp/port_margin.tcl flow/tile_lp/place.tcl flow/tile/scan_stitch.tcl flow/tile_lp/report.tcl $(wildcard flow/spares.tcl),\
+	    $(TOOL_VERSIONS) $(TILE_DENSITY) $(TILE_TOP_LAYER) $(TILE_AREA_PER_POWER) $(TILE_SPARES) $(TILE_INPUT_MARGIN))
 
 $(TILE_LP)/3_place.odb $(TILE_LP)/3_place.def $(TILE_LP)/3_place.v &: $(TILE_LP)/place.stamp
 	mkdir -p $(TILE_LP)/logs
@@ -51,9 +52,9 @@ $(TILE_LP)/3_place.odb $(TILE_LP)/3_place.def $(TILE_LP)/3_place.v &: $(TILE_LP)
 
 $(TILE_LP)/cts.stamp: FORCE | $(TILE_LP)/3_place.odb
 	@$(call stamp,$@,$(TILE_LP)/3_place.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
-	    flow/tile_lp/cts.tcl flow/tile/clock_gates.tcl flow/tile/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
+	    flow/tile_lp/port_margin.tcl flow/tile_lp/cts.tcl flow/tile/clock_gates.tcl flow/tile_lp/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
 	    $(TOOL_VERSIONS) $(TILE_GATE_SINKS) $(TILE_CTS_MAX_SKEW) $(TILE_CTS_MAX_SLEW) $(TILE_MARGINS) \
-	    $(TILE_REPAIR_CORNERS) $(TILE_AREA_PER_POWER))
+	    $(TILE_REPAIR_CORNERS) $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN))
 
 $(TILE_LP)/4_cts.odb $(TILE_LP)/4_cts.def &: $(TILE_LP)/cts.stamp
 	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/cts.tcl,$(TILE_LP)/logs/4_cts.log); \
@@ -61,9 +62,9 @@ $(TILE_LP)/4_cts.odb $(TILE_LP)/4_cts.def &: $(TILE_LP)/cts.stamp
 
 $(TILE_LP)/route.stamp: FORCE | $(TILE_LP)/4_cts.odb
 	@$(call stamp,$@,$(TILE_LP)/4_cts.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
-	    flow/tile_lp/route.tcl flow/tile/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
+	    flow/tile_lp/port_margin.tcl flow/tile_lp/route.tcl flow/tile_lp/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
 	    $(TOOL_VERSIONS) $(TILE_TOP_LAYER) $(TILE_LAYER_ADJUSTMENT) $(TILE_MARGINS) $(TILE_REPAIR_CORNERS) \
-	    $(TILE_AREA_PER_POWER))
+	    $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN))
 
 $(TILE_LP)/6_final.odb $(TILE_LP)/6_final.def $(TILE_LP)/6_final.v $(TILE_LP)/6_final.spef &: $(TILE_LP)/route.stamp
 	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/route.tcl,$(TILE_LP)/logs/5_route.log); \
@@ -92,21 +93,19 @@ route-tile-lp: $(TILE_LP)/power/route.txt
 .PHONY: place-tile-lp cts-tile-lp route-tile-lp
 
 # TOP
-# The top is laid out afresh from the patched RTL's netlist. Its tiles take the views named by TOP_LP_TILE_VIEWS,
-# release 1.1's until the low-power tile has its own.
+# The top is laid out afresh from the patched RTL's netlist, on the low-power tile's views.
 TOP_LP := $(LP)/top
-TOP_LP_TILE_VIEWS := $(TILE)/views
-TOP_LP_TILE_REPORTS := $(TILE)/reports
+TOP_LP_TILE_VIEWS := $(TILE_LP)/views
+TOP_LP_TILE_REPORTS := $(TILE_LP)/reports
 export TOP_POWER_SCOPE := $(BENCH_TOP)/dut
-export TOP_AREA_PER_POWER := 1
-export TOP_RECOVERY_MARGIN := 10
+export TOP_RECOVERY_STEPS := 200 150 100 80 60 50 40 30 25 20
 export TOP_SPARES := 3 8
 TOP_LP_TILE_FILES := $(addprefix $(TOP_LP_TILE_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib) \
     $(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
 TOP_LP_ENV = TOP_BUILD=$(TOP_LP) TOP_POWER_VCD=$(LP_VCD)/top.vcd TILE_LEF=$(TOP_LP_TILE_VIEWS)/hed_tile.lef \
     TILE_LIB=$(TOP_LP_TILE_VIEWS)/hed_tile_SS.lib TILE_LIB_TT=$(TOP_LP_TILE_VIEWS)/hed_tile_TT.lib \
     TILE_LIB_FF=$(TOP_LP_TILE_VIEWS)/hed_tile_FF.lib TILE_CLOCK_REPORT=$(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
-TOP_LP_SETTINGS = $(TOOL_VERSIONS) $(TOP_AREA_PER_POWER) $(TOP_RECOVERY_MARGIN) $(TOP_SPARES)
+TOP_LP_SETTINGS = $(TOOL_VERSIONS) $(TOP_RECOVERY_STEPS) $(TOP_SPARES)
 
 # $(call top_lp_stamp,STAMP,INPUTS): a stage's stamp over its inputs, the tile's views and the shared scripts
 top_lp_stamp = $(call stamp,$(1),$(2) $(TOP_LP_TILE_FILES) $(LP_VCD)/top.vcd flow/common.tcl flow/top_lp/setup.tcl \
@@ -278,3 +277,67 @@ spares-bad:
 	grep -q '^SPARES FAIL' $(BUILD)/test/spares_bad.log
 
 .PHONY: spares-tile-lp spares-top-lp spares-bad
+
+# TOP GDS
+# The cells and the tile come from their own GDS, and the SRAMs stay empty cells, as for release 1.1's top.
+$(TOP_LP)/gds.stamp: FORCE | $(TOP_LP)/6_final.def
+	@$(call stamp,$@,$(TOP_LP)/6_final.def $(TILE_LP)/6_final.gds $(TOP_LP_TILE_VIEWS)/hed_tile.lef scripts/merge_gds.py,)
+
+$(TOP_LP)/6_final.gds: $(TOP_LP)/gds.stamp
+	python3 scripts/merge_gds.py --def $(TOP_LP)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_GDS_LEFS)) $(TOP_LP_TILE_VIEWS)/hed_tile.lef) \
+	    $(addprefix --gds ,$(TOP_GDS_CELLS) $(TILE_LP)/6_final.gds) \
+	    --black-box 'fakeram7_*' --out $@ > $(TOP_LP)/logs/6_gds.log 2>&1; status=$$?; tail -4 $(TOP_LP)/logs/6_gds.log; \
+	    exit $$status
+
+gds-top-lp: $(TOP_LP)/6_final.gds
+
+.PHONY: gds-top-lp
+
+# CHECKS OF THE LOW-POWER LAYOUTS
+# The own checks of release 1.1, run on the low-power netlists, parasitics and layouts, with the regular-threshold
+# libraries read as well, and the top's routed logic cells held to the recovery's 28,000.
+LP_CHECK_VARIABLES := EXTRA_FLAVOURS=RVT FLAT=$(LP)/flat FLAT_TOP_NETLIST=$(TOP_LP)/6_final.v \
+    FLAT_TOP_SPEF=$(TOP_LP)/6_final.spef FLAT_TILE_NETLIST=$(TILE_LP)/6_final.v FLAT_TILE_SPEF=$(TILE_LP)/6_final.spef \
+    FLAT_LAYOUTS="top=$(TOP_LP)/6_final.def tile=$(TILE_LP)/6_final.def" \
+    FLAT_LEVEL_REPORTS="top=$(BUILD)/signoff/hed_top_lp/report.json tile=$(BUILD)/signoff/hed_tile_lp/report.json" \
+    TEST=$(LP)/test TEST_TOP_NETLIST=$(TOP_LP)/6_final.v TEST_TILE_NETLIST=$(TILE_LP)/6_final.v \
+    TARGETS_DIR=$(LP)/targets TARGETS_TOP=$(TOP_LP) TARGETS_TILE=$(TILE_LP) TILE_LEF=$(TILE_LP_VIEWS)/hed_tile.lef \
+    TARGETS_OPTIONS="--max-top-logic-cells 28000"
+
+# Nothing here rebuilds a layout: each check reads the netlists and layouts as they stand.
+flat-timing-lp targets-lp scan-shift-tile-lp scan-shift-top-lp reset-x-tile-lp reset-x-top-lp:
+	$(MAKE) --no-print-directory $(LP_CHECK_VARIABLES) $(patsubst %-lp,%,$@)
+
+# FINAL NETLISTS AGAINST THE RTL
+# As for release 1.1: the tile against its RTL, the top against the patched RTL, scan shift held off.
+$(TILE_LP)/eq_final.stamp: FORCE | $(TILE_LP)/6_final.v
+	@$(call stamp,$@,$(TILE_LP)/6_final.v $(TILE_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
+
+$(TILE_LP)/eq_final/equivalent: $(TILE_LP)/eq_final.stamp $(TILE)/ref/hed_tile.ref.v
+	rm -f $@
+	$(call equivalence,hed_tile,$(TILE)/ref/hed_tile.ref.v,$(TILE_LP)/6_final.v,$(TILE)/stages,\
+	    $(SS_LIBS) $(LP_RVT_LIBS),clk,scan_en=0,scan_out,$(TILE_LP)/eq_final,rst_n=0,4)
+	touch $@
+
+$(TOP_LP)/eq_final.stamp: FORCE | $(TOP_LP)/6_final.v
+	@$(call stamp,$@,$(TOP_LP)/6_final.v $(ECO_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
+
+$(TOP_LP)/eq_final/equivalent: $(TOP_LP)/eq_final.stamp $(ECO)/ref/hed_top.ref.v
+	rm -f $@
+	$(call equivalence,hed_top,$(ECO)/ref/hed_top.ref.v,$(TOP_LP)/6_final.v,$(ECO)/stages,\
+	    $(SS_LIBS) $(LP_RVT_LIBS) $(TOP_MACRO_LIBS),clk,scan_en=0 scan_mode=0,scan_out,$(TOP_LP)/eq_final,\
+	    rst_n=0 axi_rst_n=0,8)
+	touch $@
+
+LP_RVT_LIBS = $(foreach kind,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
+    AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))
+
+eq-final-tile-lp: $(TILE_LP)/eq_final/equivalent
+	@$(call equivalence_verdict,hed_tile,$(TILE_LP)/eq_final)
+
+eq-final-top-lp: $(TOP_LP)/eq_final/equivalent
+	@$(call equivalence_verdict,hed_top,$(TOP_LP)/eq_final)
+
+.PHONY: flat-timing-lp targets-lp scan-shift-tile-lp scan-shift-top-lp reset-x-tile-lp reset-x-top-lp eq-final-tile-lp \
+    eq-final-top-lp

@@ -52,7 +52,7 @@ targets: $(TARGETS_CLOCKS) $(TARGETS_LATENCY)
 	    --floorplan-def $(TARGETS_TILE)/2_floorplan.def --tile-def $(TARGETS_TILE)/6_final.def \
 	    --top-def $(TARGETS_TOP)/6_final.def --tile-clocks $(TARGETS_DIR)/clock_tile.tsv \
 	    --top-clocks $(TARGETS_DIR)/clock_top.tsv \
-	    $(foreach run,$(TARGETS_RUNS),--latency $(run)=$(TARGETS_DIR)/latency_$(run).log) \
+	    $(foreach run,$(TARGETS_RUNS),--latency $(run)=$(TARGETS_DIR)/latency_$(run).log) $(TARGETS_OPTIONS) \
 	    --out $(TARGETS_DIR)/targets.txt
 
 # The report on inputs that break each target once. It must fail on exactly those lines.

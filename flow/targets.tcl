@@ -3,7 +3,11 @@ set_thread_count 4
 
 # LIBRARIES AT SS
 # TARGETS_LIBS adds the macros' views at the top.
-foreach file [concat [corner_libs SS] $::env(TARGETS_LIBS)] {
+# A layout with regular-threshold logic names that flavour in EXTRA_FLAVOURS.
+if {[info exists ::env(EXTRA_FLAVOURS)]} {
+    set flavours [concat $flavours $::env(EXTRA_FLAVOURS)]
+}
+foreach file [concat [lsort -unique [corner_libs SS]] $::env(TARGETS_LIBS)] {
     read_liberty $file
 }
 

@@ -2,6 +2,7 @@ source flow/tile_lp/setup.tcl
 
 read_db $tile_dir/3_place.odb
 read_sdc constraints/hed_tile.func.sdc
+source flow/tile_lp/port_margin.tcl
 source $rc_script
 set_dont_use $lp_dont_use
 set_routing_layers -signal M2-$::env(TILE_TOP_LAYER)
@@ -37,15 +38,17 @@ foreach copy $copies {
 # With the tree built, the port budgets count from a reference pin at the mean arrival.
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc constraints/hed_tile.func.sdc }
+source flow/tile_lp/port_margin.tcl
 puts $sdc_messages
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 workload_power
 
 # HOLD CELLS
-# Delay cells of the regular threshold pad hold in fewer and quieter cells than buffers.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-source flow/tile/repair.tcl
+# Delay cells pad hold in fewer and quieter cells than buffers. Both thresholds are offered, so that a scan input
+# that shift mode pads is not padded past its functional setup.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+source flow/tile_lp/repair.tcl
 detailed_placement
 global_connect
 check_placement

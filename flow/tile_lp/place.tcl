@@ -2,6 +2,7 @@ source flow/tile_lp/setup.tcl
 
 read_db $::env(TILE_FLOORPLAN_DB)
 with_output_to_variable sdc_messages { read_sdc constraints/hed_tile.func.sdc }
+source flow/tile_lp/port_margin.tcl
 puts $sdc_messages
 source $rc_script
 set_dont_use $lp_dont_use

@@ -3,11 +3,12 @@ source flow/tile_lp/setup.tcl
 read_db $tile_dir/4_cts.odb
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc constraints/hed_tile.func.sdc }
+source flow/tile_lp/port_margin.tcl
 puts $sdc_messages
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $lp_dont_use
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 set reports $tile_dir/reports
 workload_power
 
@@ -22,7 +23,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
-source flow/tile/repair.tcl
+source flow/tile_lp/repair.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement

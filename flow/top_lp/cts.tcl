@@ -1,5 +1,4 @@
 source flow/top_lp/setup.tcl
-workload_power
 set block [ord::get_db_block]
 set out $::env(TOP_BUILD)
 set_routing_layers -signal M2-M7 -clock M2-M7

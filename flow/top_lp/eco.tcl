@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source flow/top_lp/setup.tcl
-workload_power
 set block [ord::get_db_block]
 set out $::env(TOP_BUILD)
 set reports $out/reports
@@ -259,11 +258,64 @@ if {$step eq "setup"} {
   unset_path_exceptions -hold -to $other_ends
 } elseif {$step eq "recover"} {
   # POWER RECOVERY
-  # The functional constraints on the last round's extracted wires. Paths with slack beyond the recovery margin
-  # give it to smaller cells and to cells of the regular threshold, which the build kept out. Hold is repaired
-  # again behind them, with the last round's margin at the top's own registers.
-  unset_dont_use [get_lib_cells *_ASAP7_75t_R]
-  repair_timing -recover_power 100 -setup_margin $::env(TOP_RECOVERY_MARGIN)
+  # The functional constraints on the last round's extracted wires. LVT cells off the clock network whose worst
+  # setup slack at SS lies above a threshold take the regular-threshold cell of the same size and footprint, so no
+  # wire changes. The threshold steps down while the worst slack stays within 0.5 ps of where it began; the step
+  # that breaks that is taken back. A slower cell only adds to hold.
+  proc worst_setup {} {
+    sta::worst_slack -max
+  }
+  proc swap_candidates {threshold} {
+    set db [ord::get_db]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DECAP|FILL|TAP|ICG)} $master]
+          || [regexp {^(clkbuf|spare_)|clock} $name]} {
+        continue
+      }
+      set regular [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
+      if {$regular eq "NULL"} {
+        continue
+      }
+      set slack 1e9
+      foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
+          set slack $pin_slack
+        }
+      }
+      if {$slack < 1e9 && $slack > $threshold} {
+        lappend found [list $inst $regular [$inst getMaster]]
+      }
+    }
+    return $found
+  }
+  set start [worst_setup]
+  set swapped 0
+  foreach threshold $::env(TOP_RECOVERY_STEPS) {
+    set step_cells [swap_candidates $threshold]
+    foreach cell $step_cells {
+      [lindex $cell 0] swapMaster [lindex $cell 1]
+    }
+    set now [worst_setup]
+    if {$now < $start - 0.5} {
+      foreach cell $step_cells {
+        [lindex $cell 0] swapMaster [lindex $cell 2]
+      }
+      puts [format "recovery: %d cells above %s ps taken back, worst setup %.1f ps" [llength $step_cells] \
+        $threshold $now]
+      break
+    }
+    incr swapped [llength $step_cells]
+    puts [format "recovery: %d cells above %s ps swapped, worst setup %.1f ps" [llength $step_cells] $threshold $now]
+  }
+  puts "recovery: $swapped cells to the regular threshold in all"
+
+  # A swap keeps every wire, so only the hold repair behind it counts as a change.
+  set before [placement_of $block]
+  set pins_before [pins_of $block]
   set other_ends [concat [all_outputs] [get_pins -hierarchical */SI] [get_pins -hierarchical */SE]]
   foreach master {hed_tile fakeram7_* ICG*} {
     set cells [get_cells -quiet -filter "ref_name =~ $master" *]
@@ -274,7 +326,6 @@ if {$step eq "setup"} {
   set_false_path -hold -to $other_ends
   repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_HOLD_MARGIN)
   unset_path_exceptions -hold -to $other_ends
-  repair_timing -hold -hold_margin 3
 } else {
   # SHIFT MODE
   # The shift constraints, so that hold on the chains and on the reset and

@@ -1,5 +1,4 @@
 source flow/top_lp/setup.tcl
-workload_power
 source flow/top/long_nets.tcl
 set_routing_layers -signal M2-M7
 

@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source flow/top_lp/setup.tcl
-workload_power
 set block [ord::get_db_block]
 set out $::env(TOP_BUILD)
 set reports $out/reports

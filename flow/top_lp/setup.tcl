@@ -93,13 +93,3 @@ proc hook {name args} {
   hook_$name {*}$args
   return 1
 }
-
-# WORKLOAD
-# Placement and repairs price the power of the workload's window of full issue, from the testbench's dump of the
-# top's ports. The setting ends with each session.
-proc workload_power {} {
-  if {[info exists ::env(TOP_POWER_VCD)] && $::env(TOP_POWER_VCD) ne ""} {
-    set_power_test -input_vcd $::env(TOP_POWER_VCD) -scope $::env(TOP_POWER_SCOPE)
-    set_opt_config -area_per_power $::env(TOP_AREA_PER_POWER)
-  }
-}

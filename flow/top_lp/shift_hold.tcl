@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source flow/top_lp/setup.tcl
-workload_power
 set out $::env(TOP_BUILD)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

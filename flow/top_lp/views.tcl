@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source flow/top_lp/setup.tcl
-workload_power
 set views $::env(TOP_VIEWS)
 set corner $::env(TOP_CORNERS)
 set_propagated_clock [all_clocks]
