@@ -31,13 +31,15 @@ $(LP_VCD)/top.vcd: $(LP_VCD)/workload.vcd scripts/vcd_window.py
 
 # TILE
 # Placement and repairs price the workload's power, and placement and setup repair give slack beyond their target
-# for power, with regular-threshold cells free.
+# for power, with regular-threshold cells free. The target is 10 ps, against release 1.1's 5 ps, because the slack
+# given away reached sign-off nearly whole (+9.7 ps at a target of 5 ps, lp-tile-6) and the tile keeps 10 ps.
 TILE_LP := $(LP)/tile
 export TILE_POWER_SCOPE := $(BENCH_TOP)/dut/u_tile_0
 export TILE_AREA_PER_POWER := 1
 export TILE_INPUT_MARGIN := 35
+TILE_LP_SETUP_MARGIN := 10
 export TILE_SPARES := 5 5
-TILE_LP_ENV = TILE_DIR=$(TILE_LP) TILE_POWER_VCD=$(LP_VCD)/tile.vcd
+TILE_LP_ENV = TILE_DIR=$(TILE_LP) TILE_POWER_VCD=$(LP_VCD)/tile.vcd TILE_SETUP_MARGIN=$(TILE_LP_SETUP_MARGIN)
 
 $(TILE_LP)/place.stamp: FORCE | $(TILE)/2_floorplan.odb $(LP_VCD)/tile.vcd
 	@$(call stamp,$@,$(TILE)/2_floorplan.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
@@ -46,6 +48,7 @@ $(TILE_LP)/place.stamp: FORCE | $(TILE)/2_floorplan.odb $(LP_VCD)/tile.vcd
 
 $(TILE_LP)/3_place.odb $(TILE_LP)/3_place.def $(TILE_LP)/3_place.v &: $(TILE_LP)/place.stamp
 	mkdir -p $(TILE_LP)/logs
+	cp $(TILE)/2_floorplan.def $(TILE_LP)/2_floorplan.def
 	$(TILE_LP_ENV) TILE_FLOORPLAN_DB=$(TILE)/2_floorplan.odb \
 	    $(call layout,flow/tile_lp/place.tcl,$(TILE_LP)/logs/3_place.log); status=$$?; \
 	    sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/place_summary.txt; exit $$status
@@ -54,7 +57,7 @@ $(TILE_LP)/cts.stamp: FORCE | $(TILE_LP)/3_place.odb
 	@$(call stamp,$@,$(TILE_LP)/3_place.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
 	    flow/tile_lp/port_margin.tcl flow/tile_lp/cts.tcl flow/tile/clock_gates.tcl flow/tile_lp/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
 	    $(TOOL_VERSIONS) $(TILE_GATE_SINKS) $(TILE_CTS_MAX_SKEW) $(TILE_CTS_MAX_SLEW) $(TILE_MARGINS) \
-	    $(TILE_REPAIR_CORNERS) $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN))
+	    $(TILE_REPAIR_CORNERS) $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN) $(TILE_LP_SETUP_MARGIN))
 
 $(TILE_LP)/4_cts.odb $(TILE_LP)/4_cts.def &: $(TILE_LP)/cts.stamp
 	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/cts.tcl,$(TILE_LP)/logs/4_cts.log); \
@@ -64,7 +67,7 @@ $(TILE_LP)/route.stamp: FORCE | $(TILE_LP)/4_cts.odb
 	@$(call stamp,$@,$(TILE_LP)/4_cts.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
 	    flow/tile_lp/port_margin.tcl flow/tile_lp/route.tcl flow/tile_lp/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
 	    $(TOOL_VERSIONS) $(TILE_TOP_LAYER) $(TILE_LAYER_ADJUSTMENT) $(TILE_MARGINS) $(TILE_REPAIR_CORNERS) \
-	    $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN))
+	    $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN) $(TILE_LP_SETUP_MARGIN))
 
 $(TILE_LP)/6_final.odb $(TILE_LP)/6_final.def $(TILE_LP)/6_final.v $(TILE_LP)/6_final.spef &: $(TILE_LP)/route.stamp
 	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/route.tcl,$(TILE_LP)/logs/5_route.log); \
@@ -99,6 +102,7 @@ TOP_LP_TILE_VIEWS := $(TILE_LP)/views
 TOP_LP_TILE_REPORTS := $(TILE_LP)/reports
 export TOP_POWER_SCOPE := $(BENCH_TOP)/dut
 export TOP_RECOVERY_STEPS := 200 150 100 80 60 50 40 30 25 20
+export TOP_RECOVERY_GROUP := 500
 export TOP_SPARES := 3 8
 TOP_LP_TILE_FILES := $(addprefix $(TOP_LP_TILE_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib) \
     $(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
@@ -199,8 +203,8 @@ $(TOP_LP)/5_7_hold.odb $(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef &: $(TOP_L
 
 # POWER RECOVERY ROUND
 $(TOP_LP)/recover.stamp: FORCE | $(TOP_LP)/5_7_hold.odb
-	@$(call top_lp_stamp,$@,$(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl) \
-	    && echo '$(TOP_ECO_FINAL_HOLD_MARGIN)' >> $@
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl \
+	    flow/top_lp/recover.tcl) && echo '$(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_RECOVERY_STEPS) $(TOP_RECOVERY_GROUP)' >> $@
 
 $(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
     $(TOP_LP)/recover.stamp

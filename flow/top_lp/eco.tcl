@@ -54,7 +54,9 @@ proc output_hold {margin} {
     }
   }
   set_false_path -hold -to $other_ends
-  repair_timing -hold -hold_margin $margin
+  if {![hook repair_hold $margin]} {
+    repair_timing -hold -hold_margin $margin
+  }
   unset_path_exceptions -hold -to $other_ends
 }
 
@@ -233,12 +235,16 @@ if {$step eq "setup"} {
     }
     set_false_path -hold -from $starts
     unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin 3
+    if {![hook repair_hold 3]} {
+      repair_timing -hold -hold_margin 3
+    }
     unset_path_exceptions -hold -from $starts
   }
 } elseif {$step eq "final_hold"} {
   # HOLD FOR SIGN-OFF
-  # The functional constraints, so that setup keeps its own slack. Sign-off
+  # The functional constraints, so that setup keeps its own slack. As in every hold repair here, only the ends that
+  # miss the margin are padded. Padding also those that met it narrowly, this round took 2,316 hold cells at
+  # release 1.1. Sign-off
   # reads hold on some paths between two clock gates' trees 5.4 ps worse at
   # FF than this flow: with the QoS map's straps, the delay register into the
   # dispatch register of u_dispatch met by 3.8 ps here and missed by 1.6 ps
@@ -254,78 +260,12 @@ if {$step eq "setup"} {
   }
   set_false_path -hold -to $other_ends
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_HOLD_MARGIN)
+  if {![hook repair_hold $::env(TOP_ECO_FINAL_HOLD_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_HOLD_MARGIN)
+  }
   unset_path_exceptions -hold -to $other_ends
 } elseif {$step eq "recover"} {
-  # POWER RECOVERY
-  # The functional constraints on the last round's extracted wires. LVT cells off the clock network whose worst
-  # setup slack at SS lies above a threshold take the regular-threshold cell of the same size and footprint, so no
-  # wire changes. The threshold steps down while the worst slack stays within 0.5 ps of where it began; the step
-  # that breaks that is taken back. A slower cell only adds to hold.
-  proc worst_setup {} {
-    sta::worst_slack -max
-  }
-  proc swap_candidates {threshold} {
-    set db [ord::get_db]
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {![string match *_ASAP7_75t_L $master] || [regexp {^(DECAP|FILL|TAP|ICG)} $master]
-          || [regexp {^(clkbuf|spare_)|clock} $name]} {
-        continue
-      }
-      set regular [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
-      if {$regular eq "NULL"} {
-        continue
-      }
-      set slack 1e9
-      foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
-        set pin_slack [get_property $pin slack_max]
-        if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
-          set slack $pin_slack
-        }
-      }
-      if {$slack < 1e9 && $slack > $threshold} {
-        lappend found [list $inst $regular [$inst getMaster]]
-      }
-    }
-    return $found
-  }
-  set start [worst_setup]
-  set swapped 0
-  foreach threshold $::env(TOP_RECOVERY_STEPS) {
-    set step_cells [swap_candidates $threshold]
-    foreach cell $step_cells {
-      [lindex $cell 0] swapMaster [lindex $cell 1]
-    }
-    set now [worst_setup]
-    if {$now < $start - 0.5} {
-      foreach cell $step_cells {
-        [lindex $cell 0] swapMaster [lindex $cell 2]
-      }
-      puts [format "recovery: %d cells above %s ps taken back, worst setup %.1f ps" [llength $step_cells] \
-        $threshold $now]
-      break
-    }
-    incr swapped [llength $step_cells]
-    puts [format "recovery: %d cells above %s ps swapped, worst setup %.1f ps" [llength $step_cells] $threshold $now]
-  }
-  puts "recovery: $swapped cells to the regular threshold in all"
-
-  # A swap keeps every wire, so only the hold repair behind it counts as a change.
-  set before [placement_of $block]
-  set pins_before [pins_of $block]
-  set other_ends [concat [all_outputs] [get_pins -hierarchical */SI] [get_pins -hierarchical */SE]]
-  foreach master {hed_tile fakeram7_* ICG*} {
-    set cells [get_cells -quiet -filter "ref_name =~ $master" *]
-    if {[llength $cells]} {
-      set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
-    }
-  }
-  set_false_path -hold -to $other_ends
-  repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_HOLD_MARGIN)
-  unset_path_exceptions -hold -to $other_ends
+  source flow/top_lp/recover.tcl
 } else {
   # SHIFT MODE
   # The shift constraints, so that hold on the chains and on the reset and
