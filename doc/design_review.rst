@@ -158,7 +158,8 @@ Findings from reading the landed layout
 
 A second reading, of the landed layouts and their scripts rather than the
 plan, gave seven findings, a reading of release 1.0 three more (R8 to R10),
-and a reading of the layouts after it two more (R11 and R12). Each is listed
+a reading of the layouts after it two more (R11 and R12), and a reading of
+release 1.1's power and cell counts two more (R13 and R14). Each is listed
 with its fix and with the check or run that now shows it.
 
 .. list-table::
@@ -294,3 +295,30 @@ with its fix and with the check or run that now shows it.
        picture of the ECO layout and the targets table. The status is a short
        list of what is closed and open, each item with its run and commit.
      - the README
+   * - R13
+     - No record gave either level's power by component, so release 1.1's
+       125.52 mW could not be traced to the cells and wires that draw it.
+     - moderate
+     - ``make power-breakdown`` splits each level's sign-off power into the
+       clock network, the registers, the logic by function and leakage by
+       threshold voltage, and counts the cells by role. The tables add up to
+       the sign-off figures. At the top, the broadcast repeaters draw 20.9 of
+       the 39.0 mW of its own cells, 17.5 mW of it switching their wires.
+     - the generated tables "Power and cells of hed_tile" and "Power and
+       cells of hed_top_errcount" (``make power-breakdown``, from
+       ``tile-signoff-14`` and ``eco1-signoff-3``), and the run record
+       "Power recovery"
+   * - R14
+     - The top's own logic routed to 32,712 cells from 8,885 synthesized, 3.7
+       times, against the 14,000 that the requirements estimate: 12,996
+       repair buffers along the column, 5,289 hold cells, 2,563 rebuilt
+       gates and 2,886 scan inverters. The last hold round alone added 2,316
+       hold cells, padding ends that already met its margin narrowly.
+     - moderate
+     - Open. The low-power top pads only the ends that miss each round's hold
+       margin and takes delay cells of both thresholds, which brings the hold
+       cells to 3,051 and the routed logic cells to 30,477 (``lp-top-7``),
+       still over the 28,000 that release 1.2 aims at. The buffers along the
+       column remain.
+     - the run record "Power recovery", section The top, and ``make
+       targets-lp``

@@ -134,3 +134,18 @@ eco1-signoff-4,2026-12-25,top,signoff,4.3,,2.5,,0,32712,3732.6,release-1.1 with 
 flat-timing-8,2026-12-25,array,flat,4.6,,4.4,,,,,release-1.1 on eco1-layout-1 and tile-route-5: func SS setup +4.6 and FF hold +4.4; shift SS hold +5.7 and FF hold +2.0; FLAT TIMING PASS
 eco1-ir-1,2026-12-25,top,ir,,,,,,,,release-1.1 make ir-eco on eco1-layout-1 (top cells 39.04 mW from eco1-signoff-3): top cells and SRAMs 1.51% VDD and 1.50% VSS; worst tile u_tile_4 1.46% in all with its own 0.43%; IR DROP PASS on 18 rows
 eco1-checks-2,2026-12-25,top,checks,,,,,,32712,,release-1.1: eq-final-tile and eq-final-eco EQUIVALENT; scan shift 36 chains 55320 flip-flops; reset-x pass at both levels; targets 32 lines 0 failed
+lp-tile-1,2026-12-25,tile,signoff,14.9,,6.1,,,29613,,low-power tile: power priced in placement and repairs and slack spent for power with RVT free; no spares; --only slack clocks electrical power: power 7.675 mW; electrical FAIL on 3 scan-enable slews (0.3266 ns against 0.32)
+lp-tile-2,2026-12-25,tile,signoff,-1.1,,,,,29586,,spares 5 x 5 and a 10% slew margin on global routes: electrical pass; setup FAIL at scan_in[0] into its first flip-flop padded by two RVT delay cells
+lp-tile-4,2026-12-25,tile,signoff,4.7,,6.3,,,29644,,port hold round pads with buffers alone: power 7.692 mW; the scan_in[0] path still padded by a delay cell of the first round
+lp-tile-5,2026-12-25,tile,signoff,12.2,,5.7,,,29305,,input paths left to the port round: power 7.755 mW; four checks pass; its views cost the top 30 ps at hdr_in_data (lp-top-4)
+lp-tile-6,2026-12-25,tile,signoff,9.7,,5.6,,,29947,,repairs take every input budget 35 ps shorter: power 7.861 mW; hdr_in_data setup -29.9 ps in the SS view (release 1.1 -18.1); setup 0.3 ps under the tile's 10 ps at scan_in[1]
+lp-tile-7,2026-12-25,tile,signoff,11.6,,6.0,,,30117,,setup repair aims at 10 ps: power 7.818 mW; slack clocks electrical and power pass; eq-final scan shift reset-x and spares pass
+lp-top-1,2026-12-25,top,route,-218.7,-44437.7,-10.1,659,0,33910,,low-power top from the patched RTL: power priced at every stage with RVT free; 33981 RVT instances on the broadcast; stopped
+lp-top-2,2026-12-25,top,route,-101.3,,,,0,,,power priced at every stage with RVT kept out: 10642 buffers in the setup repair on global routes; stopped in the ECO rounds
+lp-top-3,2026-12-25,top,eco,-10.5,,9.5,231,0,,,pricing at placement only with spares and twice-spaced broadcast nets on release 1.1 tile views: route -40.8 ps; last hold round -3.0 ps; broadcast coupling 52.2 pF (50.9 at release 1.1); stage power 46.0 mW (44.3 on eco1-layout-1)
+lp-top-4,2026-12-25,top,route,-146.1,-7331.6,-10.9,1606,0,34911,,no pricing or spacing on lp-tile-5 views: the tile's slower input paths; stopped
+lp-top-5,2026-12-25,top,route,-127.7,-10355.1,-7.4,322,0,35895,,lp-tile-6 views: hold at u_tile_4/lmap_data 110 ps short on global routes; stopped
+lp-top-6,2026-12-25,top,eco,7.9,,3.1,306,0,30477,,lp-tile-7 views and hold repairs that pad only missed ends: route -26.9 ps; after the last hold round +8.0 ps; threshold swap of 9236 cells (the 150 ps step taken back at -48.4 ps); stage power 43.2 mW; 3051 hold cells
+lp-swap-1,2026-12-25,top,eco,5.4,,,,,,,experiment on eco1-layout-1 with its extraction: 20531 LVT cells with over 60 ps of setup slack to RVT; stage power 44.3 to 43.4 mW; worst setup unchanged; down to 25 ps in one step -27.2 ps; not kept
+lp-top-7,2026-12-25,top,eco,8.1,,3.1,306,0,30477,,the same layout with the swap in groups of 500: 10236 cells to RVT; stage power 43.1 mW; sign-off --only slack electrical clocks: setup +10.5 ps and hold +2.1 ps (shift FF at u_tile_3/hdr_in_data); eq-final-top-lp EQUIVALENT; scan shift and reset-x pass; targets-lp: 30477 routed logic cells FAIL against 28000
+tile-lp-signoff-1,2026-12-25,tile,signoff,11.6,,6.0,,0,30117,4664.3,whole sign-off of lp-tile-7 with --record: OPEN on mutants alone (25 of 30); 26 passed with goals power 7.818 mW setup and hold; DRC LVS gate simulation and equivalence pass

@@ -14,6 +14,21 @@ hed_tile,setup_slack_ns,0.018245
 hed_tile,synth_cells,22053
 hed_tile,timed_endpoints,27456
 hed_tile,wire_length_um,246114
+hed_tile_lp,bench_cycles,9670
+hed_tile_lp,bench_workload_from_ns,59.22
+hed_tile_lp,bench_workload_to_ns,8085.42
+hed_tile_lp,cell_area_um2,4664.32
+hed_tile_lp,core_area_um2,7285.33
+hed_tile_lp,die_area_um2,7660.33
+hed_tile_lp,excepted_endpoints,0
+hed_tile_lp,exceptions,2
+hed_tile_lp,hold_slack_ns,0.005987
+hed_tile_lp,period_ns,0.84
+hed_tile_lp,power_mw,7.81794
+hed_tile_lp,setup_slack_ns,0.011627
+hed_tile_lp,synth_cells,22053
+hed_tile_lp,timed_endpoints,27456
+hed_tile_lp,wire_length_um,251607
 hed_top,bench_cycles,6047
 hed_top,bench_throughput_gbps,800
 hed_top,bench_workload_from_ns,2961.42

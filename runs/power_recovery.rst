@@ -1,0 +1,312 @@
+Power recovery
+==============
+
+Release 1.1 draws 125.52 mW at the peak workload in sign-off (``eco1-signoff-3``): eight tiles at 9.13 mW each
+(``tile-signoff-14``), the top's own cells 39.04 mW, and the three SRAMs as the locked limits charge them. The
+chip carries four arrays, so this work takes power and cells out of both levels without changing any function.
+The RTL is the frozen RTL with the ECO 1 patch, as in release 1.1, and the testbench and its data are locked.
+The low-power layouts are built beside those of release 1.1 (``flow/lp.mk``), which ``make`` still builds.
+
+Targets
+-------
+
+Each target is a goal in the level's sign-off configuration, derived from release 1.1's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Goal
+     - Derivation
+   * - array power at the peak workload (top ``power_mw``)
+     - 125.52 mW
+     - at most 113.0 mW
+     - 10% below
+   * - tile power over its workload window (tile ``power_mw``)
+     - 9.13 mW
+     - at most 8.2 mW
+     - 10% below
+   * - the top's own cells (``power_mw - macro_power_mw``)
+     - 39.04 mW
+     - at most 35.0 mW
+     - 10% below
+   * - the top's routed logic cells, spares counted apart
+     - 32,712
+     - at most 28,000
+     - about 14% below, by the count of ``scripts/targets.py``; sign-off's ``placed_cells`` counts the 240
+       spare cells too, so its goal is 28,240
+   * - setup and hold slack of the top in sign-off
+     - +4.3 and +2.5 ps
+     - no lower
+     -
+   * - setup and hold slack of the tile in sign-off
+     - +18.2 and +4.4 ps
+     - at least +10 ps and +4.4 ps
+     - the tile may give setup slack for power
+
+Where the power and the cells go
+--------------------------------
+
+``make power-breakdown`` splits each level's sign-off power into components and counts its cells by role, from
+the sign-off runs and routed layouts of release 1.1. Its tables ("Power and cells of hed_tile" and "Power and
+cells of hed_top_errcount") add up to the sign-off figures. The main lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Component
+     - mW
+     - Cells
+   * - tile
+     - clock tree cells and gates
+     - 1.31
+     - 419
+   * - tile
+     - register clock pins (estimate from the Liberty CLK tables)
+     - 1.51
+     - 6,548 registers
+   * - tile
+     - registers, the rest
+     - 1.64
+     -
+   * - tile
+     - realigner, rotate and merge logic
+     - 2.77
+     - 11,179
+   * - tile
+     - hold cells (2,184 at scan inputs, 0.12 mW; 1,199 at D, 0.53 mW)
+     - 0.64
+     - 3,384
+   * - tile
+     - leakage (LVT 0.36, SLVT 0.17)
+     - 0.53
+     -
+   * - top
+     - broadcast repeaters, 17.5 mW of it switching their wires
+     - 20.95
+     - 10,401
+   * - top
+     - collector chains
+     - 5.34
+     - 7,907
+   * - top
+     - clock tree cells and register clock pins
+     - 5.68
+     - 343
+   * - top
+     - hold cells
+     - 0.77
+     - 5,289
+
+At the top, the broadcast from the dispatch register's 512 bits to the eight tiles changes on every header and
+runs the height of the column, so its wires set the power. Half of their capacitance lies to neighbouring wires
+(50.9 of 103.7 pF in the release's extraction). The top's 32,712 routed cells are 2,936 registers, 3,657
+synthesized and collector gates, 12,996 repair buffers (6,745 of them from timing-driven placement and 4,958
+from the slew repair on global routes), 2,563 rebuilt gates, 5,289 hold cells and 2,886 scan inverters.
+
+Stage power
+-----------
+
+Each low-power stage is judged by its power on the workload before sign-off. The testbench's workload run on the
+patched RTL is dumped (``make`` with ``simulate_dump``) and cut to its window of full issue, 2,961.42 to
+5,026.14 ns, for each level's ports (``scripts/vcd_window.py``). The router simulates the stage's netlist from
+those ports and reports its power at SS, on estimated wires before routing and extracted ones after. On release
+1.1's routed tile this read 9.04 mW against sign-off's 9.13 mW, with each group within 0.1 mW. At the top it
+reads low, 33.3 mW of own cells against 39.04 mW, because the tiles, as timing models, drive no activity into the
+collector: it serves to compare stages, not as a figure.
+
+.. list-table:: Tile stages, the same estimate on release 1.1's layout and on ``lp-tile-5`` (mW), before the input budgets were shortened
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - Low power
+   * - placement
+     - 6.94
+     - 6.32
+   * - clock tree
+     - 8.49
+     - 7.44
+   * - routed
+     - 9.04
+     - 7.75
+
+The tile
+--------
+
+The tile keeps release 1.1's synthesis and floorplan, so its outline, pins and pin order stay, and its abstract
+is the one that the top uses. Three changes make its power:
+
+- Placement and every repair price the workload's power (``set_power_test`` with the tile's dump), with 1% of power
+  worth 1% of area, so that the nets that switch most are kept short.
+- Placement and setup repair give the slack beyond their target to area and power (``set_opt_config
+  -spend_slack 1``), since the tile had 18 ps in hand.
+- Regular-threshold cells are free for every repair, and delay cells of both thresholds for hold inside the tile.
+
+Together these took the tile from 9.13 to 7.82 mW in sign-off (``lp-tile-7``). Most of the gain shows at placement
+(0.62 mW, all in the logic) and at the clock tree (1.05 mW against release 1.1's tree stage). In ``lp-tile-5`` the
+repair behind the tree took 1,813 cells to another threshold and 1,581 to a smaller size, and the repair on global
+routes 631 and 164 more. Keeping the input paths fast for the top and 10 ps of setup cost 0.06 mW of that
+(``lp-tile-7`` against ``lp-tile-5``).
+
+The tile's sign-off figures, each run with ``--only slack,clocks,electrical,power``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Power (mW)
+     - Setup (ps)
+     - Hold (ps)
+     - Result
+   * - ``lp-tile-1``
+     - the three changes, no spares
+     - 7.675
+     - +14.9
+     - +6.1
+     - electrical fails: three scan-enable pins at 0.3266 ns against 0.32
+   * - ``lp-tile-2``
+     - spares; slew repair on global routes keeps 10% in hand
+     - 
+     - -1.1
+     - 
+     - setup fails at ``scan_in[0]`` into its first flip-flop's scan input, padded for shift-mode hold by two
+       regular-threshold delay cells (134 ps)
+   * - ``lp-tile-4``
+     - the port round pads with buffers alone
+     - 7.692
+     - +4.7
+     - +6.3
+     - the same path still 4.7 ps, padded by a delay cell in the first round
+   * - ``lp-tile-5``
+     - paths from input ports wait for the port round
+     - 7.755
+     - +12.2
+     - +5.7
+     - all four checks pass, but the top misses on its views (below)
+   * - ``lp-tile-6``
+     - the repairs take every input budget 35 ps shorter than the constraints
+     - 7.861
+     - +9.7
+     - +5.6
+     - the top keeps its input paths; setup 0.3 ps under the tile's 10 ps, at ``scan_in[1]`` into its first
+       flip-flop
+   * - ``lp-tile-7``
+     - setup repair aims at 10 ps instead of 5 ps
+     - 7.818
+     - +11.6
+     - +6.0
+     - all four checks pass; its views serve the top
+
+Priced for power, the tile's input paths took 30 ps more of their budget than release 1.1's: the largest setup
+time at ``hdr_in_data`` in the SS view rose from -18.1 to +11.8 ps. The tile's own constraints allow that, but
+the top had closed its broadcast on the time that release 1.1's tile left, and on the views of ``lp-tile-5`` the
+top missed setup by 146 ps after routing (``lp-top-4``). The repairs of the low-power tile therefore take the
+input budgets 35 ps shorter than the constraints give (the sign-off constraints are unchanged), which brings that
+setup time to -29.9 ps.
+
+The chain inputs bound the tile's setup: ``scan_in`` is padded for hold in shift mode, where it may change at the
+mean clock arrival, and the same path is timed for setup in functional mode with 640 ps outside the tile. The
+first flip-flop of each chain is clocked through a copy of the program port's clock gate and its 20 ps delay
+buffer, so the padding that hold at FF needs takes most of the functional window at SS.
+
+Tried and dropped:
+
+- ``repair_timing -recover_power`` on global routes, with a setup margin of 18 ps: the repair was taken back
+  (no area saved or slack lost), and the layout stayed as it was.
+
+The top
+-------
+
+The top is laid out afresh from the patched RTL's netlist, with the scripts of release 1.1's top and its rounds
+on the routed database (``flow/top_lp``), spare cells, and a last round that recovers power. The runs so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``lp-top-1``
+     - power priced at every stage, regular-threshold cells free
+     - the broadcast took regular-threshold cells (33,981 in all), and setup missed by 218.7 ps after routing,
+       against 38.2 ps for release 1.1's top at the same stage; stopped
+   * - ``lp-top-2``
+     - power priced at every stage, regular-threshold cells kept out
+     - the setup repair on global routes added 10,642 buffers (release 1.1: 65), and setup missed by 101.3 ps after
+       routing; stopped
+   * - ``lp-top-3``
+     - power priced at placement only; spares; the broadcast's nets at twice the spacing; release 1.1's tile views
+     - setup -40.8 ps after routing and -3.0 ps after the last hold round; the broadcast's coupling stayed at
+       52.2 pF (50.9 pF at release 1.1), so the spacing gained nothing; the stage power read 46.0 mW against
+       44.3 mW on release 1.1's ECO layout; ``repair_timing -recover_power`` changed no cell at that slack
+   * - ``lp-top-4``
+     - no pricing and no spacing; the views of ``lp-tile-5``
+     - setup -146.1 ps after routing, at the tiles' ``hdr_in_data``: the tile's input paths had taken 30 ps more
+       (the tile section); stopped
+   * - ``lp-top-5``
+     - the views of ``lp-tile-6``
+     - setup -127.7 ps after routing; hold at the tiles' ``lmap_data`` 110 ps short on global routes, which the
+       hold repair did not mend; stopped
+   * - ``lp-top-6``
+     - the views of ``lp-tile-7``; every hold repair pads only the ends that miss its margin
+     - setup -26.9 ps after routing (release 1.1: -38.2 ps) and +8.0 ps after the last hold round, hold +3.2 ps in
+       the flow; 3,051 hold cells against 5,289; the swap took 9,236 cells at 200 ps, and the step to 150 ps cost
+       48.4 ps and was taken back whole
+   * - ``lp-top-7``
+     - the same layout; the swap in groups of 500
+     - 10,236 cells swapped, setup +8.1 ps and hold +3.1 ps in the flow, stage power 43.1 mW; 30,477 routed logic
+       cells
+
+Power priced in the repairs costs the top more than it saves, because its power lies in the broadcast's wires,
+which any repair of the column's timing must drive, and not in cells that the repairs can shrink.
+
+A swap of threshold voltage shows what the cells can give. On release 1.1's ECO layout with its extracted wires,
+the 20,531 LVT cells whose setup slack exceeded 60 ps took their regular-threshold cells, which lowered the stage
+power from 44.3 to 43.4 mW and left the worst setup slack at +5.4 ps. Taken in one step down to 25 ps, the swap
+broke setup by 27.2 ps, since cells on one path slow each other. The last round of the low-power top therefore
+swaps in steps from 200 ps down to 20 ps, in groups of 500 cells with the most slack first, and takes back each
+group that costs the worst slack more than 0.5 ps. On ``lp-top-7`` every group below 150 ps did, so the swap
+stopped at 10,236 cells.
+
+Spare cells
+-----------
+
+Both low-power layouts carry spare cells for metal-only changes, placed after the timing-driven placement and
+before the clock tree (``flow/spares.tcl``). A group holds two INVx1, a NAND2x1, a NOR2x1, an AOI22x1, an OAI22x1,
+an AO22x1 (the kit has no multiplexer cell, so this gate and an inverter of the group stand in for one) and two
+DFFHQNx1, all LVT, with one TIELOx1 that holds every input, the flip-flops' clock and data pins included. The
+outputs stay open, and the flip-flops are in no chain. The gates and ties are kept from every repair by
+``set_dont_touch``; the flip-flops sit on the tie net, which the tree builder does not take as a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Check
+   * - tile
+     - 25, on a 5 by 5 grid over the core
+     - 250
+     - ``make spares-tile-lp``: tied, open and off the clock; with the power table of ``lp-tile-7``, 1.03 uW of
+       leakage and no internal or switching power
+   * - top
+     - 24, in eight rows across the west spine, against the tiles' west edges and in the east spine
+     - 240
+     - ``make spares-top-lp``: tied, open and off the clock
+
+The flow's own stage checks leave out clock pins that sit at a constant, and the floorplan and scan-chain checks
+leave spare flip-flops out of the chains. The early sign-off check found nothing to report on them.
+
+Open
+----
+
+- The top's targets are not met yet. ``lp-top-7`` has 30,477 routed logic cells against 28,000, and its own
+  cells' power in sign-off is still to be measured. Its layout keeps release 1.1's repairs, whose buffers along
+  the column (8,919 from the timing-driven placement and 5,004 from the slew repair on global routes) and
+  scan inverters make most of its cells.
+- Release 1.2 is not cut. ``make`` still builds release 1.1, and the low-power stages stand beside it.
