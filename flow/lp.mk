@@ -111,9 +111,10 @@ TOP_LP_ENV = TOP_BUILD=$(TOP_LP) TOP_POWER_VCD=$(LP_VCD)/top.vcd TILE_LEF=$(TOP_
     TILE_LIB_FF=$(TOP_LP_TILE_VIEWS)/hed_tile_FF.lib TILE_CLOCK_REPORT=$(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
 TOP_LP_SETTINGS = $(TOOL_VERSIONS) $(TOP_RECOVERY_STEPS) $(TOP_SPARES)
 
-# $(call top_lp_stamp,STAMP,INPUTS): a stage's stamp over its inputs, the tile's views and the shared scripts
+# $(call top_lp_stamp,STAMP,INPUTS[,SETTINGS]): a stage's stamp over its inputs, the tile's views and the shared
+# scripts
 top_lp_stamp = $(call stamp,$(1),$(2) $(TOP_LP_TILE_FILES) $(LP_VCD)/top.vcd flow/common.tcl flow/top_lp/setup.tcl \
-    $(TOP_HOOKS),$(TOP_LP_SETTINGS))
+    $(TOP_HOOKS),$(TOP_LP_SETTINGS) $(3))
 
 $(TOP_LP)/floorplan.stamp: FORCE | $(ECO)/1_synth.v $(LP_VCD)/top.vcd
 	@$(call top_lp_stamp,$@,$(ECO)/1_synth.v $(TOP_FUNC_SDC) $(TOP_FLOORPLAN_SCRIPTS))
@@ -175,8 +176,8 @@ $(TOP_LP)/5_3_setup.odb $(TOP_LP)/5_3_setup.def $(TOP_LP)/5_3_setup.spef &: $(TO
 	$(call top_lp_eco,5_2_shift,5_3_setup,$(TOP_FUNC_SDC),setup)
 
 $(TOP_LP)/eco_2.stamp: FORCE | $(TOP_LP)/5_3_setup.odb
-	@$(call top_lp_stamp,$@,$(TOP_LP)/5_3_setup.def $(TOP_LP)/5_3_setup.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl) \
-	    && echo '$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN)' >> $@
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_3_setup.def $(TOP_LP)/5_3_setup.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl,\
+	    $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN))
 
 $(TOP_LP)/5_4_setup.odb $(TOP_LP)/5_4_setup.def $(TOP_LP)/5_4_setup.spef &: $(TOP_LP)/eco_2.stamp
 	$(call top_lp_eco,5_3_setup,5_4_setup,$(TOP_FUNC_SDC),setup,TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
@@ -195,8 +196,8 @@ $(TOP_LP)/5_6_leaves.odb $(TOP_LP)/5_6_leaves.def $(TOP_LP)/5_6_leaves.spef &: $
 	$(call top_lp_eco,5_5_hold,5_6_leaves,$(TOP_SHIFT_SDC),leaves)
 
 $(TOP_LP)/eco_5.stamp: FORCE | $(TOP_LP)/5_6_leaves.odb
-	@$(call top_lp_stamp,$@,$(TOP_LP)/5_6_leaves.def $(TOP_LP)/5_6_leaves.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl) \
-	    && echo '$(TOP_ECO_FINAL_HOLD_MARGIN)' >> $@
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_6_leaves.def $(TOP_LP)/5_6_leaves.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl,\
+	    $(TOP_ECO_FINAL_HOLD_MARGIN))
 
 $(TOP_LP)/5_7_hold.odb $(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef &: $(TOP_LP)/eco_5.stamp
 	$(call top_lp_eco,5_6_leaves,5_7_hold,$(TOP_FUNC_SDC),final_hold,TOP_ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN))
@@ -204,12 +205,12 @@ $(TOP_LP)/5_7_hold.odb $(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef &: $(TOP_L
 # POWER RECOVERY ROUND
 $(TOP_LP)/recover.stamp: FORCE | $(TOP_LP)/5_7_hold.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl \
-	    flow/top_lp/recover.tcl) && echo '$(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_RECOVERY_STEPS) $(TOP_RECOVERY_GROUP)' >> $@
+	    flow/top_lp/recover.tcl,$(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_RECOVERY_GROUP))
 
 $(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
     $(TOP_LP)/recover.stamp
-	$(call top_lp_eco,5_7_hold,6_final,$(TOP_FUNC_SDC),recover,TOP_ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN)); \
-	    status=$$?; cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc; exit $$status
+	cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc
+	$(call top_lp_eco,5_7_hold,6_final,$(TOP_FUNC_SDC),recover,TOP_ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN))
 
 $(TOP_LP)/power/place.txt: $(TOP_LP)/3_place.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
 	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,placement,$@)
@@ -306,7 +307,7 @@ LP_CHECK_VARIABLES := EXTRA_FLAVOURS=RVT FLAT=$(LP)/flat FLAT_TOP_NETLIST=$(TOP_
     FLAT_LAYOUTS="top=$(TOP_LP)/6_final.def tile=$(TILE_LP)/6_final.def" \
     FLAT_LEVEL_REPORTS="top=$(BUILD)/signoff/hed_top_lp/report.json tile=$(BUILD)/signoff/hed_tile_lp/report.json" \
     TEST=$(LP)/test TEST_TOP_NETLIST=$(TOP_LP)/6_final.v TEST_TILE_NETLIST=$(TILE_LP)/6_final.v \
-    TARGETS_DIR=$(LP)/targets TARGETS_TOP=$(TOP_LP) TARGETS_TILE=$(TILE_LP) TILE_LEF=$(TILE_LP_VIEWS)/hed_tile.lef \
+    TARGETS_DIR=$(LP)/targets TARGETS_TOP=$(TOP_LP) TARGETS_TILE=$(TILE_LP) TARGETS_TILE_LEF=$(TILE_LP_VIEWS)/hed_tile.lef \
     TARGETS_OPTIONS="--max-top-logic-cells 28000"
 
 # Nothing here rebuilds a layout: each check reads the netlists and layouts as they stand.

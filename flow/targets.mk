@@ -5,6 +5,7 @@
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_TILE := $(BUILD)/tile
 TARGETS_TOP := $(BUILD)/top
+TARGETS_TILE_LEF = $(TILE_LEF)
 TARGETS_RUNS := gaps workload
 
 TARGETS_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -48,7 +49,7 @@ $(TARGETS_DIR)/latency_%.log: $(TARGETS_DIR)/latency.f FORCE
 
 # REPORT
 targets: $(TARGETS_CLOCKS) $(TARGETS_LATENCY)
-	$(TARGETS_REPORT) $(addprefix --lef ,$(TARGETS_SRAM_LEFS)) --tile-lef $(TILE_LEF) \
+	$(TARGETS_REPORT) $(addprefix --lef ,$(TARGETS_SRAM_LEFS)) --tile-lef $(TARGETS_TILE_LEF) \
 	    --floorplan-def $(TARGETS_TILE)/2_floorplan.def --tile-def $(TARGETS_TILE)/6_final.def \
 	    --top-def $(TARGETS_TOP)/6_final.def --tile-clocks $(TARGETS_DIR)/clock_tile.tsv \
 	    --top-clocks $(TARGETS_DIR)/clock_top.tsv \
