@@ -217,6 +217,11 @@ Tried and dropped:
 
 - ``repair_timing -recover_power`` on global routes, with a setup margin of 18 ps: the repair was taken back
   (no area saved or slack lost), and the layout stayed as it was.
+- An input margin of 25 ps in place of 35 ps, since the views of ``lp-tile-7`` keep 12 ps more at ``hdr_in_data``
+  than release 1.1's: the routed stage power read 7.86 mW against 7.80 mW, so no gain within the spread of
+  placement.
+- A clock slew aim of 55 ps in place of 50 ps, for fewer tree buffers: 7.88 mW, no gain, and the routed clock
+  slew rose from 51 to 53 ps.
 
 The top
 -------
@@ -272,6 +277,69 @@ swaps in steps from 200 ps down to 20 ps, in groups of 500 cells with the most s
 group that costs the worst slack more than 0.5 ps. On ``lp-top-7`` every group below 150 ps did, so the swap
 stopped at 10,236 cells.
 
+Sign-off of the low-power layouts
+---------------------------------
+
+The low-power tile (``lp-tile-7``) had one whole sign-off run with ``--record`` (``tile-lp-signoff-1``): OPEN on
+the mutant check alone, 25 of 30 as before, with 26 checks passed, its three goals among them.
+
+The low-power top (``lp-top-7``) had one whole run with ``--record`` on the tile's views and run
+(``top-lp-signoff-1``, 65 minutes). It fails on goals alone, with ``levels`` open on the tile's mutant row. All
+27 other checks pass, DRC, LVS, routing, drop, gate simulation and the top's mutants among them.
+
+.. code-block:: text
+
+   FAIL  goals        2 of 6 items passed, 0 s
+           fail power_mw: 113.98 (at most 113)
+           fail own_power_mw: 38.08 (at most 35)
+           fail placed_cells: 30717 (at most 28240)
+           fail hold_slack_ns: 0.002053 (at least 0.0025)
+   SIGNOFF FAIL hed_top_lp (not signed off): 27 passed; failed: goals; open: levels; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Low power
+     - Goal
+   * - array power at the peak workload
+     - 125.52 mW
+     - 113.98 mW (-9.2%)
+     - at most 113.0 mW
+   * - tile power
+     - 9.13 mW
+     - 7.82 mW (-14.4%)
+     - at most 8.2 mW
+   * - the top's own cells
+     - 39.04 mW
+     - 38.08 mW (-2.5%)
+     - at most 35.0 mW
+   * - the top's routed logic cells
+     - 32,712
+     - 30,477, and 240 spares
+     - at most 28,000
+   * - setup at the top and in the tile
+     - +4.3 and +18.2 ps
+     - +10.5 and +11.6 ps
+     - at least +4.3 and +10 ps
+   * - hold at the top and in the tile
+     - +2.5 and +4.4 ps
+     - +2.1 and +6.0 ps
+     - at least +2.5 and +4.4 ps
+
+Flat timing of the low-power array (``lp-flat-timing-1``, ``make flat-timing-lp``) passes in both modes, with no
+margin below release 1.1's: functional setup +4.9 ps at SS (release 1.1 +4.6) and hold +6.0 ps at FF (+4.4), shift
+hold +3.1 ps at FF (+2.0). The final netlists of both levels are proved equivalent to their RTL, the scan chains of
+both levels shift and the four-state reset passes (``make eq-final-tile-lp eq-final-top-lp scan-shift-tile-lp
+scan-shift-top-lp reset-x-tile-lp reset-x-top-lp``). ``make targets-lp`` passes every line but the top's 28,000
+routed logic cells.
+
+The tiles give 10.5 of the 11.5 mW that the array saves. The top's hold falls short by 0.45 ps in shift mode at
+FF, from ``u_dispatch.tile_data[384]`` into ``u_tile_3``, whose clock takes two delay buffers. None of the four
+is entered in ``signoff/pending`` yet: the levers tried at the top so far left the broadcast's wires, which set
+its power, as they were, and the work goes on.
+
 Spare cells
 -----------
 
@@ -305,8 +373,10 @@ leave spare flip-flops out of the chains. The early sign-off check found nothing
 Open
 ----
 
-- The top's targets are not met yet. ``lp-top-7`` has 30,477 routed logic cells against 28,000, and its own
-  cells' power in sign-off is still to be measured. Its layout keeps release 1.1's repairs, whose buffers along
-  the column (8,919 from the timing-driven placement and 5,004 from the slew repair on global routes) and
-  scan inverters make most of its cells.
+- The array's power (113.98 mW against 113.0), the top's own power (38.08 against 35.0 mW), its routed logic
+  cells (30,477 against 28,000) and its hold (+2.1 against +2.5 ps) are not met. Most of the top's cells are
+  the buffers along the column (8,919 from the timing-driven placement and 5,004 from the slew repair on global
+  routes), and of its power the broadcast's wires, which the spacing rule of ``lp-top-3`` did not lighten.
+- The per-instance drop report has not been run on the low-power layouts, and the threshold swap's full reach
+  (every group below 150 ps was taken back) is still to be studied.
 - Release 1.2 is not cut. ``make`` still builds release 1.1, and the low-power stages stand beside it.

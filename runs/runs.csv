@@ -149,3 +149,5 @@ lp-top-6,2026-12-25,top,eco,7.9,,3.1,306,0,30477,,lp-tile-7 views and hold repai
 lp-swap-1,2026-12-25,top,eco,5.4,,,,,,,experiment on eco1-layout-1 with its extraction: 20531 LVT cells with over 60 ps of setup slack to RVT; stage power 44.3 to 43.4 mW; worst setup unchanged; down to 25 ps in one step -27.2 ps; not kept
 lp-top-7,2026-12-25,top,eco,8.1,,3.1,306,0,30477,,the same layout with the swap in groups of 500: 10236 cells to RVT; stage power 43.1 mW; sign-off --only slack electrical clocks: setup +10.5 ps and hold +2.1 ps (shift FF at u_tile_3/hdr_in_data); eq-final-top-lp EQUIVALENT; scan shift and reset-x pass; targets-lp: 30477 routed logic cells FAIL against 28000
 tile-lp-signoff-1,2026-12-25,tile,signoff,11.6,,6.0,,0,30117,4664.3,whole sign-off of lp-tile-7 with --record: OPEN on mutants alone (25 of 30); 26 passed with goals power 7.818 mW setup and hold; DRC LVS gate simulation and equivalence pass
+top-lp-signoff-1,2026-12-25,top,signoff,10.5,,2.1,,0,30717,3798.2,whole sign-off of lp-top-7 with --record on the lp-tile-7 views and run: FAIL on goals alone (array 113.98 mW against 113.0; own cells 38.08 against 35.0 mW; 30717 placed cells against 28240; hold +2.053 ps against +2.5); levels OPEN on the tile's mutant row; 27 passed with DRC LVS routing drop gate simulation and the mutant check
+lp-flat-timing-1,2026-12-25,array,flat,4.9,,6.0,,,,,make flat-timing-lp on lp-top-7 and lp-tile-7: func SS setup +4.9 and FF hold +6.0; shift SS hold +6.8 and FF hold +3.1 (u_dispatch.tile_data[384] to u_tile_3/hdr_in_data[384]); FLAT TIMING PASS on 8 checks

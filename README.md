@@ -62,6 +62,8 @@ Closed:
 - flat timing of the array in both modes (`flat-timing-8`), the per-instance
   drop report (`eco1-ir-1`), both final-netlist equivalences, scan shift of
   all 36 chains, four-state reset and targets (`eco1-checks-2`), all PASS.
+- each level's power by component and cells by role, from the sign-off runs
+  of release 1.1 (`make power-breakdown`; design review R13).
 
 Open:
 
@@ -72,6 +74,18 @@ Open:
   errored headers needed), so lines 231 and 232 of the patched memory engine
   are not covered (`eco1-signoff-3`); only a 400,000-cycle probe outside the
   bench showed that half stepping.
+- power recovery for release 1.2 (run record "Power recovery"), not yet
+  released: `make` still builds release 1.1, and the low-power layouts of
+  both levels, with spare cells, are built beside it by the stages of commit
+  `20d2ebe` (`make views-tile-lp eco-top-lp`; the layouts equal those that
+  commit `7111260` built for the sign-off runs). The low-power tile opens in a
+  whole sign-off on mutants alone at 7.82 mW against 9.13 mW, with +11.6 ps
+  of setup and +6.0 ps of hold (`tile-lp-signoff-1`). The low-power top fails
+  its sign-off on goals alone (`top-lp-signoff-1`): the array draws 113.98 mW
+  against 125.52 mW and the 113.0 mW aimed at, the top's own cells 38.08 mW
+  against 35.0 mW, with 30,477 routed logic cells against 28,000 and hold
+  +2.1 ps against +2.5 ps. Flat timing of the low-power array passes with no
+  margin below release 1.1's (`lp-flat-timing-1`).
 
 ## Test command
 
