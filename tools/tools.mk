@@ -5,6 +5,9 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 TOOL_THREADS := 4
 
+# Hooks of the low-power layout scripts, for what only the router offers.
+export LP_HOOKS := tools/lp_hooks.tcl
+
 # A new version of any of these redoes every stage that it runs.
 TOOL_VERSIONS := $(shell for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version 2>/dev/null | head -1; done)
 
