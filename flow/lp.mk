@@ -42,7 +42,7 @@ export TILE_SPARES := 5 5
 TILE_LP_ENV = TILE_DIR=$(TILE_LP) TILE_POWER_VCD=$(LP_VCD)/tile.vcd TILE_SETUP_MARGIN=$(TILE_LP_SETUP_MARGIN)
 
 $(TILE_LP)/place.stamp: FORCE | $(TILE)/2_floorplan.odb $(LP_VCD)/tile.vcd
-	@$(call stamp,$@,$(TILE)/2_floorplan.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
+	@$(call stamp,$@,$(TILE)/2_floorplan.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl $(LP_HOOKS) \
 	    flow/tile_lp/port_margin.tcl flow/tile_lp/place.tcl flow/tile/scan_stitch.tcl flow/tile_lp/report.tcl $(wildcard flow/spares.tcl),\
 	    $(TOOL_VERSIONS) $(TILE_DENSITY) $(TILE_TOP_LAYER) $(TILE_AREA_PER_POWER) $(TILE_SPARES) $(TILE_INPUT_MARGIN))
 
@@ -54,7 +54,7 @@ $(TILE_LP)/3_place.odb $(TILE_LP)/3_place.def $(TILE_LP)/3_place.v &: $(TILE_LP)
 	    sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/place_summary.txt; exit $$status
 
 $(TILE_LP)/cts.stamp: FORCE | $(TILE_LP)/3_place.odb
-	@$(call stamp,$@,$(TILE_LP)/3_place.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
+	@$(call stamp,$@,$(TILE_LP)/3_place.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl $(LP_HOOKS) \
 	    flow/tile_lp/port_margin.tcl flow/tile_lp/cts.tcl flow/tile/clock_gates.tcl flow/tile_lp/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
 	    $(TOOL_VERSIONS) $(TILE_GATE_SINKS) $(TILE_CTS_MAX_SKEW) $(TILE_CTS_MAX_SLEW) $(TILE_MARGINS) \
 	    $(TILE_REPAIR_CORNERS) $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN) $(TILE_LP_SETUP_MARGIN))
@@ -64,7 +64,7 @@ $(TILE_LP)/4_cts.odb $(TILE_LP)/4_cts.def &: $(TILE_LP)/cts.stamp
 	    status=$$?; sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/cts_summary.txt; exit $$status
 
 $(TILE_LP)/route.stamp: FORCE | $(TILE_LP)/4_cts.odb
-	@$(call stamp,$@,$(TILE_LP)/4_cts.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl \
+	@$(call stamp,$@,$(TILE_LP)/4_cts.def $(LP_VCD)/tile.vcd $(TILE_FUNC_SDC) flow/common.tcl flow/tile_lp/setup.tcl $(LP_HOOKS) \
 	    flow/tile_lp/port_margin.tcl flow/tile_lp/route.tcl flow/tile_lp/repair.tcl flow/tile_lp/report.tcl flow/tile/clock_report.tcl,\
 	    $(TOOL_VERSIONS) $(TILE_TOP_LAYER) $(TILE_LAYER_ADJUSTMENT) $(TILE_MARGINS) $(TILE_REPAIR_CORNERS) \
 	    $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN) $(TILE_LP_SETUP_MARGIN))
@@ -245,7 +245,7 @@ $(TILE_LP)/6_final.gds: $(TILE_LP)/gds.stamp
 
 $(TILE_LP)/views.stamp: FORCE | $(TILE_LP)/6_final.odb
 	@$(call stamp,$@,$(TILE_LP)/6_final.def constraints/hed_tile.func.sdc constraints/hed_tile.shift.sdc \
-	    flow/common.tcl flow/tile_lp/setup.tcl flow/tile_lp/views.tcl flow/tile/clock_report.tcl,$(TOOL_VERSIONS))
+	    flow/common.tcl flow/tile_lp/setup.tcl $(LP_HOOKS) flow/tile_lp/views.tcl flow/tile/clock_report.tcl,$(TOOL_VERSIONS))
 
 $(addprefix $(TILE_LP_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib hed_tile.v) \
     $(TILE_LP)/reports/views_clock_SS.txt &: $(TILE_LP)/views.stamp

@@ -139,10 +139,10 @@ The tile
 The tile keeps release 1.1's synthesis and floorplan, so its outline, pins and pin order stay, and its abstract
 is the one that the top uses. Three changes make its power:
 
-- Placement and every repair price the workload's power (``set_power_test`` with the tile's dump), with 1% of power
-  worth 1% of area, so that the nets that switch most are kept short.
-- Placement and setup repair give the slack beyond their target to area and power (``set_opt_config
-  -spend_slack 1``), since the tile had 18 ps in hand.
+- Placement and every repair price the workload's power from the tile's dump, with 1% of power worth 1% of area,
+  so that the nets that switch most are kept short.
+- Placement and setup repair give the slack beyond their target to area and power, since the tile had 18 ps in
+  hand.
 - Regular-threshold cells are free for every repair, and delay cells of both thresholds for hold inside the tile.
 
 Together these took the tile from 9.13 to 7.82 mW in sign-off (``lp-tile-7``). Most of the gain shows at placement

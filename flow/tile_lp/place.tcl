@@ -21,7 +21,7 @@ write_db $tile_dir/3_1_stitch.odb
 # TIMING-DRIVEN PLACEMENT
 # The tile had 18 ps of setup slack at sign-off in release 1.1, so placement may give slack beyond its target for
 # area and power.
-set_opt_config -spend_slack 1
+hook spend_slack
 global_placement -timing_driven -density $::env(TILE_DENSITY)
 write_db $tile_dir/3_2_global.odb
 write_def $tile_dir/3_2_global.def

@@ -21,6 +21,8 @@ if {$::env(POWER_PARASITICS) in {placement cts}} {
     read_spef $::env(POWER_PARASITICS)
 }
 
-report_power_profile -input_vcd $::env(POWER_VCD) -scope $::env(POWER_SCOPE)
+if {![hook stage_power $::env(POWER_VCD) $::env(POWER_SCOPE)]} {
+    read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+}
 report_power > $::env(POWER_OUT)
 report_power -instances [get_cells *] -digits 6 > $::env(POWER_OUT).instances

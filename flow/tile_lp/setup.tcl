@@ -50,12 +50,26 @@ foreach pattern $dont_use {
     }
 }
 
+# TOOL HOOKS
+# What only one router offers stands in a file of its own, named by LP_HOOKS. A hook that is missing leaves the
+# caller to run the plain commands.
+if {[info exists ::env(LP_HOOKS)] && $::env(LP_HOOKS) ne ""} {
+    source $::env(LP_HOOKS)
+}
+
+proc hook {name args} {
+    if {[info procs hook_$name] eq ""} {
+        return 0
+    }
+    hook_$name {*}$args
+    return 1
+}
+
 # WORKLOAD
 # Placement and repairs price the power of the workload's window of full issue, from the testbench's dump of the
-# tile's ports. The setting ends with each session.
+# tile's ports.
 proc workload_power {} {
     if {[info exists ::env(TILE_POWER_VCD)] && $::env(TILE_POWER_VCD) ne ""} {
-        set_power_test -input_vcd $::env(TILE_POWER_VCD) -scope $::env(TILE_POWER_SCOPE)
-        set_opt_config -area_per_power $::env(TILE_AREA_PER_POWER)
+        hook workload_power $::env(TILE_POWER_VCD) $::env(TILE_POWER_SCOPE) $::env(TILE_AREA_PER_POWER)
     }
 }

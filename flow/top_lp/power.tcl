@@ -7,6 +7,9 @@ if {!$placed} {
   set ::clock_tree_built 1
 }
 source flow/top_lp/setup.tcl
+if {[info exists ::env(LP_HOOKS)] && $::env(LP_HOOKS) ne ""} {
+  source $::env(LP_HOOKS)
+}
 if {!$placed} {
   set_propagated_clock [all_clocks]
 }
@@ -17,6 +20,8 @@ if {$::env(POWER_PARASITICS) in {placement cts}} {
   read_spef $::env(POWER_PARASITICS)
 }
 
-report_power_profile -input_vcd $::env(POWER_VCD) -scope $::env(POWER_SCOPE)
+if {![hook stage_power $::env(POWER_VCD) $::env(POWER_SCOPE)]} {
+  read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+}
 report_power > $::env(POWER_OUT)
 report_power -instances [get_cells *] -digits 6 > $::env(POWER_OUT).instances
