@@ -77,8 +77,8 @@ Open:
 - power recovery for release 1.2 (run record "Power recovery"), not yet
   released: `make` still builds release 1.1, and the low-power layouts of
   both levels, with spare cells, are built beside it by the stages of commit
-  `20d2ebe` (`make views-tile-lp eco-top-lp`; the layouts equal those that
-  commit `7111260` built for the sign-off runs). The low-power tile opens in a
+  `143a87b` (`make views-tile-lp eco-top-lp`), which rebuilt the layouts of
+  the sign-off runs below byte for byte. The low-power tile opens in a
   whole sign-off on mutants alone at 7.82 mW against 9.13 mW, with +11.6 ps
   of setup and +6.0 ps of hold (`tile-lp-signoff-1`). The low-power top fails
   its sign-off on goals alone (`top-lp-signoff-1`): the array draws 113.98 mW
