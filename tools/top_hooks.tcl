@@ -9,10 +9,15 @@
 #
 # The repair stopped early on the long paths along the column, with a note that room was not short (1,700% of
 # the cells' area free) and that the target looked out of reach. The top has the room, so a percent of the period
-# is priced at 20% of cell area, and the repair goes on with the ends within reach once the worst is held.
+# is priced at 20% of cell area (TOP_AREA_PER_PERIOD where set), and the repair goes on with the ends within reach
+# once the worst is held.
 proc hook_place {long_nets} {
+  set area_per_period 20
+  if {[info exists ::env(TOP_AREA_PER_PERIOD)] && $::env(TOP_AREA_PER_PERIOD) ne ""} {
+    set area_per_period $::env(TOP_AREA_PER_PERIOD)
+  }
   set_signoff_parts -noise_cures 0
-  set_opt_config -area_per_period 20 -close_reachable 1
+  set_opt_config -area_per_period $area_per_period -close_reachable 1
   set_net_routing -layers M4-M7 [get_nets $long_nets]
 }
 
