@@ -69,9 +69,27 @@ $(TILE_LP)/route.stamp: FORCE | $(TILE_LP)/4_cts.odb
 	    $(TOOL_VERSIONS) $(TILE_TOP_LAYER) $(TILE_LAYER_ADJUSTMENT) $(TILE_MARGINS) $(TILE_REPAIR_CORNERS) \
 	    $(TILE_AREA_PER_POWER) $(TILE_INPUT_MARGIN) $(TILE_LP_SETUP_MARGIN))
 
-$(TILE_LP)/6_final.odb $(TILE_LP)/6_final.def $(TILE_LP)/6_final.v $(TILE_LP)/6_final.spef &: $(TILE_LP)/route.stamp
+$(TILE_LP)/5_route.odb $(TILE_LP)/5_route.def $(TILE_LP)/5_route.v $(TILE_LP)/5_route.spef &: $(TILE_LP)/route.stamp
 	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/route.tcl,$(TILE_LP)/logs/5_route.log); \
 	    status=$$?; sed -n '/^setup_wns_ps/,$$p' $(TILE_LP)/reports/route_summary.txt; exit $$status
+
+# POWER RECOVERY
+# On the routed tile, cells with setup slack take the next higher threshold voltage, as flow/tile_lp/recover.tcl
+# gives; the floors keep the tile's sign-off margins (10 ps of setup, 4.4 ps of hold) with 2 ps and 0.6 ps in hand.
+export TILE_RECOVERY_STEPS := 200 150 100 80 60 50 40 30 25 20
+export TILE_RECOVERY_GROUP := 200
+export TILE_RECOVERY_SETUP_FLOOR := 12
+export TILE_RECOVERY_HOLD_FLOOR := 5
+
+$(TILE_LP)/recover.stamp: FORCE | $(TILE_LP)/5_route.odb
+	@$(call stamp,$@,$(TILE_LP)/5_route.def $(TILE_LP)/5_route.spef $(TILE_FUNC_SDC) flow/common.tcl \
+	    flow/tile_lp/setup.tcl $(LP_HOOKS) flow/tile_lp/port_margin.tcl flow/tile_lp/recover.tcl flow/tile_lp/report.tcl \
+	    flow/tile/clock_report.tcl,$(TOOL_VERSIONS) $(TILE_REPAIR_CORNERS) $(TILE_INPUT_MARGIN) $(TILE_RECOVERY_STEPS) \
+	    $(TILE_RECOVERY_GROUP) $(TILE_RECOVERY_SETUP_FLOOR) $(TILE_RECOVERY_HOLD_FLOOR))
+
+$(TILE_LP)/6_final.odb $(TILE_LP)/6_final.def $(TILE_LP)/6_final.v $(TILE_LP)/6_final.spef &: $(TILE_LP)/recover.stamp
+	$(TILE_LP_ENV) CORNERS="$(TILE_REPAIR_CORNERS)" $(call layout,flow/tile_lp/recover.tcl,$(TILE_LP)/logs/6_recover.log); \
+	    status=$$?; grep '^recovery:' $(TILE_LP)/logs/6_recover.log; exit $$status
 
 # STAGE POWER
 # Each stage's power over the workload window, with wires estimated after placement and the tree, and extracted
@@ -96,27 +114,44 @@ route-tile-lp: $(TILE_LP)/power/route.txt
 .PHONY: place-tile-lp cts-tile-lp route-tile-lp
 
 # TOP
-# The top is laid out afresh from the patched RTL's netlist, on the low-power tile's views.
+# The top is laid out afresh from the patched RTL's netlist, on the views of the low-power tile as routed, before its
+# power recovery. The recovery keeps every cell on the tile's port paths and clock network, so these views' port arcs
+# lie within 0.4 ps of the final ones, but the top's flow follows small changes far: on the final views it routed
+# at -75.5 ps against -26.9 ps (lp-top-9 against lp-top-7) and ended 174 ps short. Sign-off, flat timing and the
+# hand-off views read the final views.
 TOP_LP := $(LP)/top
-TOP_LP_TILE_VIEWS := $(TILE_LP)/views
-TOP_LP_TILE_REPORTS := $(TILE_LP)/reports
+TOP_LP_TILE_VIEWS := $(TILE_LP)/route_views
+TOP_LP_TILE_REPORTS := $(TILE_LP)/route_views
 export TOP_POWER_SCOPE := $(BENCH_TOP)/dut
 export TOP_RECOVERY_STEPS := 200 150 100 80 60 50 40 30 25 20
-export TOP_RECOVERY_GROUP := 500
+export TOP_RECOVERY_GROUP := 200
+# The floors keep the top's sign-off margins (4.3 ps of setup, 2.5 ps of hold) with some in hand: sign-off read
+# setup 2.4 ps above this flow (lp-top-7), and hold in shift mode, which this round does not time, up to 1 ps below.
+export TOP_RECOVERY_SETUP_FLOOR := 6
+export TOP_RECOVERY_HOLD_FLOOR := 3
 export TOP_SPARES := 3 8
+# Hold margin (ps) of the tiles' inputs in shift mode. Sign-off read the broadcast into u_tile_3 2.2 ps below this
+# flow (1.5 against 3.7 ps, lp-top-10), so the margin keeps that and the top's 2.5 ps, with 2 ps in hand.
+TOP_LP_TILE_SHIFT_HOLD_MARGIN := 7
 TOP_LP_TILE_FILES := $(addprefix $(TOP_LP_TILE_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib) \
     $(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
 TOP_LP_ENV = TOP_BUILD=$(TOP_LP) TOP_POWER_VCD=$(LP_VCD)/top.vcd TILE_LEF=$(TOP_LP_TILE_VIEWS)/hed_tile.lef \
     TILE_LIB=$(TOP_LP_TILE_VIEWS)/hed_tile_SS.lib TILE_LIB_TT=$(TOP_LP_TILE_VIEWS)/hed_tile_TT.lib \
     TILE_LIB_FF=$(TOP_LP_TILE_VIEWS)/hed_tile_FF.lib TILE_CLOCK_REPORT=$(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
-TOP_LP_SETTINGS = $(TOOL_VERSIONS) $(TOP_RECOVERY_STEPS) $(TOP_SPARES)
+# The price of a percent of the period in cell area at placement, as release 1.1's top.
+export TOP_AREA_PER_PERIOD := 20
+# The top's hand-off views and drop report read the final tile views.
+TOP_LP_FINAL_ENV = TOP_BUILD=$(TOP_LP) TILE_LEF=$(TILE_LP_VIEWS)/hed_tile.lef TILE_LIB=$(TILE_LP_VIEWS)/hed_tile_SS.lib \
+    TILE_LIB_TT=$(TILE_LP_VIEWS)/hed_tile_TT.lib TILE_LIB_FF=$(TILE_LP_VIEWS)/hed_tile_FF.lib \
+    TILE_CLOCK_REPORT=$(TILE_LP)/reports/views_clock_SS.txt
+TOP_LP_SETTINGS = $(TOOL_VERSIONS) $(TOP_RECOVERY_STEPS) $(TOP_SPARES) $(TOP_AREA_PER_PERIOD)
 
 # $(call top_lp_stamp,STAMP,INPUTS[,SETTINGS]): a stage's stamp over its inputs, the tile's views and the shared
 # scripts
 top_lp_stamp = $(call stamp,$(1),$(2) $(TOP_LP_TILE_FILES) $(LP_VCD)/top.vcd flow/common.tcl flow/top_lp/setup.tcl \
     $(TOP_HOOKS),$(TOP_LP_SETTINGS) $(3))
 
-$(TOP_LP)/floorplan.stamp: FORCE | $(ECO)/1_synth.v $(LP_VCD)/top.vcd
+$(TOP_LP)/floorplan.stamp: FORCE | $(ECO)/1_synth.v $(LP_VCD)/top.vcd $(TOP_LP_TILE_FILES)
 	@$(call top_lp_stamp,$@,$(ECO)/1_synth.v $(TOP_FUNC_SDC) $(TOP_FLOORPLAN_SCRIPTS))
 
 $(TOP_LP)/2_floorplan.odb $(TOP_LP)/2_floorplan.def &: $(TOP_LP)/floorplan.stamp
@@ -184,10 +219,12 @@ $(TOP_LP)/5_4_setup.odb $(TOP_LP)/5_4_setup.def $(TOP_LP)/5_4_setup.spef &: $(TO
 	    TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN))
 
 $(TOP_LP)/eco_3.stamp: FORCE | $(TOP_LP)/5_4_setup.odb
-	@$(call top_lp_stamp,$@,$(TOP_LP)/5_4_setup.def $(TOP_LP)/5_4_setup.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl)
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_4_setup.def $(TOP_LP)/5_4_setup.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl,\
+	    $(TOP_ECO_OUTPUT_HOLD_MARGIN) $(TOP_LP_TILE_SHIFT_HOLD_MARGIN))
 
 $(TOP_LP)/5_5_hold.odb $(TOP_LP)/5_5_hold.def $(TOP_LP)/5_5_hold.spef &: $(TOP_LP)/eco_3.stamp
-	$(call top_lp_eco,5_4_setup,5_5_hold,$(TOP_SHIFT_SDC),output_hold,TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN))
+	$(call top_lp_eco,5_4_setup,5_5_hold,$(TOP_SHIFT_SDC),output_hold,TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) \
+	    TOP_ECO_TILE_SHIFT_HOLD_MARGIN=$(TOP_LP_TILE_SHIFT_HOLD_MARGIN))
 
 $(TOP_LP)/eco_4.stamp: FORCE | $(TOP_LP)/5_5_hold.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/5_5_hold.def $(TOP_LP)/5_5_hold.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl)
@@ -205,7 +242,8 @@ $(TOP_LP)/5_7_hold.odb $(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef &: $(TOP_L
 # POWER RECOVERY ROUND
 $(TOP_LP)/recover.stamp: FORCE | $(TOP_LP)/5_7_hold.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/5_7_hold.def $(TOP_LP)/5_7_hold.spef $(TOP_FUNC_SDC) flow/top_lp/eco.tcl \
-	    flow/top_lp/recover.tcl,$(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_RECOVERY_GROUP))
+	    flow/top_lp/recover.tcl,$(TOP_ECO_FINAL_HOLD_MARGIN) $(TOP_RECOVERY_GROUP) $(TOP_RECOVERY_SETUP_FLOOR) \
+	    $(TOP_RECOVERY_HOLD_FLOOR))
 
 $(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
     $(TOP_LP)/recover.stamp
@@ -233,8 +271,22 @@ eco-top-lp: $(TOP_LP)/power/final.txt
 
 # TILE GDS AND VIEWS
 # As for release 1.1's tile: each corner's timing view and SPEF in a session of its own, from the functional
-# constraints without the driving cells.
+# constraints without the driving cells. The routed stage's views, before the power recovery, serve the top's layout.
 TILE_LP_VIEWS := $(TILE_LP)/views
+TILE_LP_ROUTE_VIEWS := $(TILE_LP)/route_views
+
+$(TILE_LP)/route_views.stamp: FORCE | $(TILE_LP)/5_route.odb
+	@$(call stamp,$@,$(TILE_LP)/5_route.def constraints/hed_tile.func.sdc flow/common.tcl flow/tile_lp/setup.tcl \
+	    $(LP_HOOKS) flow/tile_lp/views.tcl flow/tile/clock_report.tcl,$(TOOL_VERSIONS))
+
+$(addprefix $(TILE_LP_ROUTE_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib views_clock_SS.txt) &: \
+    $(TILE_LP)/route_views.stamp
+	mkdir -p $(TILE_LP_ROUTE_VIEWS)
+	grep -v set_driving_cell $(TILE_FUNC_SDC) > $(TILE_LP_ROUTE_VIEWS)/hed_tile.views.sdc
+	for corner in SS TT FF; do \
+	    TILE_DIR=$(TILE_LP) CORNER=$$corner TILE_VIEW_STAGE=5_route TILE_VIEW_DIR=$(TILE_LP_ROUTE_VIEWS) \
+	        $(call layout,flow/tile_lp/views.tcl,$(TILE_LP)/logs/5_views_$$corner.log) || exit 1; \
+	done
 
 $(TILE_LP)/gds.stamp: FORCE | $(TILE_LP)/6_final.odb
 	@$(call stamp,$@,$(TILE_LP)/6_final.def flow/tile/gds.py $(TILE_CELL_GDS),$(shell klayout -v))
@@ -268,11 +320,15 @@ views-tile-lp: $(TILE_LP_VIEWS)/hed_tile_SS.lib $(TILE_LP)/6_final.gds
 # floating input, a spare driving logic, a tie net into logic and a spare drawing internal power.
 SPARES = python3 scripts/spares.py $(addprefix --lef ,$(TARGETS_CELL_LEFS))
 
+# With a sign-off run's power table at hand, the spares' power is read from it too. The tables of groups and places
+# go into the integration notes.
 spares-tile-lp: $(TILE_LP)/6_final.def
-	$(SPARES) --def $< --table $(TILE_LP)/reports/spares.rst
+	$(SPARES) --def $< --table doc/spares_tile.rst \
+	    $(addprefix --power ,$(wildcard $(BUILD)/signoff/hed_tile_lp/power/instances.tsv))
 
 spares-top-lp: $(TOP_LP)/6_final.def
-	$(SPARES) --def $< --table $(TOP_LP)/reports/spares.rst
+	$(SPARES) --def $< --table doc/spares_top.rst \
+	    $(addprefix --power ,$(wildcard $(BUILD)/signoff/hed_top_lp/power/instances.tsv))
 
 spares-bad:
 	mkdir -p $(BUILD)/test
@@ -286,11 +342,11 @@ spares-bad:
 # TOP GDS
 # The cells and the tile come from their own GDS, and the SRAMs stay empty cells, as for release 1.1's top.
 $(TOP_LP)/gds.stamp: FORCE | $(TOP_LP)/6_final.def
-	@$(call stamp,$@,$(TOP_LP)/6_final.def $(TILE_LP)/6_final.gds $(TOP_LP_TILE_VIEWS)/hed_tile.lef scripts/merge_gds.py,)
+	@$(call stamp,$@,$(TOP_LP)/6_final.def $(TILE_LP)/6_final.gds $(TILE_LP_VIEWS)/hed_tile.lef scripts/merge_gds.py,)
 
 $(TOP_LP)/6_final.gds: $(TOP_LP)/gds.stamp
 	python3 scripts/merge_gds.py --def $(TOP_LP)/6_final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_GDS_LEFS)) $(TOP_LP_TILE_VIEWS)/hed_tile.lef) \
+	    $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_GDS_LEFS)) $(TILE_LP_VIEWS)/hed_tile.lef) \
 	    $(addprefix --gds ,$(TOP_GDS_CELLS) $(TILE_LP)/6_final.gds) \
 	    --black-box 'fakeram7_*' --out $@ > $(TOP_LP)/logs/6_gds.log 2>&1; status=$$?; tail -4 $(TOP_LP)/logs/6_gds.log; \
 	    exit $$status
@@ -346,3 +402,96 @@ eq-final-top-lp: $(TOP_LP)/eq_final/equivalent
 
 .PHONY: flat-timing-lp targets-lp scan-shift-tile-lp scan-shift-top-lp reset-x-tile-lp reset-x-top-lp eq-final-tile-lp \
     eq-final-top-lp
+
+# TOP VIEWS FOR HAND-OFF
+# As for release 1.1's top: each corner's timing model and parasitics in a session of their own, with the functional
+# constraints less the driving cells, on the low-power tile's views.
+TOP_LP_VIEW_DIR := $(TOP_LP)/views
+TOP_LP_VIEWS := $(TOP_LP_VIEW_DIR)/hed_top.lef $(TOP_LP_VIEW_DIR)/hed_top.v $(TOP_LP_VIEW_DIR)/hed_top.sdc \
+    $(TOP_LP_VIEW_DIR)/hed_top.shift.sdc \
+    $(foreach corner,SS TT FF,$(TOP_LP_VIEW_DIR)/hed_top_$(corner).lib $(TOP_LP_VIEW_DIR)/hed_top_$(corner).spef)
+
+$(TOP_LP)/views.stamp: FORCE | $(TOP_LP)/6_final.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/top_lp/views.tcl \
+	    $(addprefix $(TILE_LP_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib))
+
+$(TOP_LP_VIEWS) &: $(TOP_LP)/views.stamp
+	mkdir -p $(TOP_LP_VIEW_DIR)
+	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(TOP_LP_VIEW_DIR)/hed_top.views.sdc
+	cp $(TOP_LP)/6_final.v $(TOP_LP_VIEW_DIR)/hed_top.v
+	cp $(TOP_LP)/6_final.sdc $(TOP_LP_VIEW_DIR)/hed_top.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_LP_VIEW_DIR)/hed_top.shift.sdc
+	for corner in SS TT FF; do \
+	    $(TOP_LP_FINAL_ENV) TOP_DB=$(TOP_LP)/6_final.odb TOP_CORNERS=$$corner TOP_SDC=$(TOP_LP_VIEW_DIR)/hed_top.views.sdc \
+	        TOP_VIEWS=$(TOP_LP_VIEW_DIR) $(call layout,flow/top_lp/views.tcl,$(TOP_LP)/logs/7_views_$$corner.log) || exit 1; \
+	done
+
+views-top-lp: $(TOP_LP_VIEWS) $(TOP_LP)/6_final.gds
+
+.PHONY: views-top-lp
+
+# PER-INSTANCE DROP OF THE LOW-POWER TOP
+# As for release 1.1's ECO layout, with the powers of the low-power runs: each tile's from its sign-off run, the
+# top's cells from the top's.
+TOP_LP_IR := $(TOP_LP)/ir
+TOP_LP_POWER_TABLE := $(BUILD)/signoff/hed_top_lp/power/instances.tsv
+TILE_LP_RUN_REPORT := $(BUILD)/signoff/hed_tile_lp/report.json
+
+$(TOP_LP)/ir.stamp: FORCE | $(TOP_LP)/6_final.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_final.def $(wildcard $(TOP_LP_POWER_TABLE) $(TILE_LP_RUN_REPORT)) \
+	    flow/top/ir.tcl flow/top/tile_power.tcl scripts/ir_report.py scripts/tracks.py scripts/bumps.py,$(IR_ACTIVITY))
+
+$(TOP_LP_IR)/ir_report.txt: $(TOP_LP)/ir.stamp
+	mkdir -p $(TOP_LP_IR)
+	TILE_POWER_DB=$(TILE_LP)/6_final.odb TILE_POWER_SDC=$(TILE_FUNC_SDC) TILE_POWER_JSON=$(TOP_LP_IR)/tile_power.json \
+	    IR_ACTIVITY=$(IR_ACTIVITY) $(call layout,flow/top/tile_power.tcl,$(TOP_LP)/logs/8_tile_power.log)
+	python3 scripts/ir_report.py prepare --def $(TOP_LP)/6_final.def --out $(TOP_LP_IR) --tile-report $(TILE_LP_RUN_REPORT) \
+	    --tile-estimate $(TOP_LP_IR)/tile_power.json --activity $(IR_ACTIVITY) --power-table $(TOP_LP_POWER_TABLE) \
+	    > $(TOP_LP_IR)/macro_power.txt
+	$(TOP_LP_FINAL_ENV) TOP_DB=$(TOP_LP)/6_final.odb TOP_CORNERS=SS IR_OUT=$(TOP_LP_IR) \
+	    IR_MACRO_POWER="$$(cat $(TOP_LP_IR)/macro_power.txt)" IR_SUPPLY=0.63 IR_ACTIVITY=$(IR_ACTIVITY) \
+	    IR_POWER_TABLE=$(TOP_LP_IR)/instance_power.tsv $(call layout,flow/top/ir.tcl,$(TOP_LP)/logs/8_ir.log)
+	python3 scripts/ir_report.py report --dir $(TOP_LP_IR) --def $(TOP_LP)/6_final.def
+
+ir-lp: $(TOP_LP_IR)/ir_report.txt
+	@tail -1 $<
+
+# SCAN CHAIN MAP AND PICTURES OF THE LOW-POWER LAYOUTS
+scan-map-lp: | $(TOP_LP)/6_final.v $(TILE_LP)/6_final.v
+	$(MAKE) --no-print-directory scan-map SCAN_MAP_TOP_NETLIST=$(TOP_LP)/6_final.v SCAN_MAP_TILE_NETLIST=$(TILE_LP)/6_final.v
+
+picture-tile-lp: $(TILE_LP)/6_final.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/hed_tile_lp_routed.png \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(TILE_LP)/logs/picture_routed.log 2>&1
+
+picture-top-lp: $(TOP_LP)/6_final.def
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/images/hed_top_lp_routed.png \
+	    PICTURE_LEFS="$(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LP_VIEWS)/hed_tile.lef" \
+	    openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_LP)/logs/picture_routed.log 2>&1
+
+# SIGN-OFF OF THE LOW-POWER LAYOUTS
+# One whole run at a time, as for release 1.1. The top's release run has a folder of its own, so that the record
+# run's reports stay for flat timing and the drop report.
+SIGNOFF_TOP_LP = $(BUILD)/signoff/hed_top_lp$(if $(filter --release,$(SIGNOFF_OPTIONS)),_release)
+
+signoff-tile-lp: $(TILE_LP)/6_final.def $(TILE_LP)/6_final.gds $(TILE)/1_synth.v
+	mkdir -p $(BUILD)/signoff
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) signoff/hed_tile_lp.toml \
+	    --out $(BUILD)/signoff/hed_tile_lp > $(BUILD)/signoff/hed_tile_lp.log 2>&1; status=$$?; \
+	    tail -3 $(BUILD)/signoff/hed_tile_lp.log; exit $$status
+
+signoff-top-lp: $(TOP_LP)/6_final.def $(TOP_LP)/6_final.gds $(ECO)/1_synth.v $(TILE_LP_VIEWS)/hed_tile_SS.lib
+	mkdir -p $(BUILD)/signoff
+	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) signoff/hed_top_lp.toml \
+	    --out $(SIGNOFF_TOP_LP) > $(SIGNOFF_TOP_LP).log 2>&1; status=$$?; tail -3 $(SIGNOFF_TOP_LP).log; exit $$status
+
+signoff-top-lp-record:
+	$(MAKE) --no-print-directory signoff-top-lp SIGNOFF_OPTIONS=--record
+
+signoff-top-lp-release:
+	$(MAKE) --no-print-directory signoff-top-lp SIGNOFF_OPTIONS=--release
+
+.PHONY: ir-lp scan-map-lp picture-tile-lp picture-top-lp signoff-tile-lp signoff-top-lp signoff-top-lp-record \
+    signoff-top-lp-release

@@ -8,7 +8,7 @@ import sys
 # from the line and not from the exit status.
 RESULTS = [
     (re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)\b"), {"PASS": "PASS", "OPEN": "OPEN"}),
-    (re.compile(r"^(?:FLAT TIMING|IR DROP|SCAN SHIFT|RESET X|EQUIVALENCE) (PASS|FAIL)\b"), {"PASS": "PASS"}),
+    (re.compile(r"^(?:FLAT TIMING|IR DROP|SCAN SHIFT|RESET X|EQUIVALENCE|SPARES) (PASS|FAIL)\b"), {"PASS": "PASS"}),
     (re.compile(r"targets\.txt: \d+ lines, (\d+) failed$"), {"0": "PASS"}),
 ]
 

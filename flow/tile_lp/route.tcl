@@ -49,14 +49,14 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
 
 # The database and DEF are written before extraction, which drops the router's patches.
-write_db $tile_dir/6_final.odb
-write_def $tile_dir/6_final.def
-write_verilog $tile_dir/6_final.v
+write_db $tile_dir/5_route.odb
+write_def $tile_dir/5_route.def
+write_verilog $tile_dir/5_route.v
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $tile_dir/6_final.spef
-read_spef $tile_dir/6_final.spef
+write_spef $tile_dir/5_route.spef
+read_spef $tile_dir/5_route.spef
 
 proc count_markers {file} {
     set count 0

@@ -218,6 +218,27 @@ if {$step eq "setup"} {
   # The shift constraints, after the functional rounds, for the output ports
   # alone.
   output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
+
+  # TILE INPUTS IN SHIFT MODE
+  # Sign-off read hold into the tiles' inputs in shift mode at FF up to
+  # 2.2 ps worse than this flow on the tiles' views: the broadcast into
+  # u_tile_3's hdr_in_data met by 3.7 ps here and by 1.5 ps there (lp-top-10),
+  # against the 2.5 ps that the top keeps. The tiles' input pins take a
+  # larger margin, with every other endpoint set aside.
+  if {[info exists ::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)]} {
+    set other_ends [concat [all_outputs] [all_registers -data_pins]]
+    foreach master {fakeram7_* ICG*} {
+      set cells [get_cells -quiet -filter "ref_name =~ $master" *]
+      if {[llength $cells]} {
+        set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
+      }
+    }
+    set_false_path -hold -to $other_ends
+    if {![hook repair_hold $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)]} {
+      repair_timing -hold -hold_margin $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)
+    }
+    unset_path_exceptions -hold -to $other_ends
+  }
 } elseif {$step eq "leaves"} {
   # CLOCK LEAVES, TO THE END
   # The shift constraints. Every leaf still above 55 ps at SS is resized until

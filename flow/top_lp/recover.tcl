@@ -1,10 +1,43 @@
 # POWER RECOVERY
 # The functional constraints on the last round's extracted wires. LVT cells off the clock network whose worst setup
 # slack at SS lies above a threshold take the regular-threshold cell of the same size and footprint, so no wire
-# changes. The threshold steps down from 200 ps. Within a step the cells go in groups of RECOVERY_GROUP, most slack
-# first, and a group that costs the worst slack more than 0.5 ps against the start is taken back whole: swapped at
-# once, all cells above 150 ps broke setup by 48 ps, since cells on one path slow each other. A slower cell only
-# adds to hold.
+# changes. The threshold steps down as TOP_RECOVERY_STEPS gives. Within a step the cells go in groups of
+# TOP_RECOVERY_GROUP, most slack first: swapped at once, all cells above 150 ps broke setup by 48 ps, since cells on
+# one path slow each other. A group is taken back whole if the worst setup slack falls below the lower of its start
+# and TOP_RECOVERY_SETUP_FLOOR, or the worst hold slack below the lower of its start and TOP_RECOVERY_HOLD_FLOOR
+# (ps). Against a fixed allowance of 0.5 ps below the start, every group below 150 ps was taken back (lp-top-7).
+
+# CLOCK NETWORK
+# Every cell that a clock's source reaches before a register's clock pin, such as a delay buffer in front of a clock
+# gate, keeps its cell: in the tile a copy of the program port's gate sat behind a plain buffer, which the names alone
+# did not show, and taking its regular-threshold cell moved the tile's input ports' clock by 7 ps.
+set clock_cells {}
+foreach clock [all_clocks] {
+  foreach cell [get_fanout -from [get_property $clock sources] -only_cells] {
+    if {![regexp {^(SDF|DFF|DHL|DLL)} [get_property $cell ref_name]]} {
+      dict set clock_cells [get_full_name $cell] 1
+    }
+  }
+}
+puts "recovery: [dict size $clock_cells] cells on the clock network kept"
+
+# PORT INPUTS
+# Every cell that an input port reaches, the register that it reaches included, keeps its cell too. This round times
+# the functional constraints alone, and in shift mode every input may change at the mean clock arrival: swapped,
+# the first stage of the AXI reset's synchronizer took 7.6 ps of hold time and missed hold from axi_rst_n in shift
+# mode by 1.1 ps in this flow (lp-top-10). scan_en and scan_mode are held in both modes.
+set port_cells {}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en scan_mode}} {
+    lappend inputs $port
+  }
+}
+foreach cell [get_fanout -from $inputs -only_cells] {
+  dict set port_cells [get_full_name $cell] 1
+}
+puts "recovery: [dict size $port_cells] cells that input ports reach kept"
+
 proc swap_candidates {threshold} {
   set db [ord::get_db]
   set found {}
@@ -15,12 +48,17 @@ proc swap_candidates {threshold} {
         || [regexp {^(clkbuf|spare_)|clock} $name]} {
       continue
     }
+    # The timer's names drop the escapes of the database's.
+    set cell [get_cells $name]
+    if {[dict exists $::clock_cells [get_full_name $cell]] || [dict exists $::port_cells [get_full_name $cell]]} {
+      continue
+    }
     set regular [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
     if {$regular eq "NULL"} {
       continue
     }
     set slack 1e9
-    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+    foreach pin [get_pins -quiet -of_objects $cell] {
       set pin_slack [get_property $pin slack_max]
       if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
         set slack $pin_slack
@@ -33,7 +71,10 @@ proc swap_candidates {threshold} {
   return [lsort -real -decreasing -index 0 $found]
 }
 
-set start [sta::worst_slack -max]
+set setup_floor [expr {min([sta::worst_slack -max], $::env(TOP_RECOVERY_SETUP_FLOOR))}]
+set hold_floor [expr {min([sta::worst_slack -min], $::env(TOP_RECOVERY_HOLD_FLOOR))}]
+puts [format "recovery: setup %.1f ps and hold %.1f ps at the start, floors %.1f and %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $setup_floor $hold_floor]
 set swapped 0
 set group_size $::env(TOP_RECOVERY_GROUP)
 foreach threshold $::env(TOP_RECOVERY_STEPS) {
@@ -45,7 +86,7 @@ foreach threshold $::env(TOP_RECOVERY_STEPS) {
     foreach cell $group {
       [lindex $cell 1] swapMaster [lindex $cell 2]
     }
-    if {[sta::worst_slack -max] < $start - 0.5} {
+    if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
       foreach cell $group {
         [lindex $cell 1] swapMaster [lindex $cell 3]
       }
@@ -55,8 +96,8 @@ foreach threshold $::env(TOP_RECOVERY_STEPS) {
     }
   }
   incr swapped $kept
-  puts [format "recovery: above %s ps, %d cells swapped and %d taken back, worst setup %.1f ps" $threshold $kept \
-    $undone [sta::worst_slack -max]]
+  puts [format "recovery: above %s ps, %d cells swapped and %d taken back, setup %.1f ps, hold %.1f ps" $threshold \
+    $kept $undone [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 puts "recovery: $swapped cells to the regular threshold in all"
 
