@@ -7,6 +7,8 @@ POWER_TILE ?= $(BUILD)/tile
 POWER_TOP ?= $(BUILD)/top
 POWER_ECO ?= $(BUILD)/eco
 POWER_TABLES ?= runs
+POWER_TILE_SYNTH ?= $(POWER_TILE)/1_synth.v
+POWER_TOP_SYNTH ?= $(POWER_TOP)/1_synth.v $(POWER_ECO)/1_synth.v
 
 POWER_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -18,15 +20,23 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(addprefix --lef ,$(POWER_
 power-breakdown:
 	$(POWER_BREAKDOWN) --level tile --report $(POWER_RUN_TILE)/report.json \
 	    --instances $(POWER_RUN_TILE)/power/instances.tsv --activity $(POWER_RUN_TILE)/activity/activity.tcl \
-	    --netlist $(POWER_TILE)/6_final.v --def $(POWER_TILE)/6_final.def --synth $(POWER_TILE)/1_synth.v \
+	    --netlist $(POWER_TILE)/6_final.v --def $(POWER_TILE)/6_final.def --synth $(POWER_TILE_SYNTH) \
 	    --out $(POWER_TABLES)/power_tables_tile.rst
 	$(POWER_BREAKDOWN) --level top --report $(POWER_RUN_TOP)/report.json \
 	    --instances $(POWER_RUN_TOP)/power/instances.tsv --activity $(POWER_RUN_TOP)/activity/activity.tcl \
 	    --netlist $(POWER_ECO)/6_final.v --def $(POWER_ECO)/6_final.def \
-	    --synth $(POWER_TOP)/1_synth.v --synth $(POWER_ECO)/1_synth.v \
+	    $(addprefix --synth ,$(POWER_TOP_SYNTH)) \
 	    $(foreach sram,$(TOP_SRAMS),--lef $(PLATFORM_DIR)/lef/$(sram).lef) --lef $(POWER_TILE)/views/hed_tile.lef \
 	    --limits signoff/hed_top.limits.toml --tile-report $(POWER_RUN_TILE)/report.json \
 	    --out $(POWER_TABLES)/power_tables_top.rst
+
+# The same tables for the low-power layouts, from their sign-off runs. The tile keeps release 1.1's synthesis, and the
+# low-power top starts from the patched RTL's.
+power-breakdown-lp:
+	mkdir -p runs/lp
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN_TILE=$(BUILD)/signoff/hed_tile_lp \
+	    POWER_RUN_TOP=$(BUILD)/signoff/hed_top_lp POWER_TILE=$(TILE_LP) POWER_TILE_SYNTH=$(TILE)/1_synth.v \
+	    POWER_ECO=$(TOP_LP) POWER_TOP_SYNTH=$(ECO)/1_synth.v POWER_TABLES=runs/lp
 
 # ROUTED LOGIC CELLS
 # A small top with five logic cells and three spare cells must fail a limit of four and pass a limit of five,
@@ -48,4 +58,4 @@ cells-bad:
 	    echo "top.logic_cells must fail at 4 and pass at 5" >&2; exit 1; \
 	fi
 
-.PHONY: power-breakdown cells-bad
+.PHONY: power-breakdown power-breakdown-lp cells-bad

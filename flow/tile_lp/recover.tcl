@@ -139,6 +139,8 @@ write_db $tile_dir/6_final.odb
 write_def $tile_dir/6_final.def
 write_verilog $tile_dir/6_final.v
 file copy -force $tile_dir/5_route.spef $tile_dir/6_final.spef
+# The copy keeps the source's date, which would leave the stage older than its stamp and redo it on every call.
+file mtime $tile_dir/6_final.spef [clock seconds]
 
 set stage recover
 set stage_lines {}

@@ -60,6 +60,38 @@ proc output_hold {margin} {
   unset_path_exceptions -hold -to $other_ends
 }
 
+# TILE INPUT HOLD
+# Sign-off read hold into the tiles' inputs in shift mode at FF up to 2.2 ps
+# worse than this flow on the tiles' views: the broadcast into u_tile_3's
+# hdr_in_data met by 3.7 ps here and by 1.5 ps there (lp-top-10), against the
+# 2.5 ps that the top keeps. The tiles' input pins take a larger margin, with
+# every other endpoint set aside. The timer takes each tile's timing view for
+# a register, so its pins are taken out of the registers' data pins by name:
+# left in, they were set aside too, and the round padded nothing (lp-top-13).
+proc tile_input_hold {margin} {
+  set tile_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hed_tile" *] -filter "direction == input"] {
+    dict set tile_pins [get_full_name $pin] 1
+  }
+  set other_ends [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $tile_pins [get_full_name $pin]]} {
+      lappend other_ends $pin
+    }
+  }
+  foreach master {fakeram7_* ICG*} {
+    set cells [get_cells -quiet -filter "ref_name =~ $master" *]
+    if {[llength $cells]} {
+      set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
+    }
+  }
+  set_false_path -hold -to $other_ends
+  if {![hook repair_hold $margin]} {
+    repair_timing -hold -hold_margin $margin
+  }
+  unset_path_exceptions -hold -to $other_ends
+}
+
 # CLOCK LEAVES
 # A leaf buffer whose sinks see more than 55 ps of slew at SS (the clock's
 # limit is 60 ps) takes a buffer about twice as strong, for up to PASSES
@@ -220,24 +252,8 @@ if {$step eq "setup"} {
   output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
 
   # TILE INPUTS IN SHIFT MODE
-  # Sign-off read hold into the tiles' inputs in shift mode at FF up to
-  # 2.2 ps worse than this flow on the tiles' views: the broadcast into
-  # u_tile_3's hdr_in_data met by 3.7 ps here and by 1.5 ps there (lp-top-10),
-  # against the 2.5 ps that the top keeps. The tiles' input pins take a
-  # larger margin, with every other endpoint set aside.
   if {[info exists ::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)]} {
-    set other_ends [concat [all_outputs] [all_registers -data_pins]]
-    foreach master {fakeram7_* ICG*} {
-      set cells [get_cells -quiet -filter "ref_name =~ $master" *]
-      if {[llength $cells]} {
-        set other_ends [concat $other_ends [get_pins -of_objects $cells -filter "direction == input"]]
-      }
-    }
-    set_false_path -hold -to $other_ends
-    if {![hook repair_hold $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)]} {
-      repair_timing -hold -hold_margin $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)
-    }
-    unset_path_exceptions -hold -to $other_ends
+    tile_input_hold $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)
   }
 } elseif {$step eq "leaves"} {
   # CLOCK LEAVES, TO THE END
@@ -287,6 +303,21 @@ if {$step eq "setup"} {
   unset_path_exceptions -hold -to $other_ends
 } elseif {$step eq "recover"} {
   source flow/top_lp/recover.tcl
+} elseif {$step eq "final_shift_hold"} {
+  # HOLD IN SHIFT MODE, LAST
+  # The shift constraints, after the functional rounds and the swap. The round
+  # of the clock leaves moves capture clocks, and the swap moves the mean clock
+  # arrival from which every port budget counts, and no round after them timed
+  # shift mode: axi_rst_n into the first stage of its synchronizer missed hold
+  # by 2.6 ps at FF in this flow (lp-top-11). Every end that misses 3 ps is
+  # padded, then the output ports and the tiles' inputs to their own margins:
+  # in flat timing s_axi_arready missed hold by 1.1 ps at FF (lp-top-14).
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+  if {![hook repair_hold 3]} {
+    repair_timing -hold -hold_margin 3
+  }
+  output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
+  tile_input_hold $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)
 } else {
   # SHIFT MODE
   # The shift constraints, so that hold on the chains and on the reset and

@@ -21,11 +21,13 @@ foreach clock [all_clocks] {
 }
 puts "recovery: [dict size $clock_cells] cells on the clock network kept"
 
-# PORT INPUTS
-# Every cell that an input port reaches, the register that it reaches included, keeps its cell too. This round times
-# the functional constraints alone, and in shift mode every input may change at the mean clock arrival: swapped,
-# the first stage of the AXI reset's synchronizer took 7.6 ps of hold time and missed hold from axi_rst_n in shift
-# mode by 1.1 ps in this flow (lp-top-10). scan_en and scan_mode are held in both modes.
+# PORT PATHS
+# Every cell that an input port reaches or that reaches an output port, the registers at the ends included, keeps its
+# cell too. This round times the functional constraints alone, and in shift mode every input may change at the mean
+# clock arrival: swapped, the first stage of the AXI reset's synchronizer took 7.6 ps of hold time and missed hold
+# from axi_rst_n in shift mode by 1.1 ps in this flow (lp-top-10). Flat timing counts the outputs' budgets from the
+# whole array's mean arrival, where the output paths' hold fell to -1.1 ps (lp-top-14). scan_en and scan_mode are
+# held in both modes.
 set port_cells {}
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -33,10 +35,10 @@ foreach port [all_inputs -no_clocks] {
     lappend inputs $port
   }
 }
-foreach cell [get_fanout -from $inputs -only_cells] {
+foreach cell [concat [get_fanout -from $inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
   dict set port_cells [get_full_name $cell] 1
 }
-puts "recovery: [dict size $port_cells] cells that input ports reach kept"
+puts "recovery: [dict size $port_cells] cells on paths from input ports or to output ports kept"
 
 proc swap_candidates {threshold} {
   set db [ord::get_db]
@@ -116,3 +118,7 @@ if {![hook repair_hold $::env(TOP_ECO_FINAL_HOLD_MARGIN)]} {
   repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_HOLD_MARGIN)
 }
 unset_path_exceptions -hold -to $other_ends
+
+# The output ports get back the margin of the output round, which the rounds after it wore down: in flat timing the
+# functional hold of hdr_out_data[141] read +0.6 ps at FF against +6.0 ps before the rounds of lp-top-10 on.
+output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
