@@ -133,6 +133,9 @@ export TOP_SPARES := 3 8
 # Hold margin (ps) of the tiles' inputs in shift mode. Sign-off read the broadcast into u_tile_3 2.2 ps below this
 # flow (1.5 against 3.7 ps, lp-top-10), so the margin keeps that and the top's 2.5 ps, with 1.3 ps in hand.
 TOP_LP_TILE_SHIFT_HOLD_MARGIN := 6
+# Hold margin (ps) of every end in the last round, in shift mode. Sign-off read a scan link of the collector 0.9 ps
+# below this flow (2.3 against 3.2 ps, lp-top-16), so 4 ps keeps the top's 2.5 ps.
+TOP_LP_FINAL_SHIFT_HOLD_MARGIN := 4
 TOP_LP_TILE_FILES := $(addprefix $(TOP_LP_TILE_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib) \
     $(TOP_LP_TILE_REPORTS)/views_clock_SS.txt
 TOP_LP_ENV = TOP_BUILD=$(TOP_LP) TOP_POWER_VCD=$(LP_VCD)/top.vcd TILE_LEF=$(TOP_LP_TILE_VIEWS)/hed_tile.lef \
@@ -252,13 +255,14 @@ $(TOP_LP)/5_8_recover.odb $(TOP_LP)/5_8_recover.def $(TOP_LP)/5_8_recover.spef &
 # LAST HOLD ROUND IN SHIFT MODE
 $(TOP_LP)/final_shift.stamp: FORCE | $(TOP_LP)/5_8_recover.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/5_8_recover.def $(TOP_LP)/5_8_recover.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl,\
-	    $(TOP_LP_TILE_SHIFT_HOLD_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN))
+	    $(TOP_LP_TILE_SHIFT_HOLD_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN) $(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
 
 $(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
     $(TOP_LP)/final_shift.stamp
 	cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc
 	$(call top_lp_eco,5_8_recover,6_final,$(TOP_SHIFT_SDC),final_shift_hold,\
-	    TOP_ECO_TILE_SHIFT_HOLD_MARGIN=$(TOP_LP_TILE_SHIFT_HOLD_MARGIN) TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN))
+	    TOP_ECO_TILE_SHIFT_HOLD_MARGIN=$(TOP_LP_TILE_SHIFT_HOLD_MARGIN) TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) \
+	    TOP_ECO_FINAL_SHIFT_HOLD_MARGIN=$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
 
 $(TOP_LP)/power/place.txt: $(TOP_LP)/3_place.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
 	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,placement,$@)

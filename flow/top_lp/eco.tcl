@@ -309,12 +309,13 @@ if {$step eq "setup"} {
   # of the clock leaves moves capture clocks, and the swap moves the mean clock
   # arrival from which every port budget counts, and no round after them timed
   # shift mode: axi_rst_n into the first stage of its synchronizer missed hold
-  # by 2.6 ps at FF in this flow (lp-top-11). Every end that misses 3 ps is
-  # padded, then the output ports and the tiles' inputs to their own margins:
-  # in flat timing s_axi_arready missed hold by 1.1 ps at FF (lp-top-14).
+  # by 2.6 ps at FF in this flow (lp-top-11). Every end that misses
+  # TOP_ECO_FINAL_SHIFT_HOLD_MARGIN is padded, then the output ports and the
+  # tiles' inputs to their own margins: in flat timing s_axi_arready missed
+  # hold by 1.1 ps at FF (lp-top-14).
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-  if {![hook repair_hold 3]} {
-    repair_timing -hold -hold_margin 3
+  if {![hook repair_hold $::env(TOP_ECO_FINAL_SHIFT_HOLD_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(TOP_ECO_FINAL_SHIFT_HOLD_MARGIN)
   }
   output_hold $::env(TOP_ECO_OUTPUT_HOLD_MARGIN)
   tile_input_hold $::env(TOP_ECO_TILE_SHIFT_HOLD_MARGIN)
