@@ -12,10 +12,12 @@ include tools/tools.mk
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs or its settings change, not their dates. Each stage has a stamp
 # that holds the settings and a hash of every input; it is rewritten only when that text changes, and the stage's
-# outputs depend on it. The stamp's rule runs every time, after the earlier stage is brought up to date.
+# outputs depend on it. The stamp's rule runs every time, after the earlier stage is brought up to date. The new text
+# goes to a file named by the shell's process number, so that two make calls that reach one stamp at once do not
+# remove each other's.
 # $(call stamp,STAMP,INPUT FILES,SETTINGS)
-stamp = mkdir -p $(dir $(1)) && { echo '$(strip $(3))'; sha256sum $(2); } > $(1).new && \
-    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+stamp = mkdir -p $(dir $(1)) && { echo '$(strip $(3))'; sha256sum $(2); } > $(1).$$$$.new && \
+    if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); fi
 
 .PHONY: FORCE
 FORCE:
@@ -320,8 +322,10 @@ netlist-checks-placed:
 	$(MAKE) --no-print-directory -k $(NETLIST_CHECKS) TEST_TILE_NETLIST=$(TILE)/3_place.v TEST_TOP_NETLIST=$(TOP)/3_place.v
 
 # ALL
-# Both layouts, then the release's sign-off (whose reports the flat timing and the drop report read), then every own
-# check on its bad input. Each step runs even when another fails.
+# Both low-power layouts of release 1.2, then the release's sign-off (whose reports the flat timing and the drop
+# report read), then every own check on its bad input. Each step runs even when another fails. Release 1.1's layouts
+# (the tile of build/tile and the ECO layout of build/eco) stay buildable by their own targets, and whole from commit
+# 3e2d7f0.
 all: layouts
 	$(MAKE) --no-print-directory -k signoff bad-checks
 
@@ -329,18 +333,20 @@ BAD_CHECKS := scan-shift-bad reset-x-bad targets-bad flat-timing-bad ir-report-b
 
 bad-checks: $(BAD_CHECKS)
 
-layouts: handoff-tile picture-tile picture-tile-routed $(TOP_ALL) handoff-eco picture-eco-routed
+layouts: views-tile-lp views-top-lp picture-tile-lp picture-top-lp
 
 # The own checks alone; flat timing compares with both levels' sign-off runs, which must stand.
-checks: $(NETLIST_CHECKS) eq-final-tile eq-final-top targets targets-bad flat-timing flat-timing-bad ir-report-bad \
-    verdicts-bad cells-bad spares-bad
+checks: scan-shift-tile-lp scan-shift-top-lp reset-x-tile-lp reset-x-top-lp scan-shift-bad reset-x-bad \
+    eq-final-tile-lp eq-final-top-lp targets-lp targets-bad flat-timing-lp flat-timing-bad ir-report-bad verdicts-bad \
+    cells-bad spares-tile-lp spares-top-lp spares-bad
 
 # CONTINUOUS INTEGRATION
 # Three lines of steps run side by side: the layout flows with the checks on their results, and a testbench run of
 # each level with the shorter checks. The top follows the tile, whose views it reads. Each step is a make call of its
 # own, so that one failure leaves the others to run, and the summary counts them.
 CI_DIR := $(BUILD)/ci
-CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed
+CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed \
+    place-tile-lp
 CI_TOP_STEPS := bench-top test-model mutants-top
 CI_ECO_STEPS := test-model-eco bench-eco-bad bench-eco
 CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad cells-bad \
@@ -367,8 +373,9 @@ ci:
 # final netlists' equivalence and the project's own checks. Each step runs even when another fails. Every step's
 # verdict (PASS, OPEN or FAIL) and result line is printed and kept in build/signoff/verdicts.txt, and the target
 # fails unless every step passed.
-SIGNOFF_STEPS := signoff-tile signoff-eco-record signoff-eco-release flat-timing-eco ir-eco eq-final-tile eq-final-eco \
-    scan-shift-tile scan-shift-eco reset-x-tile reset-x-eco targets-eco
+SIGNOFF_STEPS := signoff-tile-lp signoff-top-lp-record signoff-top-lp-release flat-timing-lp ir-lp eq-final-tile-lp \
+    eq-final-top-lp scan-shift-tile-lp scan-shift-top-lp reset-x-tile-lp reset-x-top-lp targets-lp spares-tile-lp \
+    spares-top-lp
 
 signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/verdicts.txt
@@ -392,7 +399,8 @@ verdicts-bad:
 	@! grep -q '^PASS ' $(BUILD)/test/verdicts_bad.txt || { echo "a bad step passed" >&2; exit 1; }
 
 # VIEWS FOR HAND-OFF
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for both levels.
-views: handoff-tile handoff-eco
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode, for both low-power
+# levels.
+views: views-tile-lp views-top-lp
 
 .PHONY: all ci signoff verdicts-bad views bad-checks
