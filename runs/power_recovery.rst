@@ -223,6 +223,53 @@ Tried and dropped:
 - A clock slew aim of 55 ps in place of 50 ps, for fewer tree buffers: 7.88 mW, no gain, and the routed clock
   slew rose from 51 to 53 ps.
 
+Threshold swap on the routed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A last stage on the routed tile (``flow/tile_lp/recover.tcl``) swaps cells with setup slack to the next higher
+threshold of the same size and footprint, SLVT to LVT and then LVT to RVT, so that no wire changes and the
+extraction stands. Registers go too: a regular-threshold ``SDFHx1`` takes about 8% less energy at its clock pin
+at SS than the LVT one, and the register clock pins draw 1.5 mW of the tile's 7.8 mW. Three kinds of cell keep
+their threshold:
+
+- every cell on a path from an input port or to an output port (4,070 cells), so that the timing views that the
+  top closes on keep their port arcs;
+- every cell that a clock's source reaches before a register's clock pin (597 cells). The first trial
+  (``lp-tile-8``) kept the clock cells by their names alone and swapped a plain delay buffer in front of a copy of
+  the header port's clock gate, which moved the clock of the input ports' registers by 7 ps in the views;
+- spare cells.
+
+Cells go in groups of 200, most slack first, with the threshold stepping down from 200 to 20 ps. A group is taken
+back whole if the tile's worst setup slack inside (port paths aside) falls below 4.9 ps, its start in this flow,
+or hold below 5.0 ps. At the end the port paths' own slack must stay within 0.5 ps of its start, or the stage
+fails; with the port paths' cells let go as well (``TILE_RECOVERY_KEEP_PORTS=0``, run ``tile-recover-bad``) their
+setup fell from -8.3 to -39.5 ps in the flow and the stage failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells swapped
+     - Stage power (mW)
+     - Sign-off
+   * - ``lp-tile-7`` (none)
+     - 0
+     - 7.80
+     - 7.818 mW, setup +11.6 ps, hold +6.0 ps
+   * - ``lp-tile-8`` (clock cells by name)
+     - 91 SLVT to LVT, 4,569 LVT to RVT
+     - 7.58
+     - 7.597 mW, setup +10.9 ps, hold +6.3 ps (``--only slack,clocks,electrical,power``); dropped for the clock
+       shift in its views
+   * - ``lp-tile-9``
+     - 91 SLVT to LVT, 4,522 LVT to RVT
+     - 
+     - see "Sign-off of the low-power layouts"
+
+From 80 ps down every group was taken back: the worst path inside stays at its start of 4.9 ps in the flow, and
+any group that slows it at all goes back. Sign-off read the tile's worst setup at +11.6 and +10.9 ps where this
+flow reads 4.9 ps inside the tile; the floor keeps the flow's reading, since the tile keeps 10 ps in sign-off.
+
 The top
 -------
 
@@ -265,6 +312,46 @@ on the routed database (``flow/top_lp``), spare cells, and a last round that rec
      - the same layout; the swap in groups of 500
      - 10,236 cells swapped, setup +8.1 ps and hold +3.1 ps in the flow, stage power 43.1 mW; 30,477 routed logic
        cells
+   * - ``lp-top-8``
+     - on the views of ``lp-tile-8``; the repair on global routes without its repair of slew and load limits,
+       which had buffered 4,405 nets (4,495 buffers) of which 272 broke a limit
+     - placement -3.9 ps (``lp-top-7``: +87.1 ps) and route -158.5 ps with 35,412 cells, -284.9 ps after the last
+       hold round; stopped, and the limit repair restored
+   * - ``lp-top-9``
+     - on the final views of ``lp-tile-9``, whose port arcs lie within 0.4 ps of ``lp-tile-7``'s
+     - route -75.5 ps (``lp-top-7``: -26.9 ps); the second setup round ended at -174.3 ps on one collector path;
+       stopped
+   * - ``lp-top-10``
+     - on the tile's views before its swap, which give ``lp-top-7``'s layout through the first rounds; a hold margin
+       of 5 ps in shift mode at the tiles' inputs; the swap held to setup and hold floors of 6 and 3 ps, with every
+       cell of the clock network kept
+     - 12,236 cells swapped; array 112.0 mW and setup +10.3 ps in sign-off, but hold +1.4 ps in shift mode from
+       ``axi_rst_n`` into its synchronizer, whose swapped first stage took 7.6 ps of hold time
+   * - ``lp-top-11``
+     - the cells that input ports reach kept from the swap too; 7 ps at the tiles' inputs
+     - 11,435 cells swapped; hold -0.03 ps in sign-off on the same path: the round of clock leaves and the swap
+       move its clocks, and no round after them timed shift mode
+   * - ``lp-top-13``
+     - a last hold round in shift mode after the swap
+     - hold +1.9 ps at ``u_tile_3``'s ``hdr_in_data``: the round for the tiles' inputs set their pins aside with
+       the registers' data pins, since the timer takes a tile's view for a register
+   * - ``lp-top-14``
+     - the tiles' pins taken out of the set-aside ends by name; 6 ps at the tiles' inputs
+     - setup +10.5 ps and hold +3.1 ps in sign-off (``--only slack``); 11,469 cells swapped, 3,063 hold cells,
+       30,489 routed logic cells
+   * - ``lp-top-16``
+     - the swap keeps every cell on a path to an output port too (4,482 port-path cells kept, 10,296 swapped), and
+       the output ports get their 12 ps back after the swap and in the last round; run on a copy of the layout
+     - flat timing meets all eight checks (functional hold +6.4 ps, shift hold +3.2 ps at FF), where ``lp-top-14``
+       missed shift hold at three output ports by 1.1 ps; but hold +2.3 ps in sign-off at a scan link of the
+       collector, whose registers now stay LVT (+3.2 ps in this flow, against the last round's 3 ps)
+   * - ``lp-top-17``
+     - the last round's margin in shift mode at 4 ps
+     - see "Sign-off of the low-power layouts"
+   * - ``lp-top-12``
+     - a third try at the cells: placement prices a percent of the period at 10% of cell area in place of 20%
+     - placement +90.3 ps with 21,531 cells (21,829 at 20%), but route -163.3 ps with 38,575 cells, 13,367 of them
+       buffers on the broadcast (about 10,150 before); stopped
 
 Power priced in the repairs costs the top more than it saves, because its power lies in the broadcast's wires,
 which any repair of the column's timing must drive, and not in cells that the repairs can shrink.
@@ -275,26 +362,51 @@ power from 44.3 to 43.4 mW and left the worst setup slack at +5.4 ps. Taken in o
 broke setup by 27.2 ps, since cells on one path slow each other. The last round of the low-power top therefore
 swaps in steps from 200 ps down to 20 ps, in groups of 500 cells with the most slack first, and takes back each
 group that costs the worst slack more than 0.5 ps. On ``lp-top-7`` every group below 150 ps did, so the swap
-stopped at 10,236 cells.
+stopped at 10,236 cells. From ``lp-top-10`` on, groups of 200 go back only when setup falls below 6 ps or hold
+below 3 ps (the top's sign-off goals are 4.3 and 2.5 ps), which took the swap to 11,469 cells (``lp-top-14``);
+from 80 ps down
+every group still went back. Three kinds of cell keep their threshold: the clock network, found by tracing
+each clock to the registers' clock pins (the names alone missed a plain delay buffer in the tile), every cell
+that an input port reaches, since shift mode lets every input change at the mean clock arrival and this round
+times functional mode alone, and spare cells. The swap gains little at the top: its cells leak 0.3 mW in all,
+and their energy lies mostly in the wires they drive.
+
+The top's flow follows small changes far. The tile's swap keeps its port arcs within 0.4 ps, yet on its final
+views the top routed 49 ps worse than on the views before it (``lp-top-9`` against ``lp-top-7``), and missed by
+174 ps after the setup rounds. The top is therefore laid out on the tile's views as routed, before the swap
+(``build/lp/tile/route_views``), and signed off, timed flat and handed off on the final ones.
 
 Sign-off of the low-power layouts
 ---------------------------------
 
-The low-power tile (``lp-tile-7``) had one whole sign-off run with ``--record`` (``tile-lp-signoff-1``): OPEN on
-the mutant check alone, 25 of 30 as before, with 26 checks passed, its three goals among them.
+The recovered tile (``lp-tile-9``) had one whole sign-off run with ``--record`` (``tile-lp-signoff-2``): OPEN on
+the mutant check alone, 25 of 30 as before, with 26 checks passed, its three goals among them: 7.600 mW, setup
++11.6 ps and hold +6.3 ps. Its final netlist is proved equivalent to the RTL, its chains shift, and the four-state
+reset and spare checks pass (``lp-checks-1``).
 
-The low-power top (``lp-top-7``) had one whole run with ``--record`` on the tile's views and run
-(``top-lp-signoff-1``, 65 minutes). It fails on goals alone, with ``levels`` open on the tile's mutant row. All
-27 other checks pass, DRC, LVS, routing, drop, gate simulation and the top's mutants among them.
+The top had two whole runs with ``--record`` on the tile's final views and run. On ``lp-top-14``
+(``top-lp-signoff-2``, 68 minutes) it failed on two goals alone, the top's own cells at 37.88 mW and 30,729
+placed cells, with ``levels`` open on the tile's mutant row and 27 checks passed. Flat timing then missed hold in
+shift mode at three output ports by 1.1 ps (``lp-flat-timing-2``), which ``lp-top-16`` and ``lp-top-17``
+mend. The two goals are plain misses in ``signoff/pending`` after three attempts each (the top's table above:
+``lp-top-1`` to ``lp-top-3``, ``lp-top-7`` and ``lp-top-15`` for power; ``lp-top-6``, ``lp-top-8`` and
+``lp-top-12`` for cells).
+
+The rebuilt top, ``lp-top-17`` (commit ``184fed3``, the flow of ``516b722``), had one whole run with ``--record``
+on the same tile (``top-lp-signoff-3``, 67 minutes): OPEN on ``levels`` and on the two goals in
+``signoff/pending``, with 27 checks passed, DRC, LVS, routing, drop, gate simulation and the mutant check among
+them. Flat timing passes all eight checks (``lp-flat-timing-3``), the per-instance drop report passes on 18
+rows (``lp-ir-2``), and the final netlist, scan shift, four-state reset and spare checks pass
+(``lp-checks-2``); ``make targets-lp`` fails only the top's routed logic cells.
 
 .. code-block:: text
 
-   FAIL  goals        2 of 6 items passed, 0 s
-           fail power_mw: 113.98 (at most 113)
-           fail own_power_mw: 38.08 (at most 35)
-           fail placed_cells: 30717 (at most 28240)
-           fail hold_slack_ns: 0.002053 (at least 0.0025)
-   SIGNOFF FAIL hed_top_lp (not signed off): 27 passed; failed: goals; open: levels; ...
+   OPEN  goals        4 of 6 items passed, 0 s
+           fail own_power_mw: 37.907 (at most 35) [open: ...]
+           fail placed_cells: 30731 (at most 28240) [open: ...]
+   SIGNOFF OPEN hed_top_lp (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
 
 .. list-table::
    :header-rows: 1
@@ -305,40 +417,36 @@ The low-power top (``lp-top-7``) had one whole run with ``--record`` on the tile
      - Goal
    * - array power at the peak workload
      - 125.52 mW
-     - 113.98 mW (-9.2%)
+     - 112.06 mW (-10.7%)
      - at most 113.0 mW
    * - tile power
      - 9.13 mW
-     - 7.82 mW (-14.4%)
+     - 7.60 mW (-16.8%)
      - at most 8.2 mW
    * - the top's own cells
      - 39.04 mW
-     - 38.08 mW (-2.5%)
-     - at most 35.0 mW
+     - 37.91 mW (-2.9%)
+     - at most 35.0 mW, missed
    * - the top's routed logic cells
      - 32,712
-     - 30,477, and 240 spares
-     - at most 28,000
+     - 30,491, and 240 spares
+     - at most 28,000, missed
    * - setup at the top and in the tile
      - +4.3 and +18.2 ps
-     - +10.5 and +11.6 ps
+     - +10.4 and +11.6 ps
      - at least +4.3 and +10 ps
    * - hold at the top and in the tile
      - +2.5 and +4.4 ps
-     - +2.1 and +6.0 ps
+     - +4.4 and +6.3 ps
      - at least +2.5 and +4.4 ps
+   * - flat setup, functional hold and shift hold
+     - +4.6, +4.4 and +2.0 ps
+     - +4.9, +6.4 and +4.2 ps
+     - no lower
 
-Flat timing of the low-power array (``lp-flat-timing-1``, ``make flat-timing-lp``) passes in both modes, with no
-margin below release 1.1's: functional setup +4.9 ps at SS (release 1.1 +4.6) and hold +6.0 ps at FF (+4.4), shift
-hold +3.1 ps at FF (+2.0). The final netlists of both levels are proved equivalent to their RTL, the scan chains of
-both levels shift and the four-state reset passes (``make eq-final-tile-lp eq-final-top-lp scan-shift-tile-lp
-scan-shift-top-lp reset-x-tile-lp reset-x-top-lp``). ``make targets-lp`` passes every line but the top's 28,000
-routed logic cells.
-
-The tiles give 10.5 of the 11.5 mW that the array saves. The top's hold falls short by 0.45 ps in shift mode at
-FF, from ``u_dispatch.tile_data[384]`` into ``u_tile_3``, whose clock takes two delay buffers. None of the four
-is entered in ``signoff/pending`` yet: the levers tried at the top so far left the broadcast's wires, which set
-its power, as they were, and the work goes on.
+The tiles give 12.2 of the 13.5 mW that the array saves, eight times 1.53 mW. The top's own cells give 1.1 mW:
+the broadcast's wires, which draw 16.8 mW of them in switching alone, stay as they were (generated tables
+"Power and cells of hed_top_lp" and "... hed_tile_lp" in ``runs/lp``, ``make power-breakdown-lp``).
 
 Spare cells
 -----------
@@ -365,7 +473,8 @@ outputs stay open, and the flip-flops are in no chain. The gates and ties are ke
    * - top
      - 24, in eight rows across the west spine, against the tiles' west edges and in the east spine
      - 240
-     - ``make spares-top-lp``: tied, open and off the clock
+     - ``make spares-top-lp``: tied, open and off the clock; with the power table of ``top-lp-signoff-3``, no
+       internal or switching power
 
 The flow's own stage checks leave out clock pins that sit at a constant, and the floorplan and scan-chain checks
 leave spare flip-flops out of the chains. The early sign-off check found nothing to report on them.
@@ -373,10 +482,8 @@ leave spare flip-flops out of the chains. The early sign-off check found nothing
 Open
 ----
 
-- The array's power (113.98 mW against 113.0), the top's own power (38.08 against 35.0 mW), its routed logic
-  cells (30,477 against 28,000) and its hold (+2.1 against +2.5 ps) are not met. Most of the top's cells are
-  the buffers along the column (8,919 from the timing-driven placement and 5,004 from the slew repair on global
-  routes), and of its power the broadcast's wires, which the spacing rule of ``lp-top-3`` did not lighten.
-- The per-instance drop report has not been run on the low-power layouts, and the threshold swap's full reach
-  (every group below 150 ps was taken back) is still to be studied.
-- Release 1.2 is not cut. ``make`` still builds release 1.1, and the low-power stages stand beside it.
+- The top's own power and its routed logic cells miss their goals, plain misses in ``signoff/pending``: the
+  broadcast's wires set the first, and the repeaters along the column (about 9,000 from the timing-driven
+  placement and 4,500 from the limit repair on global routes) the second.
+- Release 1.2 is not cut: ``make`` builds the low-power layouts and ``make signoff`` signs them off, but the one
+  whole run from a clean checkout with ``--record`` and ``--release`` has not been made.

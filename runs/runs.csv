@@ -151,3 +151,25 @@ lp-top-7,2026-12-25,top,eco,8.1,,3.1,306,0,30477,,the same layout with the swap 
 tile-lp-signoff-1,2026-12-25,tile,signoff,11.6,,6.0,,0,30117,4664.3,whole sign-off of lp-tile-7 with --record: OPEN on mutants alone (25 of 30); 26 passed with goals power 7.818 mW setup and hold; DRC LVS gate simulation and equivalence pass
 top-lp-signoff-1,2026-12-25,top,signoff,10.5,,2.1,,0,30717,3798.2,whole sign-off of lp-top-7 with --record on the lp-tile-7 views and run: FAIL on goals alone (array 113.98 mW against 113.0; own cells 38.08 against 35.0 mW; 30717 placed cells against 28240; hold +2.053 ps against +2.5); levels OPEN on the tile's mutant row; 27 passed with DRC LVS routing drop gate simulation and the mutant check
 lp-flat-timing-1,2026-12-25,array,flat,4.9,,6.0,,,,,make flat-timing-lp on lp-top-7 and lp-tile-7: func SS setup +4.9 and FF hold +6.0; shift SS hold +6.8 and FF hold +3.1 (u_dispatch.tile_data[384] to u_tile_3/hdr_in_data[384]); FLAT TIMING PASS on 8 checks
+lp-tile-8,2026-12-25,tile,signoff,10.9,,6.3,,,30117,,threshold swap on the routed tile (SLVT to LVT then LVT to RVT by slack; port paths kept): 91 and 4569 cells; stage power 7.80 to 7.58 mW; sign-off --only slack clocks electrical power: power 7.597 mW setup +10.9 ps hold +6.3 ps; a plain delay buffer in front of the header port's clock gate was swapped too and moved the input ports' clock by 7 ps in the views; dropped for lp-tile-9
+lp-top-8,2026-12-25,top,eco,-284.9,,3.0,313,0,,,on the lp-tile-8 views: the repair on global routes without its limit repair (4495 buffers in lp-top-7 of which 272 on nets over a limit): placement -3.9 ps and 23428 cells; route -158.5 ps and 35412 cells; -284.9 ps after the last hold round; stopped and the limit repair restored
+lp-tile-9,2026-12-25,tile,signoff,,,,,,30117,,the swap of lp-tile-8 with every cell that a clock's source reaches before a register clock pin kept too: 597 clock cells and 4070 port-path cells kept; 91 cells SLVT to LVT and 4522 LVT to RVT; port-path slack within the flow -8.3 to -8.1 ps; the views' port arcs within 0.4 ps of lp-tile-7's
+tile-recover-bad,2026-12-25,tile,check,,,,,,,,the recovery's port-path check on a bad input: with TILE_RECOVERY_KEEP_PORTS=0 the swap also took port-path cells and the setup of the port paths fell from -8.3 to -39.5 ps; the stage failed with 'the swap cost the port paths more than 0.5 ps'
+lp-top-9,2026-12-25,top,eco,-174.3,,3.0,212,0,,,on the final views of lp-tile-9 (port arcs within 0.4 ps of lp-tile-7's): placement +60.0 ps and 21135 cells; route -75.5 ps (lp-top-7: -26.9) and 28899 cells; the first setup round -24.8 ps; the second inserted 808 buffers and ended at -174.3 ps on one collector path after routing; stopped; the top is laid out on the tile's views before its recovery from then on
+lp-top-10,2026-12-25,top,eco,10.3,,1.4,306,0,,,on the tile's views before its recovery (the layout of lp-top-7 through the first setup rounds): shift-mode hold margin 5 ps at the tiles' inputs (2 cells); the swap with setup and hold floors of 6 and 3 ps and the clock network kept: 12236 cells to RVT; stage power 42.9 mW; sign-off --only slack clocks electrical power: array 111.97 mW setup +10.3 ps hold +1.4 ps in shift mode at FF from axi_rst_n into the swapped first stage of its synchronizer (-1.1 ps in this flow) and +1.5 ps at u_tile_3/hdr_in_data (+3.7 ps in this flow)
+lp-top-12,2026-12-25,top,route,-163.3,-11534.2,-19.7,,,38575,,a third try at the top's cells: placement prices a percent of the period at 10% of cell area in place of 20% (TOP_AREA_PER_PERIOD=10); placement +90.3 ps with 21531 cells (21829 at 20%) but the route stage -163.3 ps with 38575 cells (13367 buffers on the broadcast against about 10150); stopped
+lp-top-11,2026-12-25,top,eco,10.8,,0.0,306,0,,,lp-top-10 with the cells that input ports reach kept from the swap (2630 cells) and a shift-mode hold margin of 7 ps at the tiles' inputs (no end missed it there): 11435 cells to RVT; sign-off --only slack clocks electrical power: array 112.05 mW setup +10.8 ps; slack FAIL on hold -0.03 ps in shift mode at FF from axi_rst_n into its synchronizer (-2.55 ps in this flow): the round of clock leaves and the swap moved its clocks and no later round timed shift mode
+lp-top-13,2026-12-25,top,eco,10.8,,1.9,306,0,,,lp-top-11 with a last hold round in shift mode after the swap (3 hold cells for 2 ends at 3 ps); sign-off --only slack clocks electrical power: array 112.05 mW setup +10.8 ps hold +1.9 ps in shift mode at FF at u_tile_3/hdr_in_data: the tiles' input round padded nothing because the timer counts the tiles' pins among the registers' data pins which it set aside
+lp-top-15,2026-12-25,top,route,-62.0,-1296.8,,,,,,the long nets along the column (6994) at twice the spacing on M4 to M7 from global routing on (create_ndr and assign_ndr) on lp-top-14's placement and tree: the global router dropped the rule on 1001 of them for congestion; the repair on global routes ended at -62.0 ps with 1373 hold cells inside the setup repair (lp-top-14: +3.4 ps and 163); detailed routing still in its first pass after 22 minutes (3 minutes for the whole stage before); stopped
+tile-lp-signoff-2,2026-12-25,tile,signoff,11.6,,6.3,,0,30117,4664.3,whole sign-off of lp-tile-9 with --record: OPEN on mutants alone (25 of 30); 26 passed with goals power 7.600 mW setup +11.6 ps and hold +6.3 ps; eq-final scan shift reset-x and spares pass
+top-lp-signoff-2,2026-12-25,top,signoff,10.5,,3.1,,0,30729,3799.1,whole sign-off of lp-top-14 with --record on the lp-tile-9 views and run: FAIL on goals alone (own cells 37.88 mW against 35.0; 30729 placed cells against 28240); array 112.04 mW against 113.0; levels OPEN on the tile's mutant row; 27 passed with DRC LVS routing drop gate simulation and mutants
+lp-flat-timing-2,2026-12-25,array,flat,4.9,,-1.1,,,,,make flat-timing-lp on lp-top-14 and lp-tile-9: func SS setup +4.9 and FF hold +0.7 (hdr_out_data[141]); shift FF hold -1.1 ps at three output ports (s_axi_arready) against the array's mean arrival; FLAT TIMING FAIL on 1 of 8 checks; with lp-tile-7's netlist in place of lp-tile-9's the same top read +4.1 ps in shift mode since the port reference moved to another tile register
+lp-ir-1,2026-12-25,array,ir,,,,,,,,make ir-lp on lp-top-14 and lp-tile-9: IR DROP PASS on 18 rows; top cells and SRAMs 1.43% VDD and 1.59% VSS; worst tile 1.29% in all (u_tile_4 VDD); tiles at 7.60 mW and top cells at 37.88 mW
+lp-checks-1,2026-12-25,array,check,,,,,,,,eq-final-tile-lp and eq-final-top-lp EQUIVALENT; scan shift of both levels and four-state reset pass; spares of both levels pass with leakage only in the sign-off power tables; targets-lp 33 lines with one failed: top.logic_cells 30489 against 28000
+lp-top-16,2026-12-25,top,eco,10.4,,2.3,,,,,lp-top-14's rounds to the last hold round with the swap keeping every port path's cells (4482 kept; 10296 swapped) and the output ports back at 12 ps after the swap and in the last shift round; run on a copy of the layout: flat timing with lp-tile-9 meets all 8 checks (func SS setup +4.9 and FF hold +6.4; shift FF hold +3.2) with the level reports of lp-top-14 (so flagged stale); sign-off --only slack on the copy: setup +10.4 ps and hold +2.3 ps in shift mode at FF on the collector scan link hdr_out_data[401] to [412] (+3.2 ps in this flow against the last round's 3 ps margin): the output cone now keeps its LVT registers
+lp-top-14,2026-12-25,top,eco,10.5,,3.1,306,0,30489,,lp-top-13 with the tiles' pins taken out of the set-aside ends by name and 6 ps at the tiles' inputs (1 hold cell): 11469 cells to RVT; 3063 hold cells; sign-off --only slack: setup +10.5 ps hold +3.1 ps
+lp-top-17,2026-12-25,top,eco,10.4,,4.4,306,0,30491,,lp-top-16's flow in the build (commit 184fed3) with the last shift-mode round at 4 ps: 10296 cells to RVT; 3065 hold cells; stage power 43.0 mW
+top-lp-signoff-3,2026-12-25,top,signoff,10.4,,4.4,,0,30731,3799.1,whole sign-off of lp-top-17 with --record on the lp-tile-9 views and run: SIGNOFF OPEN on levels (the tile's mutant row) and on goals own_power_mw 37.907 and placed_cells 30731 (both plain misses in signoff/pending); array 112.06 mW; 27 passed with DRC LVS routing drop gate simulation coverage 99.6 and 98.6 and mutants 30 of 30
+lp-flat-timing-3,2026-12-25,array,flat,4.9,,4.2,,,,,make flat-timing-lp on lp-top-17 and lp-tile-9: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +4.2
+lp-ir-2,2026-12-25,array,ir,,,,,,,,make ir-lp on lp-top-17 and lp-tile-9: IR DROP PASS on 18 rows; top cells and SRAMs 1.43% VDD and 1.59% VSS; worst tile 1.29% in all (u_tile_4 VDD); tiles at 7.60 mW and top cells at 37.91 mW
+lp-checks-2,2026-12-25,array,check,,,,,,,,on lp-top-17 and lp-tile-9: eq-final-top-lp EQUIVALENT; scan shift and four-state reset of the top pass; spares-top-lp passes with leakage only in the top-lp-signoff-3 power table; targets-lp 33 lines with one failed: top.logic_cells 30491 against 28000; tile latency 38 cycles; clock balance -23.5 to +40.4 ps within 42
