@@ -158,9 +158,10 @@ Findings from reading the landed layout
 
 A second reading, of the landed layouts and their scripts rather than the
 plan, gave seven findings, a reading of release 1.0 three more (R8 to R10),
-a reading of the layouts after it two more (R11 and R12), and a reading of
-release 1.1's power and cell counts two more (R13 and R14). Each is listed
-with its fix and with the check or run that now shows it.
+a reading of the layouts after it two more (R11 and R12), a reading of
+release 1.1's power and cell counts two more (R13 and R14), and the power
+recovery's runs two more (R15 and R16). Each is listed with its fix and with
+the check or run that now shows it.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +318,35 @@ with its fix and with the check or run that now shows it.
      - moderate
      - Open. The low-power top pads only the ends that miss each round's hold
        margin and takes delay cells of both thresholds, which brings the hold
-       cells to 3,051 and the routed logic cells to 30,477 (``lp-top-7``),
+       cells to 3,065 and the routed logic cells to 30,491 (``lp-top-17``),
        still over the 28,000 that release 1.2 aims at. The buffers along the
-       column remain.
+       column remain: without the repair of limits on global routes, or with
+       placement pricing time at half the area, the route stage took more
+       cells, not fewer (``lp-top-8``, ``lp-top-12``). A plain miss in
+       ``signoff/pending``.
      - the run record "Power recovery", section The top, and ``make
        targets-lp``
+   * - R15
+     - The top's layout follows small changes in the tile's views far. The
+       tile's power recovery keeps its port arcs within 0.4 ps, yet on its
+       final views the top routed at -75.5 ps against -26.9 ps and ended
+       174 ps short (``lp-top-9`` against ``lp-top-7``).
+     - moderate
+     - The top is laid out on the tile's views as routed, before its power
+       recovery, and signed off, timed flat and handed off on the final
+       views, which differ from those by at most 0.4 ps at any port.
+     - ``lp-top-14`` on ``build/lp/tile/route_views`` and its sign-off on the
+       final views; the run record "Power recovery", section The top
+   * - R16
+     - Shift mode was not timed after the round of clock leaves and the
+       power recovery's swap, which move capture clocks and the mean clock
+       arrival from which every port budget counts. Hold from ``axi_rst_n``
+       into its synchronizer fell to -0.03 ps at FF in sign-off
+       (``lp-top-11``). The round for the tiles' inputs also set their pins
+       aside with the registers' data pins, since the timer takes a tile's
+       view for a register, and padded nothing (``lp-top-13``).
+     - serious
+     - A last hold round in shift mode follows the swap, and the tiles' input
+       pins are taken out of the set-aside ends by name.
+     - the top's sign-off (``top-lp-signoff-3``) and flat timing
+       (``lp-flat-timing-3``) of ``lp-top-17``

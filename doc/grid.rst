@@ -504,6 +504,120 @@ On the layout of ECO 1, which adds no strap, the report reads 1.51% (VDD) and
 with the top's cells at 39.04 mW (run ``eco1-ir-1`` in the release run of
 1.1, ``IR DROP PASS``).
 
+Release 1.2's low-power layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power layouts keep both grids as they are. On them the same report
+(``make ir-lp``, run ``lp-ir-2`` on ``lp-top-17`` and ``lp-tile-9``) takes the
+tiles at 7.60 mW each from the tile's sign-off run (``tile-lp-signoff-2``, 0.28%
+of its own at the workload, 0.35% at 1.25 times) and the top's cells at 37.91 mW
+from the top's (``top-lp-signoff-3``), with the SRAMs at 6, 4 and 1 mW as
+before. It ends ``IR DROP PASS: 18 rows within the limits``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Rail
+     - Top grid x1.25 (%)
+     - Tile grid x1.25 (%)
+     - Total x1.25 (%)
+   * - ``u_tile_0``
+     - VDD
+     - 0.55
+     - 0.35
+     - 0.90
+   * - ``u_tile_1``
+     - VDD
+     - 0.67
+     - 0.35
+     - 1.02
+   * - ``u_tile_2``
+     - VDD
+     - 0.75
+     - 0.35
+     - 1.10
+   * - ``u_tile_3``
+     - VDD
+     - 0.88
+     - 0.35
+     - 1.24
+   * - ``u_tile_4``
+     - VDD
+     - 0.93
+     - 0.35
+     - 1.29
+   * - ``u_tile_5``
+     - VDD
+     - 0.73
+     - 0.35
+     - 1.08
+   * - ``u_tile_6``
+     - VDD
+     - 0.64
+     - 0.35
+     - 1.00
+   * - ``u_tile_7``
+     - VDD
+     - 0.56
+     - 0.35
+     - 0.91
+   * - top cells and SRAMs
+     - VDD
+     - 1.43
+     - -
+     - 1.43
+   * - ``u_tile_0``
+     - VSS
+     - 0.54
+     - 0.35
+     - 0.89
+   * - ``u_tile_1``
+     - VSS
+     - 0.56
+     - 0.35
+     - 0.91
+   * - ``u_tile_2``
+     - VSS
+     - 0.64
+     - 0.35
+     - 0.99
+   * - ``u_tile_3``
+     - VSS
+     - 0.86
+     - 0.35
+     - 1.21
+   * - ``u_tile_4``
+     - VSS
+     - 0.80
+     - 0.35
+     - 1.15
+   * - ``u_tile_5``
+     - VSS
+     - 0.60
+     - 0.35
+     - 0.95
+   * - ``u_tile_6``
+     - VSS
+     - 0.55
+     - 0.35
+     - 0.91
+   * - ``u_tile_7``
+     - VSS
+     - 0.76
+     - 0.35
+     - 1.11
+   * - top cells and SRAMs
+     - VSS
+     - 1.59
+     - -
+     - 1.59
+
+Against the ECO layout of release 1.1 the worst tile falls from 1.46% to 1.29%
+in all (``u_tile_4``, VDD), and the top's cells and SRAMs read 1.43% on VDD
+(1.51%) and 1.59% on VSS (1.50%), within the 1.6% of the top grid by 0.01%.
+The report was not read further for the cause of the rise on VSS.
+
 - The worst drop of the top's own cells lies beside the column's west edge at
   mid-height, where the clock root and the repair buffers of the broadcast
   stand in the gap beside the SRAM stack. With the top's straps held one halo

@@ -11,14 +11,15 @@ what chip integration needs beyond it.
 Views and how to build them
 ---------------------------
 
-``make views`` builds the hand-off views of both levels. From release 1.1 on
-the top's views come from the ECO layout, which adds the errored-headers
-register at ``0x900C`` (see Registers added by ECO 1 below). ``make`` first
-brings whatever part of either flow is missing or out of date up to date, from
-the RTL on: the tile, the top's layout of release 1.0 and its later rounds,
-then the ECO on that layout. ``make handoff-tile`` and ``make handoff-eco``
-build one level each, and ``make handoff-top`` still builds the views of the
-top without the ECO. The paths below are relative to the checkout.
+``make views`` builds the hand-off views of both levels. From release 1.2 on
+they come from the low-power layouts: the tile after its power recovery, and
+the top laid out afresh from the patched RTL of ECO 1 (see Registers added by
+ECO 1 below), both with spare cells. ``make`` first brings whatever part of
+either flow is missing or out of date up to date, from the RTL on.
+``make views-tile-lp`` and ``make views-top-lp`` build one level each. Release
+1.1's views (the tile of ``build/tile`` and the ECO layout of ``build/eco``)
+are built by ``make handoff-tile handoff-eco``, and whole from commit
+``3e2d7f0``. The paths below are relative to the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -27,28 +28,28 @@ top without the ECO. The paths below are relative to the checkout.
      - ``hed_tile``
      - ``hed_top``
    * - GDS
-     - ``build/tile/6_final.gds``
-     - ``build/eco/6_final.gds``, with the tile's GDS merged under all eight
-       instances
+     - ``build/lp/tile/6_final.gds``
+     - ``build/lp/top/6_final.gds``, with the tile's GDS merged under all
+       eight instances
    * - LEF abstract
-     - ``build/tile/views/hed_tile.lef``
-     - ``build/eco/views/hed_top.lef``
+     - ``build/lp/tile/views/hed_tile.lef``
+     - ``build/lp/top/views/hed_top.lef``
    * - Liberty at SS, TT and FF
-     - ``build/tile/views/hed_tile_SS.lib``, ``hed_tile_TT.lib``,
+     - ``build/lp/tile/views/hed_tile_SS.lib``, ``hed_tile_TT.lib``,
        ``hed_tile_FF.lib``
-     - ``build/eco/views/hed_top_SS.lib``, ``hed_top_TT.lib``,
+     - ``build/lp/top/views/hed_top_SS.lib``, ``hed_top_TT.lib``,
        ``hed_top_FF.lib``
    * - netlist
-     - ``build/tile/views/hed_tile.v``
-     - ``build/eco/views/hed_top.v``
+     - ``build/lp/tile/views/hed_tile.v``
+     - ``build/lp/top/views/hed_top.v``
    * - SPEF at SS, TT and FF
-     - ``build/tile/views/hed_tile_SS.spef``, ``hed_tile_TT.spef``,
+     - ``build/lp/tile/views/hed_tile_SS.spef``, ``hed_tile_TT.spef``,
        ``hed_tile_FF.spef``
-     - ``build/eco/views/hed_top_SS.spef``, ``hed_top_TT.spef``,
+     - ``build/lp/top/views/hed_top_SS.spef``, ``hed_top_TT.spef``,
        ``hed_top_FF.spef``
    * - SDC
-     - ``build/tile/views/hed_tile.func.sdc``, ``hed_tile.shift.sdc``
-     - ``build/eco/views/hed_top.sdc`` (functional mode),
+     - ``build/lp/tile/views/hed_tile.func.sdc``, ``hed_tile.shift.sdc``
+     - ``build/lp/top/views/hed_top.sdc`` (functional mode),
        ``hed_top.shift.sdc``
 
 Note the following about these views:
@@ -68,6 +69,34 @@ Note the following about these views:
   two copies find the mean arrival through a Tcl file of the sign-off command
   (``/opt/signoff/sdc.tcl``), so a timer that reads them needs that file.
 - The tile's netlist leaves out the tap and fill cells.
+- Both levels' netlists hold regular-threshold cells (``*_ASAP7_75t_R``)
+  beside the LVT and SLVT ones from release 1.2 on, so a timer or simulator
+  that reads them needs the kit's RVT libraries too.
+
+Power and timing views from release 1.2
+---------------------------------------
+
+The recovered tile draws 7.60 mW over its workload window in sign-off
+(``tile-lp-signoff-2``; 9.13 mW at release 1.1), and the array 112 mW at the
+peak workload with the SRAMs charged as the locked limits charge them (125.52
+mW at release 1.1). The tile keeps its outline, pins and pin order, so its LEF
+abstract is the one the top used before. Its Liberty views are rebuilt from
+the recovered layout, one corner a session:
+
+- The tile's clock reaches its registers 183.1 ps after its pin at SS on
+  average (169.9 to 206.8 ps; 179.8 ps at release 1.1), with 36.9 ps of skew
+  (``make targets-lp``).
+- Compared table by table at SS (the largest entry of each), the setup
+  arcs of ``hdr_in_data`` are 16 ps shorter and its hold arcs 16 ps longer
+  on average than in release 1.1's view, since the recovered tile's repairs
+  kept its input paths 35 ps inside the budget. The clock-to-output tables of
+  ``hdr_out_data`` differ by -113 to +200 ps per bit; the tile meets its
+  640 ps output budgets in sign-off, and the top closes on these views.
+- The tile's power recovery swapped 4,613 cells to a higher threshold on the
+  routed layout and kept every cell on its port paths and clock network, so
+  its port arcs lie within 0.4 ps of the views before that step
+  (``build/lp/tile/route_views``), on which the top was laid out. The top is
+  signed off, timed flat and handed off on the final views.
 
 Registers added by ECO 1
 ------------------------
@@ -507,6 +536,33 @@ that is 1.19 billion headers per second, which is 800 Gb/s of minimum-size
 frames (84 bytes on the wire). The testbench's sustained workload run measured
 800 Gb/s with one header out per cycle. The throughput does not depend on
 ``THREADS``.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in metal alone. They stand in
+groups of ten, each with two ``INVx1``, a ``NAND2x1``, a ``NOR2x1``, an
+``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` (the kit has no multiplexer cell,
+so this gate and an inverter of the group make one) and two ``DFFHQNx1``, all
+LVT, with one ``TIELOx1`` that holds every input of the group, the
+flip-flops' clock and data pins included. Their outputs are open and the
+flip-flops are in no scan chain. Every cell of group ``N`` is named
+``spare_N_*``, so that a script finds them, and none takes a clock buffer.
+They were placed after the timing-driven placement and before the clock tree,
+and every repair after that kept them. ``make spares-tile-lp spares-top-lp``
+checks that they are tied, open, off the clock and, from the sign-off power
+table, draw leakage alone, and rewrites the two tables below from the final
+layouts. A group's place is the centre of the box around its cells, from the
+die's lower left corner.
+
+The tile has 25 groups (250 cells) on a 5 by 5 grid over its core:
+
+.. include:: spares_tile.rst
+
+The top has 24 groups (240 cells) in eight rows, in the west spine, against
+the tiles' west edges and in the east spine:
+
+.. include:: spares_top.rst
 
 What is still open
 ------------------

@@ -318,6 +318,48 @@ documents) and change no source, script or configuration. What changed from
   the per-instance drop report and the own checks pass (``flat-timing-8``,
   ``eco1-ir-1``, ``eco1-checks-2``).
 
+After release 1.1
+-----------------
+
+These changes take power and cells out of both levels without changing any
+function, and go into release 1.2 (run record "Power recovery"). The RTL is the
+frozen RTL with the ECO 1 patch, as in release 1.1, and the testbench and its
+data are locked. ``make`` now builds the low-power layouts of both levels
+(``build/lp/tile`` and ``build/lp/top``), and ``make signoff`` signs them off;
+release 1.1 stays buildable from commit ``3e2d7f0``, and its layouts by their
+own targets (``make handoff-tile handoff-eco``).
+
+- Power by component and cells by role for each level, from the sign-off
+  runs (``make power-breakdown``, ``make power-breakdown-lp``; design review
+  R13).
+- The tile keeps release 1.1's synthesis, floorplan, outline and pins. Its
+  placement and repairs price the power of the workload's window of full
+  issue, give the slack beyond their target to power with regular-threshold
+  cells free, and keep the input paths 35 ps shorter than the constraints so
+  that the top keeps its time at the tile's inputs: 9.13 to 7.82 mW in
+  sign-off (``lp-tile-7``, ``tile-lp-signoff-1``).
+- A threshold swap on the routed tile, which keeps every cell on its port
+  paths and clock network: 7.82 to 7.60 mW in sign-off, setup +11.6 ps and
+  hold +6.3 ps (``lp-tile-9``, ``tile-lp-signoff-2``).
+- The top is laid out afresh from the patched RTL's netlist, on the tile's
+  views as routed before its swap (design review R15). Its hold repairs pad
+  only the ends that miss their margin (3,065 hold cells against 5,289), and a
+  last round swaps cells with setup slack to regular threshold, held to
+  floors of 6 ps of setup and 3 ps of hold, with the clock network and the
+  cells that input ports reach kept. A last hold round in shift mode follows
+  it (design review R16).
+- Spare cells at both levels for changes in metal alone: 25 groups (250
+  cells) in the tile and 24 groups (240 cells) at the top (integration notes,
+  section Spare cells), checked by ``make spares-tile-lp spares-top-lp``.
+- The project's own checks read the low-power layouts: flat timing, the
+  per-instance drop report, the final-netlist equivalences, scan shift,
+  four-state reset and targets, which now also hold the top's routed logic
+  cells to 28,000 with spare cells counted apart (``make cells-bad``).
+- Tried and dropped, each with its run in the run record: power priced in
+  the top's repairs, twice the spacing on the long nets along the column,
+  ``repair_timing -recover_power``, the repair on global routes without its
+  limit repair, and a lower price of time in area at the top's placement.
+
 Known issues
 ------------
 

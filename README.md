@@ -6,86 +6,81 @@ at 1,190 MHz (840 ps). Eight hardened edit tiles (`hed_tile`, four threads
 each) sit in one column under a top (`hed_top`) that holds the dispatcher, a
 256 x 256 microcode store, a 2048 x 39 label map, a 64 x 28 QoS map, the
 output collector and an AXI4-Lite port at half the core clock. The kit is
-ASAP7. Release 1.1 adds one register, the errored-headers count at `0x900C`,
-as an ECO on the routed top.
+ASAP7. Release 1.1 added one register, the errored-headers count at `0x900C`,
+as an ECO on the routed top. Release 1.2, in preparation, takes power and
+cells out of both levels without changing any function (run record "Power
+recovery"), and `make` now builds its low-power layouts.
 
-![Routed top after ECO 1: eight tiles in one column, the SRAM stack in the west spine](doc/images/hed_top_eco_routed.png)
+![Routed low-power top (lp-top-17): eight tiles in one column, the SRAM stack in the west spine](doc/images/hed_top_lp_routed.png)
 
 ## Targets and results
 
 Runs are named as in the run table (`runs/runs.csv`); the records in `runs/`
 give the reports behind them. "Sign-off" means the installed `signoff` command.
+The figures are those of the low-power layouts that `make` builds at commit
+`516b722`: the tile `lp-tile-9` and the top `lp-top-17`, unless a row names
+another run. Release 1.1's figures are in its release notes and run records.
 
-| Target (requirements) | Measured | Run |
+| Target (requirements, release 1.2) | Measured | Run |
 | --- | --- | --- |
-| Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` |
-| Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`), measured in simulation at every tile's pins | `make targets` |
-| Core clock 840 ps at SS with 5% OCV | tile +18.2 ps, top +4.3 ps setup at SS (sign-off, ECO layout); flat array +4.6 ps | tile-signoff-14, eco1-signoff-4, flat-timing-8 |
-| Hold at every corner, both modes | tile +4.4 ps, top +2.5 ps (sign-off, ECO layout); flat array +4.4 ps (functional) and +2.0 ps (shift) at FF | tile-signoff-14, eco1-signoff-4, flat-timing-8 |
-| SLVT at most 28% of instances at each level | tile 7.3% of logic cells (7.0% of all instances), top 0.0% | `make targets-eco` |
-| Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um (1.199, 7,660 um2 against the 7,700 um2 goal), 55.8% at the floorplan, 64.0% routed | `make targets`, tile-signoff-13 |
-| Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets`, tile-signoff-13 |
-| Channels at most 12 um; top signals to M7, M8 and M9 power only | 11.86 um between tiles, 11.90 um under tile 0; signals on M1 to M7; only VDD and VSS on M8 and M9 | `make targets-eco` |
-| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.43% (0.35% at the workload, sign-off). Top sign-off check 1.55% VDD and 1.50% VSS at the QoS map, which it charges its placeholder 3.48 mW (2.5 mW over the specified 1 mW). Per-instance report with the SRAMs at 6, 4 and 1 mW: top cells and SRAMs 1.51% VDD and 1.50% VSS, worst tile 1.46% in all. All estimates, resting on the SRAMs' assumed power | tile-signoff-14, eco1-signoff-4, eco1-ir-1 |
-| Scan: 36 chains on `scan_in[35:0]` and `scan_out[35:0]` | 32 tile chains of 1,637 flip-flops and 4 top chains of 725, 725, 760 (with the ECO's 35) and 726 shift without a mismatch in the final netlists | `make scan-shift-eco`, `doc/scan_map.rst` |
-| No control output unknown after reset (four-state) | none at the top from cycle r+3, none at the tile | `make reset-x-eco`, `reset-x-tile` |
-| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 99.6% and 98.6% on the patched RTL (the counter's upper half is not reached) | tile-signoff-14, eco1-signoff-4 |
-| Final netlists equal to the RTL (scan off) | both levels proved equivalent from a reset, the top's ECO layout against the patched RTL | `make eq-final-tile`, `eq-final-eco` |
-| Clock balance of the tiles against the top's registers | tiles from -17.0 to +22.9 ps of the top registers' mean, within 42 ps; clock slew at most 46.0 ps at TT against 60 ps | `make targets-eco`, eco1-signoff-4 |
-| About 26,000 instances per tile; the top's own cells about 14,000 | tile 22,053 synthesized, 28,595 routed; top 8,885 synthesized (patched RTL), 32,712 logic cells routed | tile-signoff-14, eco1-signoff-4, `make targets-eco` |
-| Sign-off at both levels | tile: OPEN, mutants 25 of 30 (83.3%, 85% needed), FAIL under the release bars on that alone; ECO layout: OPEN on `levels` alone (the tile is open), FAIL under the release bars on that alone, 30 checks passed | tile-signoff-14, tile-signoff-12, eco1-signoff-3, eco1-signoff-4 |
+| Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` in top-lp-signoff-3 |
+| Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`) at every tile's pins | `make targets-lp` (lp-checks-2) |
+| Array power at the peak workload at most 113.0 mW (125.52 at 1.1) | 112.06 mW | top-lp-signoff-3 |
+| Tile power over its workload window at most 8.2 mW (9.13 at 1.1) | 7.60 mW | tile-lp-signoff-2 |
+| The top's own cells at most 35.0 mW (39.04 at 1.1) | 37.91 mW: a plain miss after three attempts, in `signoff/pending` | top-lp-signoff-3 |
+| The top's routed logic cells at most 28,000 (32,712 at 1.1) | 30,491 and 240 spare cells: a plain miss after three attempts, in `signoff/pending` | top-lp-signoff-3, `make targets-lp` |
+| Core clock 840 ps at SS with 5% OCV; setup no lower than 1.1's (top +4.3 ps, flat +4.6 ps; tile at least +10 ps) | tile +11.6 ps, top +10.4 ps; flat array +4.9 ps | tile-lp-signoff-2, top-lp-signoff-3, lp-flat-timing-3 |
+| Hold at every corner, both modes, no lower than 1.1's (tile +4.4 ps, top +2.5 ps; flat +4.4 ps functional, +2.0 ps shift) | tile +6.3 ps, top +4.4 ps; flat array +6.4 ps (functional) and +4.2 ps (shift) at FF | tile-lp-signoff-2, top-lp-signoff-3, lp-flat-timing-3 |
+| SLVT at most 28% of instances at each level | tile 2.3% of logic cells (2.5% of all instances), top 0.0% | `make targets-lp` |
+| Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um, as at 1.1 (the tile keeps its floorplan), 64.0% routed | `make targets-lp` |
+| Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets-lp` |
+| Channels at most 12 um; top signals to M7, M8 and M9 power only | 11.86 um between tiles, 11.90 um under tile 0; signals on M1 to M7; only VDD and VSS on M8 and M9 | `make targets-lp` |
+| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.35% at 1.25 times. Per-instance report with the SRAMs at 6, 4 and 1 mW: top cells and SRAMs 1.43% VDD and 1.59% VSS, worst tile 1.29% in all (`u_tile_4`, VDD). Estimates, resting on the SRAMs' assumed power | tile-lp-signoff-2, lp-ir-2 |
+| Scan: 36 chains on `scan_in[35:0]` and `scan_out[35:0]` | 32 tile chains of 1,637 flip-flops and 4 top chains shift without a mismatch in the final netlists | `make scan-shift-tile-lp scan-shift-top-lp`, `doc/scan_map.rst` |
+| No control output unknown after reset (four-state) | none at the top from cycle r+3, none at the tile | `make reset-x-tile-lp reset-x-top-lp` |
+| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 99.6% and 98.6% on the patched RTL (the counter's upper half is not reached) | tile-lp-signoff-2, top-lp-signoff-3 |
+| Final netlists equal to the RTL (scan off) | both levels proved equivalent from a reset, the top against the patched RTL | `make eq-final-tile-lp eq-final-top-lp` |
+| Clock balance of the tiles against the top's registers | tiles from -23.5 to +40.4 ps of the top registers' mean, within 42 ps | `make targets-lp` |
+| Spare cells, about 1% of the logic cells, tied, open and off the clock | tile 25 groups of 10 (250 cells), top 24 groups (240 cells), drawing leakage only | `make spares-tile-lp spares-top-lp` |
+| Sign-off at both levels | tile: OPEN on mutants alone (25 of 30, 85% needed); top: OPEN on `levels` (the tile is open) and on two goals that are plain misses in `signoff/pending` (own power and cells), 27 checks passed, DRC and LVS among them | tile-lp-signoff-2, top-lp-signoff-3 |
 
 ## Status
 
-Release 1.1 is commit `3e2d7f0`. Figures in the table and below come from its
-whole `make signoff` on a clean checkout with an empty build folder
-(`release-1.1`, 3 h 32 min, `runs/top_eco1.rst`), on the tile's `tile-route-5`
-and the ECO layout `eco1-layout-1`, which that run rebuilt unchanged, unless a
-row names another run. The commits after it add the run's records and documents only.
+Release 1.1 is commit `3e2d7f0` and stays the latest release; its figures are
+in its release notes and in `runs/top_eco1.rst`. Release 1.2 is not cut yet.
 
 Closed:
 
 - specification, interface description with the register `0x900C`, design
-  review (DR-1 to DR-14, R1 to R12), grid plan, integration notes, scan chain
-  map and release notes in `doc/`;
-- the reference model, the RTL frozen at `c5afaca`, the top's testbench and
-  the tile's own; the tile, the top to `top-eco-18` and ECO 1 on it to GDS and
-  views by `make`;
-- ECO 1, the errored-headers count, as one patch on the frozen RTL
-  (`eco/errcount.patch`) and a scripted stage on the routed top; the patched
-  bench fails on the frozen RTL (`make bench-eco-bad`, in CI);
-- the ECO configuration's sign-off passes every check but `levels`
-  (`eco1-signoff-3` with `--record`, `eco1-signoff-4` with `--release`):
-  timing, DRC, LVS, routing, grid, power, drop, frozen (910 cells added, 241
-  removed, none moved or resized), goals, bench, coverage, gate simulation,
-  mutants (30 of 30) and record;
-- flat timing of the array in both modes (`flat-timing-8`), the per-instance
-  drop report (`eco1-ir-1`), both final-netlist equivalences, scan shift of
-  all 36 chains, four-state reset and targets (`eco1-checks-2`), all PASS.
-- each level's power by component and cells by role, from the sign-off runs
-  of release 1.1 (`make power-breakdown`; design review R13).
+  review (DR-1 to DR-14, R1 to R16), grid plan, integration notes with the
+  spare cells, scan chain map and release notes in `doc/`;
+- the reference model, the RTL frozen at `c5afaca` with ECO 1's patch, the
+  top's testbench and the tile's own, all locked;
+- each level's power by component and cells by role (`make power-breakdown`
+  for release 1.1, `make power-breakdown-lp` for the low-power layouts; R13);
+- the low-power tile (`lp-tile-9`): 9.13 to 7.60 mW with +11.6 ps of setup and
+  +6.3 ps of hold, OPEN in sign-off on mutants alone (`tile-lp-signoff-2`);
+- the low-power top (`lp-top-17`) on the tile's views: 112.06 mW for the array against 125.52 mW, setup +10.4 ps and hold +4.4 ps, OPEN in sign-off on `levels` and the two goals in `signoff/pending` (`top-lp-signoff-3`); flat timing passes with every margin at or above release 1.1's (`lp-flat-timing-3`);
+- spare cells at both levels, and the own checks on the low-power layouts:
+  flat timing, the per-instance drop report (`lp-ir-2`), both final-netlist equivalences, scan shift of all 36 chains, four-state reset and spare checks pass; `make targets-lp` passes 32 of 33 lines and fails only the top's routed logic cells (`lp-checks-2`).
 
 Open:
 
+- release 1.2 itself: one whole `make signoff` from a clean checkout with an
+  empty build folder, with `--record` and then `--release`, and the release
+  notes, README and documents at its figures;
+- the top's own cells at 37.91 mW against 35.0 mW and its routed logic cells at
+  30,491 against 28,000, plain misses in `signoff/pending` after three
+  attempts each (run record "Power recovery"): the broadcast's wires draw
+  16.8 mW of the top's own power, and the repeaters along the column make
+  most of its cells;
 - the tile's mutant check, 25 of 30 caught with 85% needed, a plain miss in
   `signoff/pending` (`tile-signoff-14`, `runs/tile_mutants.rst`); it holds the
   `levels` check of the top open, and so the release bars of both levels;
 - no bench run reaches the errored-headers counter's upper half (65,535
   errored headers needed), so lines 231 and 232 of the patched memory engine
-  are not covered (`eco1-signoff-3`); only a 400,000-cycle probe outside the
-  bench showed that half stepping.
-- power recovery for release 1.2 (run record "Power recovery"), not yet
-  released: `make` still builds release 1.1, and the low-power layouts of
-  both levels, with spare cells, are built beside it by the stages of commit
-  `143a87b` (`make views-tile-lp eco-top-lp`), which rebuilt the layouts of
-  the sign-off runs below byte for byte. The low-power tile opens in a
-  whole sign-off on mutants alone at 7.82 mW against 9.13 mW, with +11.6 ps
-  of setup and +6.0 ps of hold (`tile-lp-signoff-1`). The low-power top fails
-  its sign-off on goals alone (`top-lp-signoff-1`): the array draws 113.98 mW
-  against 125.52 mW and the 113.0 mW aimed at, the top's own cells 38.08 mW
-  against 35.0 mW, with 30,477 routed logic cells against 28,000 and hold
-  +2.1 ps against +2.5 ps. Flat timing of the low-power array passes with no
-  margin below release 1.1's (`lp-flat-timing-1`).
+  are not covered; only a 400,000-cycle probe outside the bench showed that
+  half stepping.
 
 ## Test command
 
@@ -103,14 +98,17 @@ check on its bad inputs, and for ECO 1 the patched model's tests, the patched
 testbench in sign-off and its failure on the frozen RTL. It ends with a line
 `N passed, N failed`.
 
-`make` rebuilds every result from the committed files: the tile, the top's
-layout `top-eco-18` and the ECO on it to GDS and views, then `make signoff` and
-the own checks on their bad inputs. `make signoff` runs the tile's sign-off,
-the ECO's configuration (`signoff/hed_top_errcount.toml`) with `--record` and
-then `--release`, the flat timing, the per-instance drop report, the
-final-netlist equivalences and the other own checks on the ECO layout, and
-lists each verdict in `build/signoff/verdicts.txt`. `make views` builds the
-hand-off views of the tile and of the ECO layout (integration notes).
+`make` rebuilds every result from the committed files: the low-power tile and
+top to GDS, views and pictures, then `make signoff` and the own checks on
+their bad inputs. `make signoff` runs the tile's sign-off
+(`signoff/hed_tile_lp.toml`), the top's (`signoff/hed_top_lp.toml`) with
+`--record` and then `--release`, the flat timing, the per-instance drop
+report, the final-netlist equivalences, scan shift, four-state reset, targets
+and spare-cell checks on the low-power layouts, and lists each verdict in
+`build/signoff/verdicts.txt`. `make views` builds the hand-off views of both
+low-power levels (integration notes). Release 1.1's layouts stay buildable by
+their own targets (`make handoff-tile handoff-eco`), and whole from commit
+`3e2d7f0`.
 
 ## Tools
 
