@@ -60,9 +60,17 @@ Closed:
   for release 1.1, `make power-breakdown-lp` for the low-power layouts; R13);
 - the low-power tile (`lp-tile-9`): 9.13 to 7.60 mW with +11.6 ps of setup and
   +6.3 ps of hold, OPEN in sign-off on mutants alone (`tile-lp-signoff-2`);
-- the low-power top (`lp-top-17`) on the tile's views: 112.06 mW for the array against 125.52 mW, setup +10.4 ps and hold +4.4 ps, OPEN in sign-off on `levels` and the two goals in `signoff/pending` (`top-lp-signoff-3`); flat timing passes with every margin at or above release 1.1's (`lp-flat-timing-3`);
+- the low-power top (`lp-top-17`) on the tile's views: 112.06 mW for the
+  array against 125.52 mW, setup +10.4 ps and hold +4.4 ps, OPEN in sign-off
+  on `levels` and the two goals in `signoff/pending` (`top-lp-signoff-3`);
+  flat timing passes with every margin at or above release 1.1's
+  (`lp-flat-timing-3`);
 - spare cells at both levels, and the own checks on the low-power layouts:
-  flat timing, the per-instance drop report (`lp-ir-2`), both final-netlist equivalences, scan shift of all 36 chains, four-state reset and spare checks pass; `make targets-lp` passes 32 of 33 lines and fails only the top's routed logic cells (`lp-checks-2`).
+  flat timing, the per-instance drop report (`lp-ir-2`), both final-netlist
+  equivalences, scan shift of all 36 chains, four-state reset and spare checks
+  pass (`lp-checks-1` for the tile, `lp-checks-2` for the top); `make
+  targets-lp` passes 32 of 33 lines and fails only the top's routed logic
+  cells (`lp-checks-2`).
 
 Open:
 
