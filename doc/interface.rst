@@ -145,7 +145,8 @@ Register and memory map
 Addresses are byte addresses. Every access is a 32-bit word. An address with
 bits 1:0 not zero, a write with ``s_axi_wstrb`` other than ``1111``, an address
 outside the table and a write to a read-only register end with SLVERR (``10``)
-and have no effect. Every other access ends with OKAY (``00``).
+and have no effect. Every other access ends with OKAY (``00``). ``s_axi_rdata``
+is free with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +202,9 @@ The core reset clears the counter and the AXI reset does not. It exists from
 release 1.1 on; in release 1.0 a read of ``0x900C`` ends with SLVERR.
 
 A write to staging alone (microcode words 0 to 6, label word 0) and every
-access to the ``0x9000`` registers takes no SRAM cycle. The staging registers
-are not reset. A microcode or label entry should be written in full, low words
-first.
+access to the ``0x9000`` registers takes no SRAM cycle and is performed in the
+cycle in which the engine sees it. The staging registers are not reset. A
+microcode or label entry should be written in full, low words first.
 
 AXI4-Lite transfers
 -------------------
@@ -217,14 +218,16 @@ same cycle as a read goes first. A write address without its data is not
 accepted until the data arrives.
 
 The slave hands the access to the memory engine in the cycle in which it
-raises the readies, so the engine may perform it within that cycle, before the
-handshake has completed. The engine performs an SRAM access
-in the first ``clk`` cycle, counted from the cycle in which it sees the access,
-in which the datapath does not use that SRAM. If none of 1,024 consecutive
-cycles is free, the access ends with SLVERR and no effect. ``s_axi_bvalid`` or
-``s_axi_rvalid`` rises when the engine is done and stays high until the
-matching ready is seen. The next access is taken in the cycle after the
-response handshake at the earliest.
+raises the readies, and the engine sees it in the first ``clk`` cycle of that
+``axi_clk`` cycle, so the engine may perform it before the handshake has
+completed. The engine performs an SRAM access in the first ``clk`` cycle,
+counted from the cycle in which it sees the access, in which the datapath does
+not use that SRAM. If none of 1,024 consecutive cycles is free, the access ends
+with SLVERR and no effect. ``s_axi_bvalid`` or ``s_axi_rvalid`` goes high at
+the first ``axi_clk`` edge later than the end of cycle A, where A is the cycle
+in which the engine performs the access (the cycle after it for an SRAM read)
+or ends it with SLVERR. It stays high until the matching ready is seen. The
+slave is idle again from the ``axi_clk`` cycle after the response handshake.
 
 Resets
 ------
