@@ -303,6 +303,9 @@ clean-tile:
 # ECO 1 ON THE ROUTED TOP
 include flow/eco.mk
 
+# ECO 2 AT THE AXI PORT, IN THE RTL OF THE LOW-POWER TOP
+include flow/eco2.mk
+
 # POWER AND CELLS BY ROLE
 include flow/power.mk
 
@@ -348,7 +351,7 @@ CI_DIR := $(BUILD)/ci
 CI_FLOW_STEPS := place-tile eq-tile early-tile check-floorplan-tile views-tile $(TOP_CI_STEPS) netlist-checks-placed \
     place-tile-lp
 CI_TOP_STEPS := bench-top test-model mutants-top
-CI_ECO_STEPS := test-model-eco bench-eco-bad bench-eco
+CI_ECO_STEPS := test-model-eco bench-eco-bad test-model-eco2 bench-eco2-bad bench-eco2-t3 bench-eco2
 CI_TILE_STEPS := bench-tile check-floorplan-bad targets-bad flat-timing-bad ir-report-bad verdicts-bad cells-bad \
     spares-bad mutants-tile
 

@@ -174,7 +174,8 @@ is free with SLVERR.
      - status
      - SLVERR
      - bit 0: a core reset has occurred since the last read of this register;
-       bit 1: an AXI reset has occurred since the last read; a read clears both
+       bit 1: an AXI reset has occurred since the last read; a read clears both,
+       unless an AXI reset drops its response
    * - ``0x9004``
      - headers in
      - SLVERR
@@ -210,7 +211,7 @@ AXI4-Lite transfers
 -------------------
 
 The slave takes one access at a time. In a cycle of ``axi_clk`` in which it is
-idle, out of reset, and sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high,
+idle, not stopped by a reset (section Resets), and sees ``s_axi_awvalid`` and ``s_axi_wvalid`` both high,
 it raises ``s_axi_awready`` and ``s_axi_wready`` together in the next cycle,
 which completes both handshakes. Otherwise, if it sees ``s_axi_arvalid`` high,
 it raises ``s_axi_arready`` in the next cycle. A write that arrives in the
@@ -246,12 +247,22 @@ cycle ``r`` the first cycle at the new level, the ports behave as below.
        ``r+2`` on, headers are dropped. ``hdr_out_valid`` may be high in
        cycles ``r`` to ``r+2``, with correct data, and is low from ``r+3``
        until headers accepted after the reset leave. The AXI port keeps its
-       clock and takes no new transfer. An access already handed to the
-       engine and not yet performed ends with SLVERR and no effect. A
-       response already raised stays until its handshake.
+       clock. The slave takes no access at the ``axi_clk`` edges that end
+       cycle ``r+2`` and later, so an access taken at the edge ending ``r``
+       or ``r+1`` completes its handshake at the edge ending ``r+2`` or
+       ``r+3``, and no address or data handshake completes at an edge that
+       ends cycle ``r+4`` or later. The memory engine with its pending
+       access, the header counters and status bit 0 see the reset from
+       cycle ``r+4`` on. A response already raised stays until its
+       handshake.
    * - ``rst_n`` high from cycle ``r``
      - Headers are accepted from cycle ``r+2`` on. The first goes to
-       ``u_tile_0`` and its thread 0. The header counters read zero.
+       ``u_tile_0`` and its thread 0. The memory engine, the header counters
+       and status bit 0 see the reset up to cycle ``r+2``. The header
+       counters then read zero and count every header accepted from ``r+2``
+       on. The slave takes an access again from the ``axi_clk`` edge that
+       ends cycle ``r+3``, so no address or data handshake completes at an
+       edge that ends cycle ``r+4`` or earlier.
    * - ``axi_rst_n`` low from cycle ``r``
      - From cycle ``r+3`` on, every AXI ready and valid output is low, a
        pending response is lost, and ``axi_phase`` is low. The engine drops an
@@ -261,12 +272,16 @@ cycle ``r`` the first cycle at the new level, the ports behave as below.
        inputs are sampled first at the end of cycle ``r+3``.
    * - both
      - Both of the above. The AXI port takes a transfer at the first
-       ``axi_clk`` edge at which neither synchronized reset is asserted.
+       ``axi_clk`` edge at which neither reset stops it, as the rows above
+       give.
 
 Every accepted access, staging and register accesses included, is handed to
-the engine. A core reset ends each one that is not yet performed with SLVERR.
-A read that the engine has performed completes with OKAY during a core reset,
-and is dropped with no response by an AXI reset.
+the engine. The datapath leaves every SRAM free from cycle ``r+3`` of a core
+reset, so the engine performs each access taken before the reset by then,
+unless its 1,024 cycles have run out, and a core reset ends no access with
+SLVERR. A read that the engine has performed completes with OKAY during a core
+reset, and is dropped with no response by an AXI reset. A status read dropped
+in this way clears neither status bit.
 
 The minimum lengths are 5 ``clk`` cycles for ``rst_n`` and 3 ``axi_clk``
 periods (6 ``clk`` cycles) for ``axi_rst_n``. SRAM contents and staging

@@ -400,14 +400,25 @@ tile's own input register.
    * - ``rst_n``
      - input, delay and dispatch valid bits, the dispatch counter, the tiles'
        valid, phase, thread and context state, the collector valid, the map
-       request registers, the header counters, the memory engine's pending
-       access (which then ends with SLVERR)
+       request registers; two cycles later the memory engine's pending
+       access, the header counters and status bit 0
      - 5 ``clk`` cycles: synchronizer 2, fan-out and tile registers 2, clear 1
    * - ``axi_rst_n``
      - the AXI registers, the divider phase, ``axi_phase``, the engine's access
        that is not yet performed (dropped, with no response)
      - 3 ``axi_clk`` cycles (6 ``clk`` cycles): synchronizer 2, clear 1, rounded
        up to whole ``axi_clk`` cycles
+
+The memory engine, which serves the AXI port, takes the core reset through two
+more flip-flops (``core_reset_late`` and ``engine_reset``): from two cycles
+after the datapath to one cycle after the datapath's release, one cycle shorter
+than the datapath's. The slave takes no access from the datapath's first reset
+cycle to the engine's last. An access taken before the slave sees the reset
+therefore completes its handshake before the engine's reset begins, and the
+first header after the release, whose count step falls one cycle after the
+datapath's release, is counted. The datapath leaves every SRAM free from its
+second reset cycle, so the engine performs every such access before its own
+reset, and the abort of a pending access with SLVERR is not reached.
 
 The SRAM contents and the staging registers survive both resets. The AXI port
 accepts no transfer while either domain is in reset. The core reset never

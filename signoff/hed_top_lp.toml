@@ -1,5 +1,5 @@
 include = "signoff/hed_top.limits.toml"
-design = "designs/hed_top_errcount.json"
+design = "designs/hed_top_axi_resets.json"
 
 # The tile's views come from its own flow. -D tile_views=FOLDER points them
 # elsewhere, for an early check before the tile is routed.
@@ -14,9 +14,9 @@ sdc = ["constraints/hed_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/hed_top.shift.sdc"]
 
-# The patched RTL's netlist, and the low-power layout built from it.
+# The netlist of the RTL with both patches, and the low-power layout built from it.
 [files]
-synth = "build/eco/1_synth.v"
+synth = "build/eco2/1_synth.v"
 def = "build/lp/top/6_final.def"
 gds = "build/lp/top/6_final.gds"
 
