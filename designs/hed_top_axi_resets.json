@@ -68,9 +68,7 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=vectors",
-      "+test=mix",
-      "+test=reset_core_axi",
-      "+test=reset_axi_status"
+      "+test=mix"
     ]
   },
   "spec": "doc/spec.rst",

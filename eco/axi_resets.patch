@@ -259,7 +259,7 @@ index a2c6cb2..5588a15 100644
      .request_write      (request_write),
      .request_error      (request_error),
 diff --git a/tb/hed_tb.sv b/tb/hed_tb.sv
-index a898dc6..cb4929b 100644
+index a898dc6..8e1c364 100644
 --- a/tb/hed_tb.sv
 +++ b/tb/hed_tb.sv
 @@ -182,16 +182,18 @@ module hed_tb;
@@ -820,9 +820,20 @@ index a898dc6..cb4929b 100644
      ucode_stage = 'x;
      label_stage = 'x;
      foreach (ucode_mem[i]) ucode_mem[i] = 'x;
-@@ -3038,6 +3293,8 @@ module hed_tb;
-       "reset_core": test_reset_core();
-       "reset_axi":  test_reset_axi();
+@@ -3035,9 +3290,17 @@ module hed_tb;
+         test_errcount();
+       end
+       "starve":     test_starve();
+-      "reset_core": test_reset_core();
+-      "reset_axi":  test_reset_axi();
++      "reset_core": begin
++        test_reset_core_axi();
++        test_reset_core();
++      end
++      "reset_axi":  begin
++        test_reset_axi_status();
++        test_reset_axi();
++      end
        "reset_both": test_reset_both();
 +      "reset_core_axi":   test_reset_core_axi();
 +      "reset_axi_status": test_reset_axi_status();

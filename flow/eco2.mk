@@ -28,9 +28,10 @@ bench-eco2: $(ECO2_SRC)/design.json
 	signoff run -j $(TOOL_THREADS) signoff/hed_top_lp.toml --only lock,design,bench,coverage \
 	    --out $(BUILD)/signoff/bench-eco2
 
-# The new tests and the three reset tests with three threads per tile, on a copy of the patched RTL.
+# The three reset tests with three threads per tile, on a copy of the patched RTL. The sign-off list takes at most 12
+# runs, so the core and AXI reset runs start with the new tests.
 ECO2_THREADS3 := $(ECO2)/threads3
-ECO2_THREADS3_TESTS := $(ECO2_TESTS) reset_core reset_axi reset_both
+ECO2_THREADS3_TESTS := reset_core reset_axi reset_both
 
 $(ECO2_THREADS3)/rtl/hed_tile.sv: $(ECO2_SRC)/design.json
 	rm -rf $(ECO2_THREADS3) && mkdir -p $(ECO2_THREADS3)/rtl

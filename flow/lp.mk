@@ -1,7 +1,7 @@
 # POWER RECOVERY
 # The low-power layouts of both levels are built beside those of release 1.1, each stage in a folder of its own,
 # until they pass sign-off. The tile keeps release 1.1's synthesis and floorplan, so its outline, pins and pin order
-# stay; the top starts from the patched RTL.
+# stay; the top is laid out from ECO 1's netlist and then takes ECO 2 on its routed database.
 LP := $(BUILD)/lp
 
 # WORKLOAD DUMP
@@ -257,12 +257,79 @@ $(TOP_LP)/final_shift.stamp: FORCE | $(TOP_LP)/5_8_recover.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/5_8_recover.def $(TOP_LP)/5_8_recover.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl,\
 	    $(TOP_LP_TILE_SHIFT_HOLD_MARGIN) $(TOP_ECO_OUTPUT_HOLD_MARGIN) $(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
 
-$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+$(TOP_LP)/5_9_shift.odb $(TOP_LP)/5_9_shift.def $(TOP_LP)/5_9_shift.v $(TOP_LP)/5_9_shift.spef &: \
     $(TOP_LP)/final_shift.stamp
-	cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc
-	$(call top_lp_eco,5_8_recover,6_final,$(TOP_SHIFT_SDC),final_shift_hold,\
+	$(call top_lp_eco,5_8_recover,5_9_shift,$(TOP_SHIFT_SDC),final_shift_hold,\
 	    TOP_ECO_TILE_SHIFT_HOLD_MARGIN=$(TOP_LP_TILE_SHIFT_HOLD_MARGIN) TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) \
 	    TOP_ECO_FINAL_SHIFT_HOLD_MARGIN=$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
+
+# ECO 2 ON THE ROUTED TOP
+# As ECO 1 on release 1.1's top: the patch is derived from ECO 1's netlist and the one with both patches, matched by
+# value against this layout, and made with every start cell kept; only the new cells and the nets that they touch
+# are routed again. Laid out afresh from the netlist with both patches, the top's paths along the column landed far
+# from the closed layout's: -126.9 ps after routing and -347.4 ps after the second setup round (lp-top-18), and
+# -234.0 ps after routing with release 1.1's tile view in synthesis (lp-top-19).
+TOP_LP_ECO2_PREFIX := eco2_
+TOP_LP_ECO2_SCRIPTS := flow/top_lp/setup.tcl flow/top/eco_change.tcl flow/top/eco_repair.tcl $(TOP_HOOKS)
+TOP_LP_ECO2_LISTS := ECO_START_CELLS=$(TOP_LP)/reports/eco_start_cells.txt \
+    ECO_ENDPOINTS=$(TOP_LP)/reports/eco_endpoints.txt
+TOP_LP_ECO2_NET_PINS := 8
+TOP_LP_ECO2_ENV = $(TOP_LP_ENV) TOP_SETUP=flow/top_lp/setup.tcl TOP_CORNERS="SS FF" ECO_BUILD=$(TOP_LP) \
+    ECO_PLACE_NET_PINS=$(TOP_LP_ECO2_NET_PINS)
+
+$(TOP_LP)/eco2_patch.stamp: FORCE | $(ECO)/1_synth.v $(ECO2)/1_synth.v $(TOP_LP)/5_9_shift.odb
+	@$(call stamp,$@,$(ECO)/1_synth.v $(ECO2)/1_synth.v $(TOP_LP)/5_9_shift.v scripts/eco_patch.py,\
+	    $(TOP_LP_ECO2_PREFIX))
+
+$(TOP_LP)/eco2_patch.tcl: $(TOP_LP)/eco2_patch.stamp
+	python3 scripts/eco_patch.py --frozen $(ECO)/1_synth.v --patched $(ECO2)/1_synth.v --layout $(TOP_LP)/5_9_shift.v \
+	    $(addprefix --liberty ,$(ECO_LIBERTY) $(LP_RVT_LIBS)) --prefix $(TOP_LP_ECO2_PREFIX) --out $@ \
+	    > $(TOP_LP)/eco2_patch.txt
+	head -12 $(TOP_LP)/eco2_patch.txt
+
+$(TOP_LP)/eco2_change.stamp: FORCE | $(TOP_LP)/eco2_patch.tcl
+	@$(call top_lp_stamp,$@,$(TOP_LP)/5_9_shift.def $(TOP_LP)/eco2_patch.tcl $(TOP_FUNC_SDC) $(TOP_LP_ECO2_SCRIPTS),\
+	    $(TOP_LP_ECO2_NET_PINS))
+
+$(TOP_LP)/6_1_change.odb $(TOP_LP)/6_1_change.def $(TOP_LP)/6_1_change.spef $(TOP_LP)/reports/eco_start_cells.txt \
+    $(TOP_LP)/reports/eco_endpoints.txt &: $(TOP_LP)/eco2_change.stamp
+	$(TOP_LP_ECO2_ENV) TOP_DB=$(TOP_LP)/5_9_shift.odb TOP_SDC=$(TOP_FUNC_SDC) ECO_PATCH=$(TOP_LP)/eco2_patch.tcl \
+	    ECO_PREFIX=$(TOP_LP_ECO2_PREFIX) ECO_RESULT=6_1_change \
+	    $(call layout,flow/top/eco_change.tcl,$(TOP_LP)/logs/6_1_change.log); status=$$?; \
+	    grep '^ECO: ' $(TOP_LP)/logs/6_1_change.log; tail -4 $(TOP_LP)/logs/6_1_change.log; exit $$status
+
+# Two functional rounds, the second from the first one's extracted wires, then hold in shift mode for the new links
+# of the scan chains, with the margins of the top's last rounds. The functional rounds may give start cells a lower
+# threshold back: with buffers and new cells alone the errored-headers counter's carry, whose cells the power
+# recovery had taken to RVT, ended at -146.7 ps behind the reset gate that the change adds before its registers.
+# $(call top_lp_eco2,FROM,RESULT,SDC,STEP,HOLD MARGIN)
+top_lp_eco2 = $(TOP_LP_ECO2_ENV) $(TOP_LP_ECO2_LISTS) ECO_THRESHOLD_SWAP=1 TOP_DB=$(TOP_LP)/$(1).odb TOP_SDC=$(3) ECO_STEP=$(4) \
+    ECO_SPEF=$(TOP_LP)/$(1).spef ECO_RESULT=$(2) ECO_HOLD_MARGIN=$(5) \
+    $(call layout,flow/top/eco_repair.tcl,$(TOP_LP)/logs/$(2).log); status=$$?; \
+    grep '^ECO ' $(TOP_LP)/logs/$(2).log; tail -6 $(TOP_LP)/logs/$(2).log; exit $$status
+
+$(TOP_LP)/eco2_func.stamp: FORCE | $(TOP_LP)/6_1_change.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_1_change.def $(TOP_LP)/6_1_change.spef $(TOP_LP)/reports/eco_start_cells.txt \
+	    $(TOP_LP)/reports/eco_endpoints.txt $(TOP_FUNC_SDC) $(TOP_LP_ECO2_SCRIPTS),$(TOP_ECO_FINAL_HOLD_MARGIN))
+
+$(TOP_LP)/6_2_func.odb $(TOP_LP)/6_2_func.def $(TOP_LP)/6_2_func.spef &: $(TOP_LP)/eco2_func.stamp
+	$(call top_lp_eco2,6_1_change,6_2_func,$(TOP_FUNC_SDC),func,$(TOP_ECO_FINAL_HOLD_MARGIN))
+
+$(TOP_LP)/eco2_func_2.stamp: FORCE | $(TOP_LP)/6_2_func.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_2_func.def $(TOP_LP)/6_2_func.spef $(TOP_LP)/reports/eco_start_cells.txt \
+	    $(TOP_LP)/reports/eco_endpoints.txt $(TOP_FUNC_SDC) $(TOP_LP_ECO2_SCRIPTS),$(TOP_ECO_FINAL_HOLD_MARGIN))
+
+$(TOP_LP)/6_3_func.odb $(TOP_LP)/6_3_func.def $(TOP_LP)/6_3_func.spef &: $(TOP_LP)/eco2_func_2.stamp
+	$(call top_lp_eco2,6_2_func,6_3_func,$(TOP_FUNC_SDC),func,$(TOP_ECO_FINAL_HOLD_MARGIN))
+
+$(TOP_LP)/eco2_shift.stamp: FORCE | $(TOP_LP)/6_3_func.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_3_func.def $(TOP_LP)/6_3_func.spef $(TOP_LP)/reports/eco_start_cells.txt \
+	    $(TOP_LP)/reports/eco_endpoints.txt $(TOP_SHIFT_SDC) $(TOP_LP_ECO2_SCRIPTS),$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
+
+$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+    $(TOP_LP)/eco2_shift.stamp
+	cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc
+	$(call top_lp_eco2,6_3_func,6_final,$(TOP_SHIFT_SDC),shift,$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
 
 $(TOP_LP)/power/place.txt: $(TOP_LP)/3_place.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
 	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,placement,$@)
@@ -396,11 +463,11 @@ $(TILE_LP)/eq_final/equivalent: $(TILE_LP)/eq_final.stamp $(TILE)/ref/hed_tile.r
 	touch $@
 
 $(TOP_LP)/eq_final.stamp: FORCE | $(TOP_LP)/6_final.v
-	@$(call stamp,$@,$(TOP_LP)/6_final.v $(ECO_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
+	@$(call stamp,$@,$(TOP_LP)/6_final.v $(ECO2_RTL) tools/eq_job.py,$(TOOL_VERSIONS))
 
-$(TOP_LP)/eq_final/equivalent: $(TOP_LP)/eq_final.stamp $(ECO)/ref/hed_top.ref.v
+$(TOP_LP)/eq_final/equivalent: $(TOP_LP)/eq_final.stamp $(ECO2)/ref/hed_top.ref.v
 	rm -f $@
-	$(call equivalence,hed_top,$(ECO)/ref/hed_top.ref.v,$(TOP_LP)/6_final.v,$(ECO)/stages,\
+	$(call equivalence,hed_top,$(ECO2)/ref/hed_top.ref.v,$(TOP_LP)/6_final.v,$(ECO2)/stages,\
 	    $(SS_LIBS) $(LP_RVT_LIBS) $(TOP_MACRO_LIBS),clk,scan_en=0 scan_mode=0,scan_out,$(TOP_LP)/eq_final,\
 	    rst_n=0 axi_rst_n=0,8)
 	touch $@
@@ -496,7 +563,7 @@ signoff-tile-lp: $(TILE_LP)/6_final.def $(TILE_LP)/6_final.gds $(TILE)/1_synth.v
 	    --out $(BUILD)/signoff/hed_tile_lp > $(BUILD)/signoff/hed_tile_lp.log 2>&1; status=$$?; \
 	    tail -3 $(BUILD)/signoff/hed_tile_lp.log; exit $$status
 
-signoff-top-lp: $(TOP_LP)/6_final.def $(TOP_LP)/6_final.gds $(ECO)/1_synth.v $(TILE_LP_VIEWS)/hed_tile_SS.lib
+signoff-top-lp: $(TOP_LP)/6_final.def $(TOP_LP)/6_final.gds $(ECO2)/1_synth.v $(TILE_LP_VIEWS)/hed_tile_SS.lib
 	mkdir -p $(BUILD)/signoff
 	flock $(SIGNOFF_LOCK) signoff run -j $(TOOL_THREADS) $(SIGNOFF_OPTIONS) signoff/hed_top_lp.toml \
 	    --out $(SIGNOFF_TOP_LP) > $(SIGNOFF_TOP_LP).log 2>&1; status=$$?; tail -3 $(SIGNOFF_TOP_LP).log; exit $$status

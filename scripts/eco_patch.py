@@ -21,7 +21,7 @@ import sys
 
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w[\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+);", re.M)
 PART = 1 << 15

@@ -1,5 +1,10 @@
 set ::clock_tree_built 1
-source flow/top/setup.tcl
+# The low-power top has a set-up of its own, with the regular-threshold cells of its power recovery.
+if {[info exists ::env(TOP_SETUP)]} {
+  source $::env(TOP_SETUP)
+} else {
+  source flow/top/setup.tcl
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(ECO_BUILD)
@@ -199,7 +204,14 @@ close $report
 # FIRST PLACES
 # Each new cell starts at the mean of the placed cells on its nets, and a cell
 # that sees only new cells at the mean of those. Legalizing then moves the new
-# cells alone.
+# cells alone. With ECO_PLACE_NET_PINS set, each net counts once, at the mean
+# of its cells, and nets with more pins than that count only for a cell that
+# has no other: a reset or a tap that reaches a whole register bank otherwise
+# pulls every gate before those registers to the bank's middle.
+set net_pin_limit 0
+if {[info exists ::env(ECO_PLACE_NET_PINS)]} {
+  set net_pin_limit $::env(ECO_PLACE_NET_PINS)
+}
 set places $pinned
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_insts {
@@ -208,11 +220,15 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
     set xs {}
     set ys {}
+    set wide_xs {}
+    set wide_ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
+      set net_xs {}
+      set net_ys {}
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} {
@@ -226,9 +242,26 @@ for {set pass 0} {$pass < 8} {incr pass} {
         } else {
           continue
         }
-        lappend xs $x
-        lappend ys $y
+        lappend net_xs $x
+        lappend net_ys $y
       }
+      if {![llength $net_xs]} {
+        continue
+      }
+      if {$net_pin_limit == 0} {
+        lappend xs {*}$net_xs
+        lappend ys {*}$net_ys
+      } elseif {[llength [$net getITerms]] <= $net_pin_limit} {
+        lappend xs [expr {[tcl::mathop::+ {*}$net_xs] / [llength $net_xs]}]
+        lappend ys [expr {[tcl::mathop::+ {*}$net_ys] / [llength $net_ys]}]
+      } else {
+        lappend wide_xs [expr {[tcl::mathop::+ {*}$net_xs] / [llength $net_xs]}]
+        lappend wide_ys [expr {[tcl::mathop::+ {*}$net_ys] / [llength $net_ys]}]
+      }
+    }
+    if {![llength $xs]} {
+      set xs $wide_xs
+      set ys $wide_ys
     }
     if {[llength $xs]} {
       dict set places [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \

@@ -1,5 +1,10 @@
 set ::clock_tree_built 1
-source flow/top/setup.tcl
+# The low-power top has a set-up of its own, with the regular-threshold cells of its power recovery.
+if {[info exists ::env(TOP_SETUP)]} {
+  source $::env(TOP_SETUP)
+} else {
+  source flow/top/setup.tcl
+}
 set block [ord::get_db_block]
 set out $::env(ECO_BUILD)
 set reports $out/reports
@@ -71,6 +76,18 @@ if {$step eq "func"} {
   # rounds may be resized, the start cells not.
   repair_design
   repair_timing -setup -setup_margin 5 -skip_buffer_removal
+
+  # THRESHOLDS OF THE START CELLS
+  # The low-power top's power recovery gave its cells higher thresholds wherever
+  # they had slack, so a gate that the change puts on such a path can cost more
+  # than new cells make up. There the start cells may take a lower threshold
+  # back, which keeps their places, footprints and wires.
+  if {[info exists ::env(ECO_THRESHOLD_SWAP)] && $::env(ECO_THRESHOLD_SWAP)} {
+    unset_dont_touch [get_cells *]
+    repair_timing -setup -setup_margin 5 -sequence vt_swap
+    set_dont_touch [get_cells *]
+    unset_dont_touch [get_cells $new_cells]
+  }
 }
 
 # HOLD
