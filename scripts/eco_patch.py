@@ -190,14 +190,20 @@ def main():
     layout = Netlist(args.layout)
     frozen_words = Simulation(frozen, functions)
     patched_words = Simulation(patched, functions)
+    layout_words = Simulation(layout, functions)
+    layout_nets = {driver: net for net, driver in layout.driver.items()}
 
     # FROZEN NETS BY VALUE
-    # A net is offered only where the layout still has its driver, with the same function.
+    # A net is offered only where the layout still has its driver, with the same function and the same word: the
+    # layout's repairs rebuilt some cones under the old names, and left a few of those gates with inverted inputs.
     def layout_reference(net):
         if net in frozen.ports:
             return ("port", net)
         name, pin = frozen.driver[net]
         if name not in layout.cells or function_of(layout.cells[name][0]) != function_of(frozen.cells[name][0]):
+            return None
+        layout_net = layout_nets.get((name, pin))
+        if layout_net is None or layout_words.word(layout_net) != frozen_words.word(net):
             return None
         return ("pin", name, pin)
 
@@ -227,12 +233,33 @@ def main():
             if differs or any(pattern.fullmatch(name) for pattern in forced):
                 changed.append((name, pin, "simulation" if differs else "named"))
 
+    # MACRO INPUTS AND OUTPUT PORTS
+    # An SRAM's or a tile's input whose word differs is rewired as a register's is.
+    # An output port must keep its word, since the change goes in behind the ports.
+    for name, (master, pins) in patched.cells.items():
+        if is_kit(master):
+            continue
+        if name not in frozen.cells:
+            sys.exit(f"macro {name} is new, which this ECO does not take")
+        for pin, net in sorted(pins.items()):
+            if patched.driver.get(net) == (name, pin):
+                continue
+            frozen_net = frozen.cells[name][1].get(pin)
+            if frozen_net is None or frozen_words.word(frozen_net) != patched_words.word(net):
+                changed.append((name, pin, "simulation"))
+    for port, direction in patched.ports.items():
+        if direction == "output" and frozen_words.word(port) != patched_words.word(port):
+            sys.exit(f"output port {port} changes, which this ECO does not take")
+
     # REGISTER INPUTS
     # The layout rebuilt some cones (the collector's chains) under other names, so
     # the data pin of a register that keeps its next state also offers its net.
     changed_names = {name for name, _, _ in changed}
     for name, (master, pins) in frozen.cells.items():
         if REGISTER.match(master) and name not in changed_names and name in layout.cells and "D" in pins:
+            layout_d = layout.cells[name][1].get("D")
+            if layout_d is None or layout_words.word(layout_d) != frozen_words.word(pins["D"]):
+                continue
             if telling(frozen_words.word(pins["D"])):
                 by_value.setdefault(frozen_words.word(pins["D"]), ("pin", name, "D"))
 
@@ -314,7 +341,7 @@ def main():
     print(f"new registers and clock gates: {len(registers_out)}")
     for name, master, _ in registers_out:
         print(f"  {name} {master}")
-    print(f"changed register pins: {len(rewires)}")
+    print(f"changed register and macro pins: {len(rewires)}")
     for name, pin, _, why in rewires:
         print(f"  {name}/{pin} ({why})")
     print(f"new gates: {len(new_cells)}")
