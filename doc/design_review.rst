@@ -159,9 +159,10 @@ Findings from reading the landed layout
 A second reading, of the landed layouts and their scripts rather than the
 plan, gave seven findings, a reading of release 1.0 three more (R8 to R10),
 a reading of the layouts after it two more (R11 and R12), a reading of
-release 1.1's power and cell counts two more (R13 and R14), and the power
-recovery's runs two more (R15 and R16). Each is listed with its fix and with
-the check or run that now shows it.
+release 1.1's power and cell counts two more (R13 and R14), the power
+recovery's runs two more (R15 and R16), and tests at the AXI port two more
+(R17 and R18). Each is listed with its fix and with the check or run that now
+shows it.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +351,25 @@ the check or run that now shows it.
        pins are taken out of the set-aside ends by name.
      - the top's sign-off (``top-lp-signoff-3``) and flat timing
        (``lp-flat-timing-3``) of ``lp-top-17``
+   * - R17
+     - An access that the slave takes at the ``axi_clk`` edge ending cycle
+       ``r`` or ``r+1`` of a core reset, before the synchronized reset is
+       seen, completed its handshake at ``r+2`` or ``r+3``, inside the reset
+       of the engine that serves it. The engine ended it with SLVERR and no
+       effect (edge ending ``r+1``) or had performed it (edge ending ``r``).
+     - serious
+     - ECO 2: the memory engine with its counters and status takes the core
+       reset two cycles after the datapath and leaves it one cycle after,
+       and the slave takes no access from the datapath's first reset cycle to
+       the engine's last.
+     - ``+test=reset_core`` (its first part) at four and three threads, which
+       fails on ECO 1's RTL (``make bench-eco2-bad``)
+   * - R18
+     - A status read whose response an AXI reset dropped had already cleared
+       both status bits, so the core reset that bit 0 reported reached no
+       read that the master received.
+     - moderate
+     - ECO 2: the engine keeps the bits that the read returned and sets them
+       again when the slave reports the response lost.
+     - ``+test=reset_axi`` (its first part) at four and three threads, which
+       fails on ECO 1's RTL (``make bench-eco2-bad``)

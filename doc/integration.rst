@@ -123,8 +123,24 @@ other counters.
 
 A read of ``0x900C`` took SLVERR in release 1.0. Software that must run on
 both releases can read the register once and take SLVERR as "not present".
-The ECO's 35 flip-flops are scan flip-flops on one of the top's chains, as the
-scan chain map shows.
+The ECO's 35 flip-flops are scan flip-flops on the top's chains, as the scan
+chain map shows.
+
+Reset behaviour changed by ECO 2
+--------------------------------
+
+Release 1.2 changes the AXI port at the resets, and nothing else at the
+ports. The memory engine, with its pending access, the header counters and
+status bit 0, takes the core reset two cycles after the datapath and leaves it
+one cycle after, through two new flip-flops (``core_reset_late`` and
+``engine_reset``). The AXI slave takes no access from the datapath's first
+reset cycle to the engine's last, so an access taken before the reset is seen
+completes its handshake, and is performed, before the engine's reset begins.
+A status read whose response an AXI reset drops clears neither status bit.
+The cycles are given in the interface description, section Resets. The
+ECO's five flip-flops (``core_reset_late``, ``engine_reset``,
+``u_axi_slave.response_open``, ``u_mem_engine.status_open`` and
+``u_mem_engine.status_returned[0]``) are scan flip-flops in the top's chain 1.
 
 ``make signoff`` runs the release's sign-off. Every step runs even when another
 fails, each verdict is printed and kept in ``build/signoff/verdicts.txt``, and
@@ -240,9 +256,9 @@ in each cycle is given in the interface description, section Resets.
      - 5 ``clk`` cycles: synchronizer 2, the top's fan-out register and the
        tile's input register 2, clear 1
      - the input, delay and dispatch valid bits, the dispatch counter, the
-       tiles' valid, phase, thread and context state, the collector valid, the
-       map request registers, the header counters, and the memory engine's
-       pending access, which then ends with SLVERR
+       tiles' valid, phase, thread and context state, the collector valid and
+       the map request registers; two cycles later the memory engine's
+       pending access, the header counters and status bit 0
    * - ``axi_rst_n``
      - 3 ``axi_clk`` cycles (6 ``clk`` cycles): synchronizer 2, clear 1,
        rounded up to whole ``axi_clk`` cycles
@@ -254,8 +270,10 @@ in each cycle is given in the interface description, section Resets.
 - The core reset never touches the divider, so ``axi_clk`` keeps running
   through a core reset. While the AXI reset is asserted the divider's gate is
   held open, so that the AXI registers are cleared on every ``clk`` edge.
-- The AXI port accepts no transfer while either domain is in reset. Bits 0 and
-  1 of the status register (``0x9000``) record each core and AXI reset.
+- The AXI port accepts no transfer while either domain is in reset. For a
+  core reset the slave stops from the datapath's first reset cycle to the
+  memory engine's last. Bits 0 and 1 of the status register (``0x9000``)
+  record each core and AXI reset.
 - The functional constraints bound the wire from each reset pin to its
   synchronizer and check no hold there. The chip's reset source needs no timing
   against ``clk``.
@@ -374,29 +392,29 @@ own.
      - 1,637
      - 0
      - inverted
-   * - 32, 33
+   * - 32
      - ``hed_top``
      -
-     - 0, 1
-     - 725
      - 0
-     - inverted
-   * - 34
-     - ``hed_top``
-     -
-     - 2
-     - 760, of them the ECO's 35
+     - 734
      - 0
      - true
-   * - 35
+   * - 33
      - ``hed_top``
      -
-     - 3
-     - 726
+     - 1
+     - 739, of them ECO 2's 5
+     - 0
+     - inverted
+   * - 34, 35
+     - ``hed_top``
+     -
+     - 2, 3
+     - 734
      - 0
      - true
 
-The 36 chains hold 55,320 flip-flops. The longest has 1,637, so a full load
+The 36 chains hold 55,325 flip-flops. The longest has 1,637, so a full load
 takes 1,637 shift cycles, 16.4 us at 10 ns. No lockup latch is needed, because
 each chain lies within one level and shifts on ``clk`` alone. With
 ``scan_mode`` high the divider's gate is open, so the AXI registers shift on

@@ -321,13 +321,16 @@ documents) and change no source, script or configuration. What changed from
 After release 1.1
 -----------------
 
-These changes take power and cells out of both levels without changing any
-function, and go into release 1.2 (run record "Power recovery"). The RTL is the
-frozen RTL with the ECO 1 patch, as in release 1.1, and the testbench and its
-data are locked. ``make`` now builds the low-power layouts of both levels
-(``build/lp/tile`` and ``build/lp/top``), and ``make signoff`` signs them off;
-release 1.1 stays buildable from commit ``3e2d7f0``, and its layouts by their
-own targets (``make handoff-tile handoff-eco``).
+These changes go into release 1.2. The power recovery takes power and cells
+out of both levels without changing any function (run record "Power
+recovery"), and ECO 2 mends two faults of the AXI port at the resets (run
+record "ECO 2: the AXI port at the resets"). The RTL is the frozen RTL with
+the patches of ECO 1 and ECO 2, and the testbench and its data are locked, so
+ECO 2's patch carries its test changes as ECO 1's did. ``make`` now builds the
+low-power layouts of both levels (``build/lp/tile`` and ``build/lp/top``), and
+``make signoff`` signs them off; release 1.1 stays buildable from commit
+``3e2d7f0``, and its layouts by their own targets (``make handoff-tile
+handoff-eco``).
 
 - Power by component and cells by role for each level, from the sign-off
   runs (``make power-breakdown``, ``make power-breakdown-lp``; design review
@@ -341,8 +344,8 @@ own targets (``make handoff-tile handoff-eco``).
 - A threshold swap on the routed tile, which keeps every cell on its port
   paths and clock network: 7.82 to 7.60 mW in sign-off, setup +11.6 ps and
   hold +6.3 ps (``lp-tile-9``, ``tile-lp-signoff-2``).
-- The top is laid out afresh from the patched RTL's netlist, on the tile's
-  views as routed before its swap (design review R15). Its hold repairs pad
+- The top is laid out afresh from ECO 1's netlist, on the tile's views as
+  routed before its swap (design review R15). Its hold repairs pad
   only the ends that miss their margin (3,065 hold cells against 5,289), and a
   last round swaps cells with setup slack to regular threshold, held to
   floors of 6 ps of setup and 3 ps of hold, with the clock network and the
@@ -355,6 +358,20 @@ own targets (``make handoff-tile handoff-eco``).
   per-instance drop report, the final-netlist equivalences, scan shift,
   four-state reset and targets, which now also hold the top's routed logic
   cells to 28,000 with spare cells counted apart (``make cells-bad``).
+- ECO 2 (``eco/axi_resets.patch``, applied after ECO 1's; design review R17
+  and R18). The memory engine, with its pending access, counters and status,
+  takes the core reset two cycles after the datapath and leaves it one cycle
+  after, and the AXI slave takes no access from the datapath's first reset
+  cycle to the engine's last, so no handshake completes while the engine is
+  in reset and the first header after a reset is still counted. A status read
+  whose response an AXI reset drops clears neither status bit. The interface
+  description gives the new reset cycles, and the core and AXI reset runs of
+  the testbench start with a test of each fault.
+- The low-power top takes ECO 2 on its routed database, as release 1.1's top
+  took ECO 1: the patch is derived by value from the two netlists and made
+  with every start cell in place, then repaired in two functional rounds and
+  a shift-mode hold round. Laid out afresh from the netlist with both
+  patches, the top had ended 127 to 347 ps short along the column.
 - Tried and dropped, each with its run in the run record: power priced in
   the top's repairs, twice the spacing on the long nets along the column,
   ``repair_timing -recover_power``, the repair on global routes without its

@@ -173,3 +173,12 @@ top-lp-signoff-3,2026-12-25,top,signoff,10.4,,4.4,,0,30731,3799.1,whole sign-off
 lp-flat-timing-3,2026-12-25,array,flat,4.9,,4.2,,,,,make flat-timing-lp on lp-top-17 and lp-tile-9: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +4.2
 lp-ir-2,2026-12-25,array,ir,,,,,,,,make ir-lp on lp-top-17 and lp-tile-9: IR DROP PASS on 18 rows; top cells and SRAMs 1.43% VDD and 1.59% VSS; worst tile 1.29% in all (u_tile_4 VDD); tiles at 7.60 mW and top cells at 37.91 mW
 lp-checks-2,2026-12-25,array,check,,,,,,,,on lp-top-17 and lp-tile-9: eq-final-top-lp EQUIVALENT; scan shift and four-state reset of the top pass; spares-top-lp passes with leakage only in the top-lp-signoff-3 power table; targets-lp 33 lines with one failed: top.logic_cells 30491 against 28000; tile latency 38 cycles; clock balance -23.5 to +40.4 ps within 42
+lp-tile-9-rebuilt,2026-12-26,tile,eco,,,,,,,,lp-tile-9 rebuilt by make on a new machine: 4522 cells L to R and port paths -8.3 to -8.1 ps as before; its final netlist has the SHA-256 that the scan map names (0862ce0e2c00)
+tile-lp-signoff-3,2026-12-26,tile,signoff,11.6,,6.3,,0,30143,4664.3,whole sign-off of the rebuilt lp-tile-9 without --record (for the top's levels check): OPEN on mutants alone; 27 passed; power 7.600 mW
+lp-top-18,2026-12-26,top,route,-126.9,-4899.1,-4.3,374,0,30931,,ECO 2 laid out afresh: the netlist with both patches synthesized against the low-power tile's routed view; placement +65.6 ps; route -126.9 ps at u_tile_7's inputs (lp-top-17: -26.9); first setup round -50.2 ps and second -347.4 ps; stopped
+lp-top-19,2026-12-26,top,route,-234.0,,-6.2,190,0,35041,,lp-top-18 with release 1.1's tile view in synthesis as for ECO 1's netlist (8913 cells against 8896): placement +5.1 ps; route -234.0 ps with 35041 cells; first setup round -99.5 ps; stopped; ECO 2 goes onto the routed database from then on
+lp-top-20,2026-12-26,top,eco,-146.7,,4.6,,0,,,lp-top-17 rebuilt from ECO 1's netlist (route -26.9 ps; 10296 cells to RVT as before) then ECO 2 on its routed database with ECO 1's scripts: 5 flip-flops and 335 gates; buffers only: -146.7 ps after the second functional round on the errored-headers counter's carry (RVT cells from the power recovery) behind the reset gate that the change adds
+lp-top-21,2026-12-26,top,eco,-78.6,,4.6,,0,,,lp-top-20 with start cells free to take a lower threshold back in the functional rounds: -78.6 ps on the headers-in counter's carry whose nets the new gates load from 5 to 15 um away: new cells start at the mean of every pin on their nets so the engine reset's 51-pin net pulls them to the bank's middle
+lp-top-22,2026-12-26,top,eco,7.5,,3.7,,0,,,lp-top-21 with each net counted once in a new cell's first place and nets of more than 8 pins left out: -27.8 ps after the first functional round and +7.5 ps after the second; hold +4.1 ps functional and +3.7 ps in shift mode in the flow; eq-final-top-lp NOT EQUIVALENT at the microcode SRAM's ce_in since the patch rewired register inputs alone
+lp-top-23,2026-12-26,top,eco,7.3,,4.2,,0,,,lp-top-22 with the SRAMs' inputs rewired too (6 pins): eq-final-top-lp NOT EQUIVALENT at the label SRAM's ce_in: three gates that the top's repairs had left under their old names with inverted inputs were taken by name for nets of the frozen netlist
+lp-top-24,2026-12-26,top,eco,7.6,,4.0,,0,,,lp-top-23 with layout nets offered by value only where their own word equals the frozen net's: 5 flip-flops and 343 gates; 509 cells added and 378 removed; setup +7.6 ps and hold +4.0 ps functional and +4.1 ps in shift mode in the flow; the change's netlist matches the patched netlist by value at every register and macro input; eq-final-top-lp EQUIVALENT; scan shift (36 chains 55325 flip-flops) and four-state reset pass
