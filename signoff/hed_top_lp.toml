@@ -45,9 +45,12 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on clk by hed_sync"
 
+# Since ECO 2 the memory engine takes the core reset through two flip-flops,
+# so in shift mode rst_n reaches no clock gate; axi_rst_n still reaches the
+# engine's staging gates.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axi_rst_n"]
+from = ["axi_rst_n"]
 modes = ["shift"]
 reason = "test mode passes both reset pins straight to the synchronized reset nets, so that capture cycles control them"
 
