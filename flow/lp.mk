@@ -326,10 +326,26 @@ $(TOP_LP)/eco2_shift.stamp: FORCE | $(TOP_LP)/6_3_func.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/6_3_func.def $(TOP_LP)/6_3_func.spef $(TOP_LP)/reports/eco_start_cells.txt \
 	    $(TOP_LP)/reports/eco_endpoints.txt $(TOP_SHIFT_SDC) $(TOP_LP_ECO2_SCRIPTS),$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
 
-$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+$(TOP_LP)/6_4_shift.odb $(TOP_LP)/6_4_shift.def $(TOP_LP)/6_4_shift.v $(TOP_LP)/6_4_shift.spef &: \
     $(TOP_LP)/eco2_shift.stamp
+	$(call top_lp_eco2,6_3_func,6_4_shift,$(TOP_SHIFT_SDC),shift,$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
+
+# OUTPUT HOLD IN SHIFT MODE, LAST
+# Flat timing counts the output budgets from a register at the whole array's mean clock arrival. Five new flip-flops
+# moved that mean by 0.1 ps and the reference from a context register of u_tile_4 to a program register of u_tile_3
+# behind its clock gate, 19.5 ps after the top's own reference at FF (8.8 ps before): 155 output ports then missed
+# hold in shift mode by up to 3.7 ps flat while meeting 19.2 ps at the top (lp-top-24). The output ports take 24 ps
+# here, the reference's offset with 4 ps in hand; their functional setup keeps 53.8 ps or more flat.
+TOP_LP_ECO2_OUTPUT_HOLD_MARGIN := 24
+
+$(TOP_LP)/eco2_output.stamp: FORCE | $(TOP_LP)/6_4_shift.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_4_shift.def $(TOP_LP)/6_4_shift.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl,\
+	    $(TOP_LP_ECO2_OUTPUT_HOLD_MARGIN))
+
+$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+    $(TOP_LP)/eco2_output.stamp
 	cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc
-	$(call top_lp_eco2,6_3_func,6_final,$(TOP_SHIFT_SDC),shift,$(TOP_LP_FINAL_SHIFT_HOLD_MARGIN))
+	$(call top_lp_eco,6_4_shift,6_final,$(TOP_SHIFT_SDC),output_hold,TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_LP_ECO2_OUTPUT_HOLD_MARGIN))
 
 $(TOP_LP)/power/place.txt: $(TOP_LP)/3_place.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
 	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,placement,$@)
