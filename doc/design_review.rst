@@ -160,8 +160,8 @@ A second reading, of the landed layouts and their scripts rather than the
 plan, gave seven findings, a reading of release 1.0 three more (R8 to R10),
 a reading of the layouts after it two more (R11 and R12), a reading of
 release 1.1's power and cell counts two more (R13 and R14), the power
-recovery's runs two more (R15 and R16), and tests at the AXI port two more
-(R17 and R18). Each is listed with its fix and with the check or run that now
+recovery's runs two more (R15 and R16), tests at the AXI port two more
+(R17 and R18), and ECO 2's layout one more (R19). Each is listed with its fix and with the check or run that now
 shows it.
 
 .. list-table::
@@ -373,3 +373,16 @@ shows it.
        again when the slave reports the response lost.
      - ``+test=reset_axi`` (its first part) at four and three threads, which
        fails on ECO 1's RTL (``make bench-eco2-bad``)
+   * - R19
+     - Flat timing counts the output budgets from the register nearest the
+       whole array's mean clock arrival. ECO 2's five flip-flops moved that
+       mean by 0.1 ps and the reference from a context register of
+       ``u_tile_4`` to a program register of ``u_tile_3`` behind its clock
+       gate, 19.5 ps later at FF than the top's own reference (8.8 ps
+       before), and 155 output ports missed hold in shift mode by up to
+       3.7 ps flat while meeting 19.2 ps at the top (``lp-top-24``).
+     - moderate
+     - A last round pads the output ports' hold in shift mode to 24 ps (339
+       hold buffers). The reference can move again with any change of the
+       top's clock sinks.
+     - flat timing of ``lp-top-25`` (``lp-flat-timing-5``)

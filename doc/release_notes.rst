@@ -370,8 +370,10 @@ handoff-eco``).
 - The low-power top takes ECO 2 on its routed database, as release 1.1's top
   took ECO 1: the patch is derived by value from the two netlists and made
   with every start cell in place, then repaired in two functional rounds and
-  a shift-mode hold round. Laid out afresh from the netlist with both
-  patches, the top had ended 127 to 347 ps short along the column.
+  a shift-mode hold round, and a last round pads the output ports' hold in
+  shift mode to 24 ps for flat timing's reference (design review R19). Laid
+  out afresh from the netlist with both patches, the top had ended 127 to
+  347 ps short along the column.
 - Tried and dropped, each with its run in the run record: power priced in
   the top's repairs, twice the spacing on the long nets along the column,
   ``repair_timing -recover_power``, the repair on global routes without its

@@ -182,3 +182,11 @@ lp-top-21,2026-12-26,top,eco,-78.6,,4.6,,0,,,lp-top-20 with start cells free to 
 lp-top-22,2026-12-26,top,eco,7.5,,3.7,,0,,,lp-top-21 with each net counted once in a new cell's first place and nets of more than 8 pins left out: -27.8 ps after the first functional round and +7.5 ps after the second; hold +4.1 ps functional and +3.7 ps in shift mode in the flow; eq-final-top-lp NOT EQUIVALENT at the microcode SRAM's ce_in since the patch rewired register inputs alone
 lp-top-23,2026-12-26,top,eco,7.3,,4.2,,0,,,lp-top-22 with the SRAMs' inputs rewired too (6 pins): eq-final-top-lp NOT EQUIVALENT at the label SRAM's ce_in: three gates that the top's repairs had left under their old names with inverted inputs were taken by name for nets of the frozen netlist
 lp-top-24,2026-12-26,top,eco,7.6,,4.0,,0,,,lp-top-23 with layout nets offered by value only where their own word equals the frozen net's: 5 flip-flops and 343 gates; 509 cells added and 378 removed; setup +7.6 ps and hold +4.0 ps functional and +4.1 ps in shift mode in the flow; the change's netlist matches the patched netlist by value at every register and macro input; eq-final-top-lp EQUIVALENT; scan shift (36 chains 55325 flip-flops) and four-state reset pass
+top-lp-signoff-4,2026-12-26,top,signoff,11.4,,4.5,,0,31168,3833.8,whole sign-off of lp-top-24 with --record on the lp-tile-9 views: SIGNOFF OPEN on levels (the tile's mutant row) and on goals own_power_mw 37.949 and placed_cells 31168; array 112.11 mW; 27 passed with DRC LVS routing drop gate simulation coverage 99.6 and 98.6 and mutants 30 of 30; a first run failed crossings on the shift-mode entry for rst_n which matched nothing since ECO 2 and was stopped
+lp-flat-timing-4,2026-12-26,array,flat,4.9,,-3.7,,,,,make flat-timing-lp on lp-top-24 and lp-tile-9: shift FF hold -3.7 ps at 155 output ports (hdr_out_data[141]): the reference register at the array's mean arrival moved from a context register of u_tile_4 to u_tile_3/program_data[147] behind its clock gate 19.5 ps after the top's reference at FF; the same port meets 19.2 ps at the top; lp-top-17 read +4.2 ps with the old reference
+lp-top-25,2026-12-26,top,eco,,,,,,,,lp-top-24 with a last shift-mode round that pads the output ports' hold to 24 ps (339 hold buffers); flat timing: func SS setup +4.9 and FF hold +6.4; shift FF hold +2.4 ps (hdr_out_data[288]); output ports' functional setup keeps 53.8 ps or more flat
+release-1.2-try,2026-12-26,array,release,,,,,,,,make from a clean checkout of 7803165 with an empty build folder: both layouts built in 37 minutes with DEFs equal to lp-tile-9 and lp-top-24; the tile's sign-off OPEN on mutants; stopped during the top's sign-off once flat timing found the output ports' hold miss of lp-top-24
+top-lp-slack-25,2026-12-26,top,signoff,11.4,,4.45,,,,,sign-off --only slack power goals on lp-top-25: slack 36 of 36 and power pass; array 112.22 mW; own cells 38.062 mW
+lp-ir-3,2026-12-26,array,ir,,,,,,,,make ir-lp on lp-top-25 and lp-tile-9: IR DROP FAIL on 1 of 18 rows: top grid VSS 1.63% against 1.6% (VDD 1.44%); worst tile 1.30% in all (u_tile_4 VDD); top cells at 38.06 mW (37.91 on lp-top-17)
+lp-checks-3,2026-12-26,array,check,,,,,,,,on lp-top-25 and lp-tile-9: eq-final-top-lp EQUIVALENT against the RTL with both patches; scan shift (55325 flip-flops) and four-state reset of the top pass; spares-top-lp passes; targets-lp 33 lines with one failed: top.logic_cells 31267 against 28000; SLVT 0.0% at the top; clock balance -23.7 to +40.1 ps within 42
+lp-flat-timing-5,2026-12-26,array,flat,4.9,,2.4,,,,,make flat-timing-lp on lp-top-25 and lp-tile-9: 0 of 8 checks miss; func SS setup +4.9 and FF hold +6.4; shift FF hold +2.4 (hdr_out_data[288]); FLAT TIMING FAIL on one other fault: the top's level report compared with is lp-top-24's (top-lp-signoff-4)

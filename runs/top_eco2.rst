@@ -86,3 +86,111 @@ Not covered: whether the engine performs in ``r+2`` or ``r+3`` (both give the
 same response cycle), the other parity of ``r'+2`` against ``axi_clk``, and a
 write response handshaken at the AXI reset's first edge. The engine's abort
 of a pending access under a core reset is no longer reached by any test.
+
+The layout
+----------
+
+The low-power top is built from ECO 1's netlist (``lp-top-17``, which ``make``
+rebuilt here with the same figures: -26.9 ps after routing, 10,296 cells
+swapped to RVT) and takes ECO 2 on its routed database, with the machinery of
+ECO 1 (``scripts/eco_patch.py``, ``flow/top/eco_change.tcl`` and
+``flow/top/eco_repair.tcl``). Laid out afresh, the netlist with both patches
+had landed far from the closed layout along the column, where the broadcast
+to ``u_tile_7`` sets the slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Change
+     - Result
+   * - ``lp-top-18``
+     - the netlist with both patches, laid out afresh (synthesis against the
+       low-power tile's routed view)
+     - -126.9 ps after routing at ``u_tile_7``'s inputs (``lp-top-17``:
+       -26.9 ps), -347.4 ps after the second setup round; stopped
+   * - ``lp-top-19``
+     - the same with release 1.1's tile view in synthesis, as ECO 1's netlist
+     - -234.0 ps after routing with 35,041 cells; stopped
+   * - ``lp-top-20``
+     - ECO 2 on the routed database of ``lp-top-17``: 5 flip-flops, 335 gates,
+       every start cell kept, repairs by new cells and buffers
+     - -146.7 ps after the second functional round, on the errored-headers
+       counter's carry, whose cells the power recovery had taken to RVT,
+       behind the reset gate that the change adds
+   * - ``lp-top-21``
+     - start cells may take a lower threshold back in the functional rounds
+       (``repair_timing -sequence vt_swap``), which keeps places, footprints
+       and wires
+     - -78.6 ps on the headers-in counter's carry: the new gates loaded its
+       nets from 5 to 15 um away, because a new cell started at the mean of
+       every pin on its nets and the engine reset's 51-pin net pulled it to the
+       middle of the bank
+   * - ``lp-top-22``
+     - each net counts once in a new cell's first place, and nets of more than
+       8 pins only for a cell with no other
+     - +7.5 ps; but the final netlist was not equivalent to the RTL: the patch
+       rewired register inputs alone, and the SRAMs' enables change too
+   * - ``lp-top-23``
+     - the SRAMs' and tiles' inputs rewired as registers' are (6 pins)
+     - not equivalent at the label map's ``ce_in``: three gates that the top's
+       repairs had left under their synthesized names with inverted inputs
+       were taken for the frozen netlist's nets of those names
+   * - ``lp-top-24``
+     - a layout net is offered by value only where its own word equals the
+       frozen net's
+     - 5 flip-flops and 343 gates, 509 cells added and 378 removed; setup
+       +7.6 ps, hold +4.0 ps (functional) and +4.1 ps (shift mode) in the
+       flow; equivalent to the RTL with both patches
+       (``make eq-final-top-lp``); scan shift of all 36 chains (55,325
+       flip-flops) and four-state reset pass; in sign-off (``top-lp-signoff-4``)
+       OPEN on the same items as ``lp-top-17``, but flat timing failed in
+       shift mode (below)
+   * - ``lp-top-25``
+     - a last round pads the output ports' hold in shift mode to 24 ps
+     - 339 hold buffers; flat shift-mode hold +2.4 ps at FF; equivalent to
+       the RTL with both patches, scan shift and four-state reset pass
+
+Flat timing of ``lp-top-24`` (``lp-flat-timing-4``) read -3.7 ps of hold
+in shift mode at FF on 155 output ports (``hdr_out_data[141]`` worst), which
+met 19.2 ps at the top. Flat timing counts output budgets from the register
+nearest the whole array's mean clock arrival. The five new flip-flops moved
+that mean by 0.1 ps, from 350.5 to 350.6 ps, and the reference from
+``u_tile_4/g_context[2].u_context.g_pair[4].pair[4]`` to
+``u_tile_3/program_data[147]``, whose clock passes the tile's program gate and
+arrives 19.5 ps after the top's own reference at FF. The last round of
+``lp-top-25`` pads the output ports to 24 ps in the flow, which leaves them
++2.4 ps flat and their functional setup at 53.8 ps or more (design review
+R19).
+
+The change's netlist was also compared by value with the netlist of the RTL
+with both patches at every register and macro input, with no difference, by a
+script that was run once and is not kept. The new flip-flops sit in the top's
+chain 1 (739 flip-flops, now inverting). ECO 1's change on release 1.1's
+routed top keeps its targets in ``flow/eco.mk``, outside ``make`` and CI, and
+runs whole at commit ``3e2d7f0``.
+
+Sign-off and the own checks
+---------------------------
+
+- ``top-lp-signoff-4`` (``lp-top-24``, whole, ``--record``): SIGNOFF OPEN on
+  ``levels`` (the tile's mutant row) and on the goals ``own_power_mw``
+  (37.949 mW) and ``placed_cells`` (31,168), both plain misses in
+  ``signoff/pending``; 27 checks passed, DRC, LVS, routing, gate simulation
+  and mutants (30 of 30) among them; array 112.11 mW, setup +11.4 ps, hold
+  +4.45 ps; coverage 99.6% of lines and 98.6% of branches, lines 246 and 247
+  of the twice-patched memory engine (the counter's upper half) not reached.
+  A first run failed ``crossings``: its shift-mode entry named ``rst_n``,
+  which since ECO 2 reaches no clock gate in shift mode, and matched nothing.
+- ``top-lp-slack-25`` (``lp-top-25``, ``--only slack,power,goals``): slack 36
+  of 36 and power pass; array 112.22 mW, own cells 38.062 mW, setup +11.4 ps,
+  hold +4.45 ps.
+- ``lp-checks-3`` (``lp-top-25``): final-netlist equivalence against the RTL
+  with both patches, scan shift and four-state reset of the top, and the
+  spare checks pass; ``make targets-lp`` fails only the routed logic cells
+  (31,267 against 28,000); clock balance -23.7 to +40.1 ps within 42 ps.
+- ``lp-ir-3`` (``lp-top-25``): the per-instance drop report misses the top
+  grid's 1.6% on VSS with 1.63% (1.59% before ECO 2), with the top's cells
+  at 38.06 mW against 37.91 mW. A miss in ``signoff/pending``; fewer or
+  smaller output hold cells are not yet tried.
