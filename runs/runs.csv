@@ -190,3 +190,5 @@ top-lp-slack-25,2026-12-26,top,signoff,11.4,,4.45,,,,,sign-off --only slack powe
 lp-ir-3,2026-12-26,array,ir,,,,,,,,make ir-lp on lp-top-25 and lp-tile-9: IR DROP FAIL on 1 of 18 rows: top grid VSS 1.63% against 1.6% (VDD 1.44%); worst tile 1.30% in all (u_tile_4 VDD); top cells at 38.06 mW (37.91 on lp-top-17)
 lp-checks-3,2026-12-26,array,check,,,,,,,,on lp-top-25 and lp-tile-9: eq-final-top-lp EQUIVALENT against the RTL with both patches; scan shift (55325 flip-flops) and four-state reset of the top pass; spares-top-lp passes; targets-lp 33 lines with one failed: top.logic_cells 31267 against 28000; SLVT 0.0% at the top; clock balance -23.7 to +40.1 ps within 42
 lp-flat-timing-5,2026-12-26,array,flat,4.9,,2.4,,,,,make flat-timing-lp on lp-top-25 and lp-tile-9: 0 of 8 checks miss; func SS setup +4.9 and FF hold +6.4; shift FF hold +2.4 (hdr_out_data[288]); FLAT TIMING FAIL on one other fault: the top's level report compared with is lp-top-24's (top-lp-signoff-4)
+top-lp-signoff-5,2026-12-26,top,signoff,11.4,,4.45,,0,31507,,whole sign-off of lp-top-25 with --record on the lp-tile-9 views: SIGNOFF OPEN on levels (the tile's mutant row) and on goals own_power_mw 38.062 and placed_cells 31507 (both in signoff/pending); array 112.22 mW; 27 passed with crossings DRC LVS routing drop gate simulation coverage and mutants 30 of 30
+lp-flat-timing-6,2026-12-26,array,flat,4.9,,2.4,,,,,make flat-timing-lp on lp-top-25 and lp-tile-9 with top-lp-signoff-5: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +2.4

@@ -67,17 +67,17 @@ hed_top_lp,bench_cycles,6053
 hed_top_lp,bench_throughput_gbps,800
 hed_top_lp,bench_workload_from_ns,2961.42
 hed_top_lp,bench_workload_to_ns,5026.14
-hed_top_lp,cell_area_um2,3833.78
+hed_top_lp,cell_area_um2,3860.01
 hed_top_lp,core_area_um2,138069
 hed_top_lp,die_area_um2,138069
 hed_top_lp,excepted_endpoints,3023
 hed_top_lp,exceptions,9
 hed_top_lp,hold_slack_ns,0.00445
 hed_top_lp,max_delays_ns,0.84
-hed_top_lp,own_power_mw,37.9485
+hed_top_lp,own_power_mw,38.0622
 hed_top_lp,period_ns,0.84
-hed_top_lp,power_mw,112.108
-hed_top_lp,setup_slack_ns,0.011385
+hed_top_lp,power_mw,112.222
+hed_top_lp,setup_slack_ns,0.011384
 hed_top_lp,synth_cells,8902
 hed_top_lp,timed_endpoints,23903
-hed_top_lp,wire_length_um,1.6076e+06
+hed_top_lp,wire_length_um,1.60759e+06

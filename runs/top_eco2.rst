@@ -194,3 +194,11 @@ Sign-off and the own checks
   grid's 1.6% on VSS with 1.63% (1.59% before ECO 2), with the top's cells
   at 38.06 mW against 37.91 mW. A miss in ``signoff/pending``; fewer or
   smaller output hold cells are not yet tried.
+- ``top-lp-signoff-5`` (``lp-top-25``, whole, ``--record``): SIGNOFF OPEN on
+  ``levels`` and on the goals ``own_power_mw`` (38.062 mW) and
+  ``placed_cells`` (31,507), both in ``signoff/pending``; 27 checks passed,
+  DRC, LVS, routing, gate simulation, drop and mutants (30 of 30) among them;
+  array 112.22 mW, setup +11.4 ps, hold +4.45 ps.
+- ``lp-flat-timing-6`` (``lp-top-25``): FLAT TIMING PASS on 8 checks;
+  functional setup +4.9 ps at SS and hold +6.4 ps at FF, shift-mode hold
+  +2.4 ps at FF.
