@@ -342,10 +342,28 @@ $(TOP_LP)/eco2_output.stamp: FORCE | $(TOP_LP)/6_4_shift.odb
 	@$(call top_lp_stamp,$@,$(TOP_LP)/6_4_shift.def $(TOP_LP)/6_4_shift.spef $(TOP_SHIFT_SDC) flow/top_lp/eco.tcl,\
 	    $(TOP_LP_ECO2_OUTPUT_HOLD_MARGIN))
 
-$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+$(TOP_LP)/6_5_output.odb $(TOP_LP)/6_5_output.def $(TOP_LP)/6_5_output.v $(TOP_LP)/6_5_output.spef &: \
     $(TOP_LP)/eco2_output.stamp
+	$(call top_lp_eco,6_4_shift,6_5_output,$(TOP_SHIFT_SDC),output_hold,TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_LP_ECO2_OUTPUT_HOLD_MARGIN))
+
+# CELLS ONTO THEIR RAIL'S VIAS, LAST
+# The per-instance drop report read 1.63% of the supply on the top grid's VSS (1.6% its share) at the pin of one
+# clock leaf, a 16-drive buffer whose sinks ECO 2 took from 12 to 15: it stood at the end of its row, 0.9 um past the
+# last VIA stack of its VSS rail, and with that one cell drawing nothing the report read 1.54%. Each cell named here
+# (a cell and a supply net a pair) moves along its row to centre on that net's nearest strap.
+TOP_LP_RAIL_CELLS := clkbuf_leaf_34_clk VSS
+
+$(TOP_LP)/rail.stamp: FORCE | $(TOP_LP)/6_5_output.odb
+	@$(call top_lp_stamp,$@,$(TOP_LP)/6_5_output.def $(TOP_LP)/6_5_output.spef $(TOP_FUNC_SDC) flow/top_lp/rail_vias.tcl,\
+	    $(TOP_LP_RAIL_CELLS))
+
+$(TOP_LP)/6_final.odb $(TOP_LP)/6_final.def $(TOP_LP)/6_final.v $(TOP_LP)/6_final.spef $(TOP_LP)/6_final.sdc &: \
+    $(TOP_LP)/rail.stamp
 	cp $(TOP_LP)/5_route.sdc $(TOP_LP)/6_final.sdc
-	$(call top_lp_eco,6_4_shift,6_final,$(TOP_SHIFT_SDC),output_hold,TOP_ECO_OUTPUT_HOLD_MARGIN=$(TOP_LP_ECO2_OUTPUT_HOLD_MARGIN))
+	$(TOP_LP_ENV) TOP_DB=$(TOP_LP)/6_5_output.odb TOP_CORNERS="SS FF" TOP_SDC=$(TOP_FUNC_SDC) \
+	    TOP_RAIL_SPEF=$(TOP_LP)/6_5_output.spef TOP_RAIL_RESULT=6_final TOP_RAIL_CELLS="$(TOP_LP_RAIL_CELLS)" \
+	    $(call layout,flow/top_lp/rail_vias.tcl,$(TOP_LP)/logs/6_final.log); status=$$?; \
+	    grep '^RAIL: ' $(TOP_LP)/logs/6_final.log; tail -6 $(TOP_LP)/logs/6_final.log; exit $$status
 
 $(TOP_LP)/power/place.txt: $(TOP_LP)/3_place.odb $(LP_VCD)/top.vcd flow/top_lp/power.tcl
 	mkdir -p $(dir $@) && $(TOP_LP_ENV) $(call stage_power,top,$<,placement,$@)
