@@ -161,7 +161,7 @@ plan, gave seven findings, a reading of release 1.0 three more (R8 to R10),
 a reading of the layouts after it two more (R11 and R12), a reading of
 release 1.1's power and cell counts two more (R13 and R14), the power
 recovery's runs two more (R15 and R16), tests at the AXI port two more
-(R17 and R18), and ECO 2's layout one more (R19). Each is listed with its fix and with the check or run that now
+(R17 and R18), and ECO 2's layout two more (R19 and R20). Each is listed with its fix and with the check or run that now
 shows it.
 
 .. list-table::
@@ -386,3 +386,15 @@ shows it.
        hold buffers). The reference can move again with any change of the
        top's clock sinks.
      - flat timing of ``lp-top-25`` (``lp-flat-timing-5``)
+   * - R20
+     - The top's rows carry their supply on M1 and M2 rails 18 nm wide, with
+       a via stack at each M5 strap. A strong cell at a row's end, past the
+       last via of its rail, sends its own current along the rail: the
+       16-drive clock leaf ``clkbuf_leaf_34_clk``, 0.9 um past its last VSS
+       via beside the microcode SRAM, read 1.63% of the supply at 1.25 times
+       the peak on the top grid's VSS, against its 1.6% share, and the same
+       layout read 1.54% with that cell drawing nothing (``lp-top-25``).
+     - moderate
+     - A last stage centres that leaf on the VSS strap to its west. Other
+       strong clock buffers stand at row ends too; none is over the share.
+     - the per-instance drop report of ``lp-top-26`` (``lp-ir-4``)

@@ -508,10 +508,10 @@ Release 1.2's low-power layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The low-power layouts keep both grids as they are. On them the same report
-(``make ir-lp``, run ``lp-ir-2`` on ``lp-top-17`` and ``lp-tile-9``) takes the
-tiles at 7.60 mW each from the tile's sign-off run (``tile-lp-signoff-2``, 0.28%
-of its own at the workload, 0.35% at 1.25 times) and the top's cells at 37.91 mW
-from the top's (``top-lp-signoff-3``), with the SRAMs at 6, 4 and 1 mW as
+(``make ir-lp``, run ``lp-ir-4`` on ``lp-top-26`` and ``lp-tile-9``) takes the
+tiles at 7.60 mW each from the tile's sign-off run (``tile-lp-signoff-3``, 0.28%
+of its own at the workload, 0.35% at 1.25 times) and the top's cells at 38.06 mW
+from the top's (``top-lp-signoff-6``), with the SRAMs at 6, 4 and 1 mW as
 before. It ends ``IR DROP PASS: 18 rows within the limits``:
 
 .. list-table::
@@ -539,14 +539,14 @@ before. It ends ``IR DROP PASS: 18 rows within the limits``:
      - 1.10
    * - ``u_tile_3``
      - VDD
-     - 0.88
+     - 0.89
      - 0.35
      - 1.24
    * - ``u_tile_4``
      - VDD
-     - 0.93
+     - 0.94
      - 0.35
-     - 1.29
+     - 1.30
    * - ``u_tile_5``
      - VDD
      - 0.73
@@ -564,9 +564,9 @@ before. It ends ``IR DROP PASS: 18 rows within the limits``:
      - 0.91
    * - top cells and SRAMs
      - VDD
-     - 1.43
+     - 1.44
      - -
-     - 1.43
+     - 1.44
    * - ``u_tile_0``
      - VSS
      - 0.54
@@ -591,7 +591,7 @@ before. It ends ``IR DROP PASS: 18 rows within the limits``:
      - VSS
      - 0.80
      - 0.35
-     - 1.15
+     - 1.16
    * - ``u_tile_5``
      - VSS
      - 0.60
@@ -609,22 +609,26 @@ before. It ends ``IR DROP PASS: 18 rows within the limits``:
      - 1.11
    * - top cells and SRAMs
      - VSS
-     - 1.59
+     - 1.54
      - -
-     - 1.59
+     - 1.54
 
-Against the ECO layout of release 1.1 the worst tile falls from 1.46% to 1.29%
-in all (``u_tile_4``, VDD), and the top's cells and SRAMs read 1.43% on VDD
-(1.51%) and 1.59% on VSS (1.50%), within the 1.6% of the top grid by 0.01%.
-The report was not read further for the cause of the rise on VSS.
+Against the ECO layout of release 1.1 the worst tile falls from 1.46% to 1.30%
+in all (``u_tile_4``, VDD), and the top's cells and SRAMs read 1.44% on VDD
+(1.51%) and 1.54% on VSS (1.50%), within the 1.6% of the top grid.
 
 - The worst drop of the top's own cells lies beside the column's west edge at
   mid-height, where the clock root and the repair buffers of the broadcast
   stand in the gap beside the SRAM stack. With the top's straps held one halo
   back from the tiles' west and east edges too, that spot read 1.83% on VSS
   (``top-ir-5``, on ``top-eco-11``). The straps now run on to those edges.
+- The rows' M1 and M2 rails are 18 nm wide, with a via stack at each M5
+  strap. A strong cell past the last via of its rail at a row's end drops its
+  own current along the rail: the 16-drive clock leaf ``clkbuf_leaf_34_clk``,
+  0.9 um past its last VSS via, read 1.63% on VSS, and the top's last layout
+  stage centres it on that strap (design review R20). It reads 1.37% there.
 - The tiles in the middle of the column (``u_tile_3`` and ``u_tile_4``) take
-  the most of the top grid's share, 0.88 to 1.04%, since the SRAM stack and the
+  the most of the top grid's share, 0.86 to 0.94%, since the SRAM stack and the
   spine's logic draw from the same straps there.
 
 Tracks

@@ -192,3 +192,9 @@ lp-checks-3,2026-12-26,array,check,,,,,,,,on lp-top-25 and lp-tile-9: eq-final-t
 lp-flat-timing-5,2026-12-26,array,flat,4.9,,2.4,,,,,make flat-timing-lp on lp-top-25 and lp-tile-9: 0 of 8 checks miss; func SS setup +4.9 and FF hold +6.4; shift FF hold +2.4 (hdr_out_data[288]); FLAT TIMING FAIL on one other fault: the top's level report compared with is lp-top-24's (top-lp-signoff-4)
 top-lp-signoff-5,2026-12-26,top,signoff,11.4,,4.45,,0,31507,,whole sign-off of lp-top-25 with --record on the lp-tile-9 views: SIGNOFF OPEN on levels (the tile's mutant row) and on goals own_power_mw 38.062 and placed_cells 31507 (both in signoff/pending); array 112.22 mW; 27 passed with crossings DRC LVS routing drop gate simulation coverage and mutants 30 of 30
 lp-flat-timing-6,2026-12-26,array,flat,4.9,,2.4,,,,,make flat-timing-lp on lp-top-25 and lp-tile-9 with top-lp-signoff-5: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +2.4
+lp-top-26,2026-12-26,top,eco,7.7,,6.7,,0,,,lp-top-25 with a last stage that centres clkbuf_leaf_34_clk (BUFx16f) on the VSS strap 0.92 um to its west (it stood 0.9 um past its row's last VSS via): 16 cells pushed aside and 40 nets routed again; flow figures functional; netlist equal to lp-top-25's but for fill
+top-lp-slack-26,2026-12-26,top,signoff,11.4,,4.39,,,,,sign-off --only slack power goals on lp-top-26: array 112.219 mW; own cells 38.059 mW; hold 4.39 ps against 4.45 on lp-top-25 on the same shift-mode path (u_dispatch.tile_data[329] to [302] at FF) whose capture branch gains 0.07 fF of coupling from the moved leaf's input wire
+top-lp-signoff-6,2026-12-26,top,signoff,11.4,,4.39,,0,31507,,whole sign-off of lp-top-26 with --record on the lp-tile-9 views: SIGNOFF OPEN on levels (the tile's mutant row) and on goals own_power_mw 38.059 and placed_cells 31507 (both in signoff/pending); array 112.22 mW; 27 passed with crossings DRC LVS routing drop gate simulation coverage and mutants 30 of 30
+lp-flat-timing-7,2026-12-26,array,flat,4.9,,4.0,,,,,make flat-timing-lp on lp-top-26 and lp-tile-9 with top-lp-signoff-6: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +4.0 (u_dispatch.tile_program[162] to u_map_server.lmap_data[4]); the output reference is again a context register of u_tile_4
+lp-ir-4,2026-12-26,array,ir,,,,,,,,make ir-lp on lp-top-26 and lp-tile-9: IR DROP PASS on 18 rows; top grid VDD 1.44% and VSS 1.54% (next to the column's west edge); worst tile 1.30% in all (u_tile_4 VDD); top cells at 38.06 mW from top-lp-signoff-6
+lp-checks-4,2026-12-26,array,check,,,,,,,,on lp-top-26 and lp-tile-9: eq-final-top-lp EQUIVALENT against the RTL with both patches; scan shift (55325 flip-flops) and four-state reset of the top pass; spares-top-lp passes; targets-lp 33 lines with one failed: top.logic_cells 31267 against 28000; clock balance -23.7 to +40.1 ps within 42

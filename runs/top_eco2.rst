@@ -151,6 +151,12 @@ to ``u_tile_7`` sets the slack.
      - a last round pads the output ports' hold in shift mode to 24 ps
      - 339 hold buffers; flat shift-mode hold +2.4 ps at FF; equivalent to
        the RTL with both patches, scan shift and four-state reset pass
+   * - ``lp-top-26``
+     - a last stage centres the clock leaf ``clkbuf_leaf_34_clk`` on the VSS
+       strap to its west (below)
+     - 16 cells pushed aside, 40 nets routed again, no router violation;
+       the netlist differs from ``lp-top-25``'s in fill alone; per-instance
+       drop 1.54% on the top grid's VSS
 
 Flat timing of ``lp-top-24`` (``lp-flat-timing-4``) read -3.7 ps of hold
 in shift mode at FF on 155 output ports (``hdr_out_data[141]`` worst), which
@@ -202,3 +208,73 @@ Sign-off and the own checks
 - ``lp-flat-timing-6`` (``lp-top-25``): FLAT TIMING PASS on 8 checks;
   functional setup +4.9 ps at SS and hold +6.4 ps at FF, shift-mode hold
   +2.4 ps at FF.
+- ``top-lp-slack-26`` (``lp-top-26``, ``--only slack,power,goals``): array
+  112.219 mW, own cells 38.059 mW, setup +11.4 ps, hold +4.39 ps.
+- ``top-lp-signoff-6`` (``lp-top-26``, whole, ``--record``): SIGNOFF OPEN on
+  ``levels`` and on the goals ``own_power_mw`` (38.059 mW) and
+  ``placed_cells`` (31,507), both in ``signoff/pending``; 27 checks passed,
+  crossings, DRC, LVS, routing, gate simulation, drop and mutants (30 of 30)
+  among them; array 112.22 mW, setup +11.4 ps, hold +4.39 ps.
+- ``lp-flat-timing-7`` (``lp-top-26``): FLAT TIMING PASS on 8 checks;
+  functional setup +4.9 ps at SS and hold +6.4 ps at FF, shift-mode hold
+  +4.0 ps at FF, with the output reference again a context register of
+  ``u_tile_4``.
+- ``lp-ir-4`` (``lp-top-26``): IR DROP PASS on 18 rows; the top grid at 1.44%
+  on VDD and 1.54% on VSS, worst tile 1.30% in all (``u_tile_4``, VDD), the
+  top's cells at 38.06 mW from ``top-lp-signoff-6``.
+- ``lp-checks-4`` (``lp-top-26``): final-netlist equivalence against the RTL
+  with both patches, scan shift and four-state reset of the top, and the
+  spare checks pass; ``make targets-lp`` fails only the routed logic cells
+  (31,267 against 28,000).
+
+The per-instance drop after ECO 2
+---------------------------------
+
+``lp-ir-3`` read 1.63% of the supply at 1.25 times the peak on the top grid's
+VSS, over its 1.6% share, at the VSS pin of ``clkbuf_leaf_34_clk``, a BUFx16f
+clock leaf beside the microcode SRAM that ECO 2's flip-flops took from 11 to
+14 sinks (27.7 uW in sign-off, fourth of the top's cells). The next pins read
+1.56% 0.7 um away along the same rail. The leaf stood at the end of its row,
+from 10.53 to 11.83 um, and the last via stack of its VSS rail is the M5 strap
+at 10.22 um: the rows' M1 and M2 rails are 18 nm wide, so the leaf's own
+current ran along the rail to that via. The drop analysis was run on the
+same layout with each change below, from the same instance powers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - Top grid VSS x1.25
+     - Worst pin
+   * - none (``lp-top-25``)
+     - 1.628%
+     - ``clkbuf_leaf_34_clk``
+   * - the leaf drawing nothing
+     - 1.542%
+     - ``rebuffer14337`` beside the column's west edge
+   * - the leaf centred on the VSS strap at 10.22 um, legalized
+     - 1.544%
+     - ``rebuffer14337``
+
+So the miss is the leaf's own current on its rail. The cells that ECO 2 and
+the output round added in the 13 um strip from the die's west edge to the
+label SRAM, 400 to 413 um high, draw 7 uW together, and the three attempts
+that the miss's row foresaw (fewer or smaller output hold cells, straps near
+the collector's outputs) were not needed. The last stage of
+``make`` (``flow/top_lp/rail_vias.tcl``) moves each cell named in
+``TOP_LP_RAIL_CELLS`` along its row so that its centre lies on the nearest
+strap of the named net whose via stack the row reaches, holds it there while
+legalization pushes its neighbours aside, and routes again the nets of every
+cell that moved. Its drop report on the new power table passes (``lp-ir-4``).
+
+Against ``lp-top-25``, the array's power (112.219 against 112.222 mW), the
+top's own cells (38.059 against 38.062 mW), setup (+11.4 ps) and flat timing
+(functional +4.9 and +6.4 ps; shift-mode hold +4.0 against +2.4 ps) are no
+worse. Hold in sign-off is +4.39 ps against +4.45 ps, on the same shift-mode
+path (``u_dispatch.tile_data[329]`` to ``tile_data[302]`` at FF): the leaf's
+input net ``clknet_13_6__f_clk``, routed again, now runs beside the branch of
+the dispatch's gated clock that clocks the capture register, whose load rose
+from 26.56 to 26.63 fF in sign-off. That is a miss of 0.06 ps against the
+rule that hold be no worse; no run tried to win it back.
+
