@@ -198,3 +198,4 @@ top-lp-signoff-6,2026-12-26,top,signoff,11.4,,4.39,,0,31507,,whole sign-off of l
 lp-flat-timing-7,2026-12-26,array,flat,4.9,,4.0,,,,,make flat-timing-lp on lp-top-26 and lp-tile-9 with top-lp-signoff-6: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +4.0 (u_dispatch.tile_program[162] to u_map_server.lmap_data[4]); the output reference is again a context register of u_tile_4
 lp-ir-4,2026-12-26,array,ir,,,,,,,,make ir-lp on lp-top-26 and lp-tile-9: IR DROP PASS on 18 rows; top grid VDD 1.44% and VSS 1.54% (next to the column's west edge); worst tile 1.30% in all (u_tile_4 VDD); top cells at 38.06 mW from top-lp-signoff-6
 lp-checks-4,2026-12-26,array,check,,,,,,,,on lp-top-26 and lp-tile-9: eq-final-top-lp EQUIVALENT against the RTL with both patches; scan shift (55325 flip-flops) and four-state reset of the top pass; spares-top-lp passes; targets-lp 33 lines with one failed: top.logic_cells 31267 against 28000; clock balance -23.7 to +40.1 ps within 42
+release-1.2-try-2,2026-12-26,array,release,,,,,,,,make from a clean checkout of c5cd630 with an empty build folder: both layouts built in 48 minutes beside other runs with DEFs equal to lp-tile-9 and lp-top-26; the tile's sign-off OPEN on mutants; stopped during the top's sign-off with 25 checks passed and none failed since release 1.2 is deferred

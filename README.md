@@ -88,10 +88,10 @@ Open:
 
 - release 1.2 itself: one whole `make` from a clean checkout with an empty
   build folder, with the top's sign-off `--record` and then `--release`, and
-  the release notes, README and documents at its figures. A first such run of
-  `7803165` built both layouts in 37 minutes, with the DEFs of `lp-tile-9`
-  and `lp-top-24`, and was stopped when flat timing found the output ports'
-  hold miss that `lp-top-25` mends (`release-1.2-try`);
+  the release notes, README and documents at its figures. The last such run,
+  of `c5cd630`, built both layouts with the DEFs of `lp-tile-9` and
+  `lp-top-26` and was stopped during the top's sign-off, with 25 checks passed
+  and none failed, since the release is deferred (`release-1.2-try-2`);
 - the top's own cells at 38.06 mW against 35.0 mW and its routed logic cells
   at 31,267 against 28,000, plain misses in `signoff/pending` after three
   attempts each (run record "Power recovery"): the broadcast's wires draw most
