@@ -349,8 +349,9 @@ $(TOP_LP)/6_5_output.odb $(TOP_LP)/6_5_output.def $(TOP_LP)/6_5_output.v $(TOP_L
 # CELLS ONTO THEIR RAIL'S VIAS, LAST
 # The per-instance drop report read 1.63% of the supply on the top grid's VSS (1.6% its share) at the pin of one
 # clock leaf, a 16-drive buffer whose sinks ECO 2 took from 11 to 14: it stood at the end of its row, 0.9 um past the
-# last VIA stack of its VSS rail, and with that one cell drawing nothing the report read 1.54%. Each cell named here
-# (a cell and a supply net a pair) moves along its row to centre on that net's nearest strap.
+# last via stack of its VSS rail, and with that one cell drawing nothing the report read 1.54%. Each cell named here
+# (a cell and a supply net a pair) is mirrored in its row about its input pin, at the nearest place that puts a strap
+# of that net under it, so that its input wire stays as routed.
 TOP_LP_RAIL_CELLS := clkbuf_leaf_34_clk VSS
 
 $(TOP_LP)/rail.stamp: FORCE | $(TOP_LP)/6_5_output.odb
