@@ -395,6 +395,7 @@ shows it.
        the peak on the top grid's VSS, against its 1.6% share, and the same
        layout read 1.54% with that cell drawing nothing (``lp-top-25``).
      - moderate
-     - A last stage centres that leaf on the VSS strap to its west. Other
-       strong clock buffers stand at row ends too; none is over the share.
-     - the per-instance drop report of ``lp-top-26`` (``lp-ir-4``)
+     - A last stage mirrors that leaf about its input pin onto the VSS strap
+       to its west, so that its input wire stays as routed. Other strong
+       clock buffers stand at row ends too; none is over the share.
+     - the per-instance drop report of ``lp-top-27`` (``lp-ir-5``)

@@ -508,10 +508,10 @@ Release 1.2's low-power layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The low-power layouts keep both grids as they are. On them the same report
-(``make ir-lp``, run ``lp-ir-4`` on ``lp-top-26`` and ``lp-tile-9``) takes the
+(``make ir-lp``, run ``lp-ir-5`` on ``lp-top-27`` and ``lp-tile-9``) takes the
 tiles at 7.60 mW each from the tile's sign-off run (``tile-lp-signoff-3``, 0.28%
 of its own at the workload, 0.35% at 1.25 times) and the top's cells at 38.06 mW
-from the top's (``top-lp-signoff-6``), with the SRAMs at 6, 4 and 1 mW as
+from the top's (``top-lp-signoff-7``), with the SRAMs at 6, 4 and 1 mW as
 before. It ends ``IR DROP PASS: 18 rows within the limits``:
 
 .. list-table::
@@ -626,7 +626,8 @@ in all (``u_tile_4``, VDD), and the top's cells and SRAMs read 1.44% on VDD
   strap. A strong cell past the last via of its rail at a row's end drops its
   own current along the rail: the 16-drive clock leaf ``clkbuf_leaf_34_clk``,
   0.9 um past its last VSS via, read 1.63% on VSS, and the top's last layout
-  stage centres it on that strap (design review R20). It reads 1.37% there.
+  stage mirrors it about its input pin onto that strap (design review R20).
+  It reads 1.38% there.
 - The tiles in the middle of the column (``u_tile_3`` and ``u_tile_4``) take
   the most of the top grid's share, 0.86 to 0.94%, since the SRAM stack and the
   spine's logic draw from the same straps there.

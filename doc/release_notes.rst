@@ -374,8 +374,9 @@ handoff-eco``).
   shift mode to 24 ps for flat timing's reference (design review R19). Laid
   out afresh from the netlist with both patches, the top had ended 127 to
   347 ps short along the column.
-- A last stage of the top centres one 16-drive clock leaf, which stood at
-  a row's end past the last via of its VSS rail, on the VSS strap beside it,
+- A last stage of the top mirrors one 16-drive clock leaf, which stood at
+  a row's end past the last via of its VSS rail, about its input pin onto the
+  VSS strap beside it, with its input wire kept as routed,
   so that the per-instance drop report keeps the top grid within its 1.6%
   share (1.54% on VSS; design review R20).
 - Tried and dropped, each with its run in the run record: power priced in

@@ -199,3 +199,9 @@ lp-flat-timing-7,2026-12-26,array,flat,4.9,,4.0,,,,,make flat-timing-lp on lp-to
 lp-ir-4,2026-12-26,array,ir,,,,,,,,make ir-lp on lp-top-26 and lp-tile-9: IR DROP PASS on 18 rows; top grid VDD 1.44% and VSS 1.54% (next to the column's west edge); worst tile 1.30% in all (u_tile_4 VDD); top cells at 38.06 mW from top-lp-signoff-6
 lp-checks-4,2026-12-26,array,check,,,,,,,,on lp-top-26 and lp-tile-9: eq-final-top-lp EQUIVALENT against the RTL with both patches; scan shift (55325 flip-flops) and four-state reset of the top pass; spares-top-lp passes; targets-lp 33 lines with one failed: top.logic_cells 31267 against 28000; clock balance -23.7 to +40.1 ps within 42
 release-1.2-try-2,2026-12-26,array,release,,,,,,,,make from a clean checkout of c5cd630 with an empty build folder: both layouts built in 48 minutes beside other runs with DEFs equal to lp-tile-9 and lp-top-26; the tile's sign-off OPEN on mutants; stopped during the top's sign-off with 25 checks passed and none failed since release 1.2 is deferred
+lp-top-27,2026-12-26,top,eco,7.7,,6.7,,0,,,lp-top-25 with the rail stage mirroring clkbuf_leaf_34_clk about its input pin to 9.396 um so that the VSS strap at 10.22 um lies under it and its input net clknet_13_6__f_clk keeps its wires: 17 cells pushed aside and 46 nets routed again; flow figures functional; check_wiring 0 faults
+top-lp-slack-27,2026-12-26,top,signoff,11.383,,4.45,,,,,sign-off --only slack power goals on a DEF equal to that of lp-top-27 from a scratch run of the stage: array 112.222 mW; own cells 38.062 mW; hold 4.45 ps as on lp-top-25
+top-lp-signoff-7,2026-12-26,top,signoff,11.383,,4.45,,0,31507,,whole sign-off of lp-top-27 with --record on the lp-tile-9 views: SIGNOFF OPEN on levels (the tile's mutant row) and on goals own_power_mw 38.062 and placed_cells 31507 (both in signoff/pending); array 112.2222 mW (112.2220 on lp-top-25); setup 11.383 ps (11.384); 27 passed with crossings DRC LVS routing drop gate simulation coverage and mutants 30 of 30
+lp-flat-timing-8,2026-12-26,array,flat,4.9,,4.1,,,,,make flat-timing-lp on lp-top-27 and lp-tile-9 with top-lp-signoff-7: FLAT TIMING PASS on 8 checks; func SS setup +4.9 and FF hold +6.4; shift FF hold +4.1 (u_dispatch.tile_program[162] to u_map_server.lmap_data[4])
+lp-ir-5,2026-12-26,array,ir,,,,,,,,make ir-lp on lp-top-27 and lp-tile-9: IR DROP PASS on 18 rows; top grid VDD 1.44% and VSS 1.54% (next to the column's west edge); clkbuf_leaf_34_clk at 1.38% on VSS; worst tile 1.30% in all (u_tile_4 VDD); top cells at 38.06 mW from top-lp-signoff-7
+lp-checks-5,2026-12-26,array,check,,,,,,,,on lp-top-27 and lp-tile-9: eq-final-top-lp EQUIVALENT against the RTL with both patches; scan shift (55325 flip-flops) and four-state reset of the top pass; spares-top-lp passes; targets-lp 33 lines with one failed: top.logic_cells 31267 against 28000; clock balance -23.7 to +40.1 ps within 42

@@ -72,12 +72,12 @@ hed_top_lp,core_area_um2,138069
 hed_top_lp,die_area_um2,138069
 hed_top_lp,excepted_endpoints,3023
 hed_top_lp,exceptions,9
-hed_top_lp,hold_slack_ns,0.00439
+hed_top_lp,hold_slack_ns,0.00445
 hed_top_lp,max_delays_ns,0.84
-hed_top_lp,own_power_mw,38.0594
+hed_top_lp,own_power_mw,38.0624
 hed_top_lp,period_ns,0.84
-hed_top_lp,power_mw,112.219
-hed_top_lp,setup_slack_ns,0.011384
+hed_top_lp,power_mw,112.222
+hed_top_lp,setup_slack_ns,0.011383
 hed_top_lp,synth_cells,8902
 hed_top_lp,timed_endpoints,23903
 hed_top_lp,wire_length_um,1.60759e+06

@@ -156,7 +156,12 @@ to ``u_tile_7`` sets the slack.
        strap to its west (below)
      - 16 cells pushed aside, 40 nets routed again, no router violation;
        the netlist differs from ``lp-top-25``'s in fill alone; per-instance
-       drop 1.54% on the top grid's VSS
+       drop 1.54% on the top grid's VSS, but hold in sign-off +4.39 ps
+   * - ``lp-top-27``
+     - the leaf is mirrored about its input pin onto that strap instead, and
+       its input net keeps its wires
+     - 17 cells pushed aside, 46 nets routed again, no router violation;
+       per-instance drop 1.54% on the top grid's VSS, hold +4.45 ps
 
 Flat timing of ``lp-top-24`` (``lp-flat-timing-4``) read -3.7 ps of hold
 in shift mode at FF on 155 output ports (``hdr_out_data[141]`` worst), which
@@ -227,6 +232,25 @@ Sign-off and the own checks
   spare checks pass; ``make targets-lp`` fails only the routed logic cells
   (31,267 against 28,000).
 
+- ``top-lp-slack-27`` (a DEF equal to ``lp-top-27``'s, ``--only
+  slack,power,goals``): array 112.222 mW, own cells 38.062 mW, setup
+  +11.383 ps, hold +4.45 ps.
+- ``top-lp-signoff-7`` (``lp-top-27``, whole, ``--record``): SIGNOFF OPEN on
+  ``levels`` and on the goals ``own_power_mw`` (38.062 mW) and
+  ``placed_cells`` (31,507), both in ``signoff/pending``; 27 checks passed,
+  crossings, DRC, LVS, routing, gate simulation, drop and mutants (30 of 30)
+  among them; array 112.22 mW, setup +11.383 ps, hold +4.45 ps.
+- ``lp-flat-timing-8`` (``lp-top-27``): FLAT TIMING PASS on 8 checks;
+  functional setup +4.9 ps at SS and hold +6.4 ps at FF, shift-mode hold
+  +4.1 ps at FF.
+- ``lp-ir-5`` (``lp-top-27``): IR DROP PASS on 18 rows; the top grid at 1.44%
+  on VDD and 1.54% on VSS, the leaf at 1.38% on VSS, worst tile 1.30% in all
+  (``u_tile_4``, VDD), the top's cells at 38.06 mW from ``top-lp-signoff-7``.
+- ``lp-checks-5`` (``lp-top-27``): final-netlist equivalence against the RTL
+  with both patches, scan shift and four-state reset of the top, and the
+  spare checks pass; ``make targets-lp`` fails only the routed logic cells
+  (31,267 against 28,000).
+
 The per-instance drop after ECO 2
 ---------------------------------
 
@@ -238,7 +262,8 @@ clock leaf beside the microcode SRAM that ECO 2's flip-flops took from 11 to
 from 10.53 to 11.83 um, and the last via stack of its VSS rail is the M5 strap
 at 10.22 um: the rows' M1 and M2 rails are 18 nm wide, so the leaf's own
 current ran along the rail to that via. The drop analysis was run on the
-same layout with each change below, from the same instance powers:
+same layout with each change below, from the instance powers of
+``top-lp-signoff-5`` (of ``top-lp-signoff-6`` for the last row):
 
 .. list-table::
    :header-rows: 1
@@ -256,25 +281,65 @@ same layout with each change below, from the same instance powers:
    * - the leaf centred on the VSS strap at 10.22 um, legalized
      - 1.544%
      - ``rebuffer14337``
+   * - the leaf mirrored at 9.396 um over that strap, legalized
+     - 1.544%
+     - ``rebuffer14337``
 
 So the miss is the leaf's own current on its rail. The cells that ECO 2 and
 the output round added in the 13 um strip from the die's west edge to the
 label SRAM, 400 to 413 um high, draw 7 uW together, and the three attempts
 that the miss's row foresaw (fewer or smaller output hold cells, straps near
 the collector's outputs) were not needed. The last stage of
-``make`` (``flow/top_lp/rail_vias.tcl``) moves each cell named in
-``TOP_LP_RAIL_CELLS`` along its row so that its centre lies on the nearest
-strap of the named net whose via stack the row reaches, holds it there while
-legalization pushes its neighbours aside, and routes again the nets of every
-cell that moved. Its drop report on the new power table passes (``lp-ir-4``).
+``make`` (``flow/top_lp/rail_vias.tcl``) takes each cell named in
+``TOP_LP_RAIL_CELLS`` with a supply net.
 
-Against ``lp-top-25``, the array's power (112.219 against 112.222 mW), the
-top's own cells (38.059 against 38.062 mW), setup (+11.4 ps) and flat timing
-(functional +4.9 and +6.4 ps; shift-mode hold +4.0 against +2.4 ps) are no
-worse. Hold in sign-off is +4.39 ps against +4.45 ps, on the same shift-mode
-path (``u_dispatch.tile_data[329]`` to ``tile_data[302]`` at FF): the leaf's
-input net ``clknet_13_6__f_clk``, routed again, now runs beside the branch of
-the dispatch's gated clock that clocks the capture register, whose load rose
-from 26.56 to 26.63 fF in sign-off. That is a miss of 0.06 ps against the
-rule that hold be no worse; no run tried to win it back.
+Its first form (``lp-top-26``) centred the cell on the nearest strap of that
+net, held it there while legalization pushed its neighbours aside, and routed
+again every net of every cell that moved. The drop report passed
+(``lp-ir-4``), and the array's power (112.219 against 112.222 mW), the top's
+own cells (38.059 against 38.062 mW), setup (+11.4 ps) and flat timing
+(``lp-flat-timing-7``: functional +4.9 and +6.4 ps, shift-mode hold +4.0
+against +2.4 ps) were no worse than on ``lp-top-25``. Hold in sign-off fell
+from +4.45 to +4.39 ps on the same shift-mode path (``u_dispatch.tile_data[329]``
+to ``tile_data[302]`` at FF): the leaf's input net ``clknet_13_6__f_clk``,
+which also feeds ``clkbuf_leaf_33_clk`` about 100 um away, was routed again whole
+and now ran beside the branch of the dispatch's gated clock that clocks the
+capture register, whose load rose from 26.56 to 26.63 fF in sign-off
+(``top-lp-signoff-6``).
 
+So the stage now mirrors the cell about one rectangle of each input pin,
+which so stays where it was, at the place nearest its own that puts a strap
+of the net under it, and routes a net again only where a pin of it on a cell
+that moved keeps none of its rectangles: the leaf's output and the nets of
+the cells pushed aside. The leaf stands at 9.396 um, mirrored, with the VSS
+strap at 10.22 um under it and its input net kept as routed, whose first via
+lands on the rectangle that stayed (``lp-top-27``). Against ``lp-top-25``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``lp-top-25``
+     - ``lp-top-27``
+   * - array power in sign-off (mW)
+     - 112.2220
+     - 112.2222
+   * - the top's own cells (mW)
+     - 38.0622
+     - 38.0624
+   * - setup in sign-off (ps)
+     - +11.384
+     - +11.383
+   * - hold in sign-off (ps)
+     - +4.45
+     - +4.45
+   * - flat: functional setup, functional hold, shift-mode hold (ps)
+     - +4.9, +6.4, +2.4
+     - +4.9, +6.4, +4.1
+   * - top grid VSS in the drop report, at 1.25 times the peak
+     - 1.63%
+     - 1.54%
+
+Setup and the two powers differ from ``lp-top-25``'s in the sixth
+significant figure (1 fs and 0.2 uW); every other figure is equal or better.

@@ -12,39 +12,39 @@ cells out of both levels (run record "Power recovery") and mends two faults of
 the AXI port at the resets with ECO 2 (run record "ECO 2: the AXI port at the
 resets"). `make` builds its low-power layouts.
 
-![Routed low-power top with ECO 2 (lp-top-26): eight tiles in one column, the SRAM stack in the west spine](doc/images/hed_top_lp_routed.png)
+![Routed low-power top with ECO 2 (lp-top-27): eight tiles in one column, the SRAM stack in the west spine](doc/images/hed_top_lp_routed.png)
 
 ## Targets and results
 
 Runs are named as in the run table (`runs/runs.csv`); the records in `runs/`
 give the reports behind them. "Sign-off" means the installed `signoff` command.
-The figures are those of the layouts that `make` builds at commit `c5cd630`:
-the tile `lp-tile-9` and the top `lp-top-26` (`lp-top-17` with ECO 2 and a
+The figures are those of the layouts that `make` builds at commit `b218f29`:
+the tile `lp-tile-9` and the top `lp-top-27` (`lp-top-17` with ECO 2 and a
 last rail stage on its routed database), unless a row names another run. Release 1.1's figures are in
 its release notes and run records.
 
 | Target (requirements, release 1.2) | Measured | Run |
 | --- | --- | --- |
-| Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` in top-lp-signoff-6 |
-| Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`) at every tile's pins | `make targets-lp` (lp-checks-4) |
-| Array power at the peak workload at most 113.0 mW (125.52 at 1.1) | 112.22 mW | top-lp-signoff-6 |
+| Throughput at least 800 Gb/s of minimum-size frames | 800.0 Gb/s, one header out per cycle | bench `+test=workload` in top-lp-signoff-7 |
+| Tile latency fixed, at most 38 cycles | 38 cycles for every header (575 in `gaps`, 2,500 in `workload`) at every tile's pins | `make targets-lp` (lp-checks-5) |
+| Array power at the peak workload at most 113.0 mW (125.52 at 1.1) | 112.22 mW | top-lp-signoff-7 |
 | Tile power over its workload window at most 8.2 mW (9.13 at 1.1) | 7.60 mW | tile-lp-signoff-3 |
-| The top's own cells at most 35.0 mW (39.04 at 1.1) | 38.06 mW: a plain miss after three attempts, in `signoff/pending` | top-lp-signoff-6 |
-| The top's routed logic cells at most 28,000 (32,712 at 1.1) | 31,267 and 240 spare cells: a plain miss after three attempts, in `signoff/pending` | `make targets-lp` (lp-checks-4) |
-| Core clock 840 ps at SS with 5% OCV; setup no lower than 1.1's (top +4.3 ps, flat +4.6 ps; tile at least +10 ps) | tile +11.6 ps, top +11.4 ps; flat array +4.9 ps | tile-lp-signoff-3, top-lp-signoff-6, lp-flat-timing-7 |
-| Hold at every corner, both modes, no lower than 1.1's (tile +4.4 ps, top +2.5 ps; flat +4.4 ps functional, +2.0 ps shift) | tile +6.3 ps, top +4.39 ps; flat array +6.4 ps (functional) and +4.0 ps (shift) at FF | tile-lp-signoff-3, top-lp-signoff-6, lp-flat-timing-7 |
+| The top's own cells at most 35.0 mW (39.04 at 1.1) | 38.06 mW: a plain miss after three attempts, in `signoff/pending` | top-lp-signoff-7 |
+| The top's routed logic cells at most 28,000 (32,712 at 1.1) | 31,267 and 240 spare cells: a plain miss after three attempts, in `signoff/pending` | `make targets-lp` (lp-checks-5) |
+| Core clock 840 ps at SS with 5% OCV; setup no lower than 1.1's (top +4.3 ps, flat +4.6 ps; tile at least +10 ps) | tile +11.6 ps, top +11.4 ps; flat array +4.9 ps | tile-lp-signoff-3, top-lp-signoff-7, lp-flat-timing-8 |
+| Hold at every corner, both modes, no lower than 1.1's (tile +4.4 ps, top +2.5 ps; flat +4.4 ps functional, +2.0 ps shift) | tile +6.3 ps, top +4.45 ps; flat array +6.4 ps (functional) and +4.1 ps (shift) at FF | tile-lp-signoff-3, top-lp-signoff-7, lp-flat-timing-8 |
 | SLVT at most 28% of instances at each level | tile 2.3% of logic cells (2.5% of all instances), top 0.0% | `make targets-lp` |
 | Tile outline 1.2 times as tall as wide, 56% starting utilization | die 79.92 x 95.85 um, as at 1.1 (the tile keeps its floorplan), 64.0% routed | `make targets-lp` |
 | Tile pins: headers west and east, program, map and control south; M1 to M6 | every port group on its edge; signals and grid on M1 to M6 | `make targets-lp` |
 | Channels at most 12 um; top signals to M7, M8 and M9 power only | 11.86 um between tiles, 11.90 um under tile 0; signals on M1 to M7; only VDD and VSS on M8 and M9 | `make targets-lp` |
-| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.35% at 1.25 times. Per-instance report with the SRAMs at 6, 4 and 1 mW: top cells and SRAMs 1.44% VDD and 1.54% VSS, worst tile 1.30% (`u_tile_4`, VDD) in all. Estimates, resting on the SRAMs' assumed power | tile-lp-signoff-3, lp-ir-4 |
+| Static IR drop at 1.25 times peak: tile 0.8%, top 1.6%, 3% in all | tile 0.35% at 1.25 times. Per-instance report with the SRAMs at 6, 4 and 1 mW: top cells and SRAMs 1.44% VDD and 1.54% VSS, worst tile 1.30% (`u_tile_4`, VDD) in all. Estimates, resting on the SRAMs' assumed power | tile-lp-signoff-3, lp-ir-5 |
 | Scan: 36 chains on `scan_in[35:0]` and `scan_out[35:0]` | 32 tile chains of 1,637 flip-flops and 4 top chains (734 to 739) shift without a mismatch in the final netlists, 55,325 flip-flops | `make scan-shift-tile-lp scan-shift-top-lp`, `doc/scan_map.rst` |
 | No control output unknown after reset (four-state) | none at the top from cycle r+3, none at the tile | `make reset-x-tile-lp reset-x-top-lp` |
-| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 99.6% and 98.6% on the RTL with both patches (the counter's upper half is not reached) | tile-lp-signoff-3, top-lp-signoff-6 |
+| Coverage at least 90% of lines and branches | tile 100% and 100% (its own testbench); top 99.6% and 98.6% on the RTL with both patches (the counter's upper half is not reached) | tile-lp-signoff-3, top-lp-signoff-7 |
 | Final netlists equal to the RTL (scan off) | both levels proved equivalent from a reset, the top against the RTL with both patches | `make eq-final-tile-lp eq-final-top-lp` |
 | Clock balance of the tiles against the top's registers | tiles from -23.7 to +40.1 ps of the top registers' mean, within 42 ps | `make targets-lp` |
 | Spare cells, about 1% of the logic cells, tied, open and off the clock | tile 25 groups of 10 (250 cells), top 24 groups (240 cells), drawing leakage only | `make spares-tile-lp spares-top-lp` |
-| Sign-off at both levels | tile: OPEN on mutants alone (25 of 30, 85% needed); top: OPEN on `levels` (the tile is open) and on two goals that are plain misses in `signoff/pending` (own power and cells), 27 checks passed, DRC, LVS and mutants (30 of 30) among them | tile-lp-signoff-3, top-lp-signoff-6 |
+| Sign-off at both levels | tile: OPEN on mutants alone (25 of 30, 85% needed); top: OPEN on `levels` (the tile is open) and on two goals that are plain misses in `signoff/pending` (own power and cells), 27 checks passed, DRC, LVS and mutants (30 of 30) among them | tile-lp-signoff-3, top-lp-signoff-7 |
 
 ## Status
 
@@ -71,17 +71,17 @@ Closed:
 - the low-power tile (`lp-tile-9`): 9.13 to 7.60 mW with +11.6 ps of setup and
   +6.3 ps of hold, OPEN in sign-off on mutants alone (`tile-lp-signoff-3`);
 - the low-power top with ECO 2 and a last rail stage on its routed database
-  (`lp-top-26`): 112.22 mW for the array against 125.52 mW, setup +11.4 ps
-  and hold +4.39 ps, OPEN in its whole sign-off on `levels` and the two goals
+  (`lp-top-27`): 112.22 mW for the array against 125.52 mW, setup +11.4 ps
+  and hold +4.45 ps, OPEN in its whole sign-off on `levels` and the two goals
   in `signoff/pending`, with 27 checks passed, DRC, LVS and mutants (30 of
-  30) among them (`top-lp-signoff-6`); flat timing passes all 8 checks, each
-  at or above release 1.1's margin (`lp-flat-timing-7`); the per-instance
+  30) among them (`top-lp-signoff-7`); flat timing passes all 8 checks, each
+  at or above release 1.1's margin (`lp-flat-timing-8`); the per-instance
   drop report passes all 18 rows, the top grid at 1.44% on VDD and 1.54% on
-  VSS (`lp-ir-4`);
+  VSS (`lp-ir-5`);
 - spare cells at both levels, and the own checks on the low-power layouts:
   both final-netlist equivalences (the top against the RTL with both
   patches), scan shift of all 36 chains, four-state reset and spare checks
-  pass (`lp-checks-4`); `make targets-lp` passes 32 of 33 lines and fails only
+  pass (`lp-checks-5`); `make targets-lp` passes 32 of 33 lines and fails only
   the top's routed logic cells.
 
 Open:
@@ -108,14 +108,11 @@ Open:
   with both patches laid out afresh ended 127 to 347 ps short, so ECO 2 went
   onto the routed database), and flat timing's output reference is the
   register nearest the array's mean clock arrival, which a 0.1 ps shift moved
-  19.5 ps later at FF (the last output round covers it with 24 ps); the
-  top's hold in sign-off is +4.39 ps, 0.06 ps under `lp-top-25`'s, since the
-  input wire of the clock leaf that the rail stage moves, routed again, adds
-  0.07 fF to a branch of the dispatch's gated clock in sign-off; other strong
-  clock buffers stand past their rail's last via at row ends too (R20), none
-  over the top grid's share; the engine's abort of a pending access under a
-  core reset is no longer reached by any test, since the datapath leaves
-  every SRAM free before the engine's reset.
+  19.5 ps later at FF (the last output round covers it with 24 ps); other
+  strong clock buffers stand past their rail's last via at row ends too
+  (R20), none over the top grid's share; the engine's abort of a pending
+  access under a core reset is no longer reached by any test, since the
+  datapath leaves every SRAM free before the engine's reset.
 
 Scripts of ECO 1's change on release 1.1's routed top (`flow/eco.mk`'s change,
 repair and view targets) stay in the tree outside `make` and CI, and run whole
