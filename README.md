@@ -20,8 +20,8 @@ Runs are named as in the run table (`runs/runs.csv`); the records in `runs/`
 give the reports behind them. "Sign-off" means the installed `signoff` command.
 The figures are those of the layouts that `make` builds at commit `b218f29`:
 the tile `lp-tile-9` and the top `lp-top-27` (`lp-top-17` with ECO 2 and a
-last rail stage on its routed database), unless a row names another run. Release 1.1's figures are in
-its release notes and run records.
+last rail stage on its routed database), unless a row names another run.
+Release 1.1's figures are in its release notes and run records.
 
 | Target (requirements, release 1.2) | Measured | Run |
 | --- | --- | --- |
