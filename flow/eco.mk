@@ -133,7 +133,7 @@ $(ECO)/6_final.odb $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO
 	    exit $$status
 
 # ECO GDS AND VIEWS
-$(ECO)/gds.stamp: FORCE | $(ECO)/6_final.def
+$(ECO)/gds.stamp: FORCE | $(ECO)/6_final.def $(TILE_GDS) $(TILE_LEF)
 	@$(call stamp,$@,$(ECO)/6_final.def $(TILE_GDS) $(TILE_LEF) scripts/merge_gds.py,)
 
 $(ECO)/6_final.gds: $(ECO)/gds.stamp

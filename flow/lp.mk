@@ -457,7 +457,7 @@ spares-bad:
 
 # TOP GDS
 # The cells and the tile come from their own GDS, and the SRAMs stay empty cells, as for release 1.1's top.
-$(TOP_LP)/gds.stamp: FORCE | $(TOP_LP)/6_final.def
+$(TOP_LP)/gds.stamp: FORCE | $(TOP_LP)/6_final.def $(TILE_LP)/6_final.gds $(TILE_LP_VIEWS)/hed_tile.lef
 	@$(call stamp,$@,$(TOP_LP)/6_final.def $(TILE_LP)/6_final.gds $(TILE_LP_VIEWS)/hed_tile.lef scripts/merge_gds.py,)
 
 $(TOP_LP)/6_final.gds: $(TOP_LP)/gds.stamp
@@ -527,7 +527,7 @@ TOP_LP_VIEWS := $(TOP_LP_VIEW_DIR)/hed_top.lef $(TOP_LP_VIEW_DIR)/hed_top.v $(TO
     $(TOP_LP_VIEW_DIR)/hed_top.shift.sdc \
     $(foreach corner,SS TT FF,$(TOP_LP_VIEW_DIR)/hed_top_$(corner).lib $(TOP_LP_VIEW_DIR)/hed_top_$(corner).spef)
 
-$(TOP_LP)/views.stamp: FORCE | $(TOP_LP)/6_final.odb
+$(TOP_LP)/views.stamp: FORCE | $(TOP_LP)/6_final.odb $(TILE_LP_VIEWS)/hed_tile_SS.lib
 	@$(call top_lp_stamp,$@,$(TOP_LP)/6_final.def $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) flow/top_lp/views.tcl \
 	    $(addprefix $(TILE_LP_VIEWS)/,hed_tile.lef hed_tile_SS.lib hed_tile_TT.lib hed_tile_FF.lib))
 
@@ -553,7 +553,7 @@ TOP_LP_IR := $(TOP_LP)/ir
 TOP_LP_POWER_TABLE := $(BUILD)/signoff/hed_top_lp/power/instances.tsv
 TILE_LP_RUN_REPORT := $(BUILD)/signoff/hed_tile_lp/report.json
 
-$(TOP_LP)/ir.stamp: FORCE | $(TOP_LP)/6_final.odb
+$(TOP_LP)/ir.stamp: FORCE | $(TOP_LP)/6_final.odb $(TILE_LP)/6_final.odb $(TILE_LP_VIEWS)/hed_tile_SS.lib
 	@$(call top_lp_stamp,$@,$(TOP_LP)/6_final.def $(wildcard $(TOP_LP_POWER_TABLE) $(TILE_LP_RUN_REPORT)) \
 	    flow/top/ir.tcl flow/top/tile_power.tcl scripts/ir_report.py scripts/tracks.py scripts/bumps.py,$(IR_ACTIVITY))
 

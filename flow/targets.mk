@@ -62,6 +62,11 @@ TARGETS_BAD_LINES := tile.slvt_cells tile.slvt_all_instances top.slvt_cells top.
     top.signal_layers top.power_only_M8_M9 top.channel_between_tiles top.channel_below_tiles \
     top.clock_insertion.axi_clk top.clock_skew.axi_clk top.clock_balance.clk tile.latency.bad
 
+# Without the tile's LEF, the lines that need its outline fail as not measured, and the report still ends with its
+# result line.
+TARGETS_TILE_LEF_LINES := top.slvt_cells top.slvt_all_instances top.logic_cells top.channel_between_tiles \
+    top.channel_below_tiles top.clock_balance
+
 targets-bad:
 	mkdir -p $(TARGETS_DIR)
 	if $(TARGETS_REPORT) --tile-lef tests/cases/targets_bad_tile.lef \
@@ -77,5 +82,17 @@ targets-bad:
 	    diff <(echo "$$expected") <(echo "$$failed") >&2; echo "the bad cases failed other lines than expected" >&2; \
 	    exit 1; \
 	fi
+	if $(TARGETS_REPORT) --tile-lef $(TARGETS_DIR)/no_such_tile.lef \
+	    --floorplan-def tests/cases/targets_bad_tile.def --tile-def tests/cases/targets_bad_tile.def \
+	    --top-def tests/cases/targets_bad_top.def --tile-clocks tests/cases/targets_bad_clock_tile.tsv \
+	    --top-clocks tests/cases/targets_bad_clock_top.tsv --max-top-logic-cells 28000 \
+	    --out $(TARGETS_DIR)/targets_no_tile_lef.txt > $(TARGETS_DIR)/targets_no_tile_lef.log 2>&1; then \
+	    echo "the case without a tile LEF passed" >&2; exit 1; fi
+	grep -q '^$(TARGETS_DIR)/targets_no_tile_lef.txt: [0-9]* lines, [0-9]* failed' $(TARGETS_DIR)/targets_no_tile_lef.log || \
+	    { tail -3 $(TARGETS_DIR)/targets_no_tile_lef.log >&2; echo "no result line without a tile LEF" >&2; exit 1; }
+	for line in $(TARGETS_TILE_LEF_LINES); do \
+	    awk -F'\t' -v line=$$line '$$1 == line && $$4 == "FAIL" && $$2 ~ /^not measured: tile LEF/' \
+	        $(TARGETS_DIR)/targets_no_tile_lef.txt | grep -q . || { echo "$$line is not failed for the tile LEF" >&2; exit 1; }; \
+	done
 
 .PHONY: targets targets-bad

@@ -174,7 +174,7 @@ TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)
 TOP_GDS_CELLS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(TOP)/gds.stamp: FORCE | $(TOP)/6_final.def
+$(TOP)/gds.stamp: FORCE | $(TOP)/6_final.def $(TILE_GDS) $(TILE_LEF)
 	@$(call stamp,$@,$(TOP)/6_final.def $(TILE_GDS) $(TILE_LEF) scripts/merge_gds.py,)
 
 $(TOP)/6_final.gds: $(TOP)/gds.stamp

@@ -595,19 +595,33 @@ def run_report(arguments):
             designs[path] = Def(path, vias)
         return designs[path]
 
+    # A tile LEF that is missing or can't be read fails every line that needs the tile's outline: the top's cell
+    # counts, its channels and the clock balance.
     tile_master = None
+    tile_fault = 'no tile LEF'
     if arguments.tile_lef:
-        tile_macros = read_lef([arguments.tile_lef])
-        macros.update(tile_macros)
-        tile_master = next(iter(tile_macros), None)
+        try:
+            tile_macros = read_lef([arguments.tile_lef])
+            macros.update(tile_macros)
+            tile_master = next(iter(tile_macros), None)
+        except (OSError, ValueError) as fault:
+            tile_fault = f'tile LEF: {fault}'
+
+    def needs_tile(action):
+        def checked():
+            if arguments.tile_lef and tile_master is None:
+                raise ValueError(tile_fault)
+            action()
+        return checked
 
     for level, path in (('tile', arguments.tile_def), ('top', arguments.top_def)):
+        action = lambda: check_slvt(report, level, design(path), macros, source_of(path))
         measure(report, [f'{level}.slvt_cells', f'{level}.slvt_all_instances'], f'at most {100 * SLVT_SHARE:.0f}%',
-                path, lambda: check_slvt(report, level, design(path), macros, source_of(path)))
+                path, needs_tile(action) if level == 'top' else action)
     if arguments.max_top_logic_cells is not None:
         limit = arguments.max_top_logic_cells
         measure(report, ['top.logic_cells'], f'at most {limit}', arguments.top_def,
-                lambda: check_logic_cells(report, design(arguments.top_def), macros, limit))
+                needs_tile(lambda: check_logic_cells(report, design(arguments.top_def), macros, limit)))
     measure(report, ['tile.aspect'], ASPECT_LIMIT, arguments.tile_def,
             lambda: check_aspect(report, design(arguments.tile_def)))
     for name, path, judged in (('tile.utilization_floorplan', arguments.floorplan_def, True),
@@ -625,7 +639,7 @@ def run_report(arguments):
 
     def channels():
         if tile_master is None:
-            raise ValueError('no tile LEF')
+            raise ValueError(tile_fault)
         check_channels(report, design(arguments.top_def), macros, tile_master)
 
     measure(report, ['top.channel_between_tiles', 'top.channel_below_tiles'], f'at most {CHANNEL_WIDTH:g} um',
@@ -646,7 +660,7 @@ def run_report(arguments):
         if 'tile' not in clock_data or 'top' not in clock_data:
             raise ValueError('a level was not timed')
         if tile_master is None:
-            raise ValueError('no tile LEF')
+            raise ValueError(tile_fault)
         check_balance(report, clock_data['top'], clock_data['tile'], tile_master)
 
     measure(report, ['top.clock_balance'], f'within {BALANCE_LEAST:g} ps or {100 * BALANCE_SHARE:g}% of the period',
