@@ -389,15 +389,18 @@ signoff:
 	done
 	@! grep -qv '^PASS ' $(BUILD)/signoff/verdicts.txt
 
-# The verdict list on the logs of steps that open, fail or end without a result line.
+# The verdict list on the logs of steps that open, fail or end without a result line. A row of the expected list may
+# end with text that the verdict must give, such as the figure of a miss.
 VERDICTS_BAD := tests/cases/verdicts_bad
 
 verdicts-bad:
 	@mkdir -p $(BUILD)/test && rm -f $(BUILD)/test/verdicts_bad.txt
-	@while read -r step status expected; do \
+	@while read -r step status expected text; do \
 	    python3 scripts/step_verdict.py --step $$step --log $(VERDICTS_BAD)/$$step.log --status $$status \
 	        | tee -a $(BUILD)/test/verdicts_bad.txt; \
 	    grep -q "^$$expected $$step: " $(BUILD)/test/verdicts_bad.txt || { echo "$$step is not $$expected" >&2; exit 1; }; \
+	    grep "^$$expected $$step: " $(BUILD)/test/verdicts_bad.txt | grep -qF "$$text" || \
+	        { echo "the verdict of $$step does not give: $$text" >&2; exit 1; }; \
 	done < $(VERDICTS_BAD)/expected.txt
 	@! grep -q '^PASS ' $(BUILD)/test/verdicts_bad.txt || { echo "a bad step passed" >&2; exit 1; }
 

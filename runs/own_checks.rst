@@ -197,6 +197,12 @@ sign-off applies to port registers (the larger of 5% of the period and 30 ps,
 42 ps for ``clk``), because both levels count their port budgets from their own
 mean arrival.
 
+An input that is missing or can't be read fails each line that needs it as
+not measured, and the report still ends with its result line. ``make
+targets-bad`` checks this with a tile LEF that is not there: the top's cell
+counts, both channels and the clock balance must fail so, and the script of
+commit ``c741517`` failed that case by stopping without a result line.
+
 Flat timing
 -----------
 

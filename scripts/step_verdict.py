@@ -9,7 +9,7 @@ import sys
 RESULTS = [
     (re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)\b"), {"PASS": "PASS", "OPEN": "OPEN"}),
     (re.compile(r"^(?:FLAT TIMING|IR DROP|SCAN SHIFT|RESET X|EQUIVALENCE|SPARES) (PASS|FAIL)\b"), {"PASS": "PASS"}),
-    (re.compile(r"targets\.txt: \d+ lines, (\d+) failed$"), {"0": "PASS"}),
+    (re.compile(r"targets\.txt: \d+ lines, (\d+) failed\b"), {"0": "PASS"}),
 ]
 
 

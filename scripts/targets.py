@@ -674,7 +674,9 @@ def run_report(arguments):
     os.makedirs(os.path.dirname(arguments.out) or '.', exist_ok=True)
     report.write(arguments.out)
     failed = report.failed()
-    print(f'{arguments.out}: {len(report.lines)} lines, {len(failed)} failed {" ".join(failed)}'.rstrip())
+    # The result line names each failed line with its figure and bar, so that a step's verdict shows the miss.
+    misses = '; '.join(f'{line[0]} {line[1]} ({line[2]})' for line in report.lines if line[3] == 'FAIL')
+    print(f'{arguments.out}: {len(report.lines)} lines, {len(failed)} failed' + (f': {misses}' if misses else ''))
     sys.exit(1 if failed else 0)
 
 
