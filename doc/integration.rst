@@ -142,9 +142,16 @@ ECO's five flip-flops (``core_reset_late``, ``engine_reset``,
 ``u_axi_slave.response_open``, ``u_mem_engine.status_open`` and
 ``u_mem_engine.status_returned[0]``) are scan flip-flops in the top's chain 1.
 
-``make signoff`` runs the release's sign-off. Every step runs even when another
-fails, each verdict is printed and kept in ``build/signoff/verdicts.txt``, and
-the command fails when any step fails.
+Release sign-off
+----------------
+
+``make signoff`` runs the release's sign-off on the low-power layouts. Every
+step runs even when another fails, and a step builds what it reads, so that it
+runs from an empty build folder as well as after ``make``. Each verdict (PASS,
+OPEN or FAIL, with the step's result line) is printed and kept in
+``build/signoff/verdicts.txt``, and the command fails unless every step
+passes: an open item, such as a miss listed in ``signoff/pending``, makes it
+fail too.
 
 .. list-table::
    :header-rows: 1
@@ -152,32 +159,41 @@ the command fails when any step fails.
    * - Step
      - Check
      - Result
-   * - ``signoff-tile``, ``signoff-top``
-     - the whole sign-off of each level, tile first, one run at a time
-     - ``build/signoff/hed_tile``, ``build/signoff/hed_top``
-   * - ``flat-timing``
+   * - ``signoff-tile-lp``
+     - the tile's whole sign-off
+     - ``build/signoff/hed_tile_lp``
+   * - ``signoff-top-lp-record``, ``signoff-top-lp-release``
+     - the top's whole sign-off, first with ``--record`` (which renews the
+       rows of ``hed_top_lp`` in ``runs/signoff.csv``), then under the release
+       bars; one sign-off run at a time
+     - ``build/signoff/hed_top_lp``, ``build/signoff/hed_top_lp_release``
+   * - ``flat-timing-lp``
      - the top's final netlist with the tile's under every instance and each
        level's parasitics, both modes at SS and FF, against each level's
        sign-off run
-     - ``build/flat/flat_timing.txt``
-   * - ``ir-top``
+     - ``build/lp/flat/flat_timing.txt``
+   * - ``ir-lp``
      - static drop per rail at every tile instance and at the top's own cells,
        at 1.25 times the peak power
-     - ``build/top/ir/ir_report.txt``
-   * - ``eq-final-tile``, ``eq-final-top``
-     - equivalence of each level's final netlist with its RTL, scan shift and
-       test mode held off
-     - ``build/tile/eq_final``, ``build/top/eq_final``
-   * - ``scan-shift-tile``, ``scan-shift-top``
+     - ``build/lp/top/ir/ir_report.txt``
+   * - ``eq-final-tile-lp``, ``eq-final-top-lp``
+     - equivalence of each level's final netlist with its RTL (the top's with
+       both patches), scan shift and test mode held off
+     - ``build/lp/tile/eq_final``, ``build/lp/top/eq_final``
+   * - ``scan-shift-tile-lp``, ``scan-shift-top-lp``
      - a shift through every chain of the final netlists in the simulator
-     - ``build/test/scan-shift-tile.txt``, ``scan-shift-top.txt``
-   * - ``reset-x-tile``, ``reset-x-top``
+     - ``build/lp/test/scan-shift-tile.txt``, ``scan-shift-top.txt``
+   * - ``reset-x-tile-lp``, ``reset-x-top-lp``
      - no control output unknown after reset, from an all-X start
-     - ``build/test/reset-x-tile.txt``, ``reset-x-top.txt``
-   * - ``targets``
+     - ``build/lp/test/reset-x-tile.txt``, ``reset-x-top.txt``
+   * - ``targets-lp``
      - the targets that the sign-off command does not measure (SLVT share,
-       outline, pin sides, layers, channels, clock balance, tile latency)
-     - ``build/targets/targets.txt``
+       outline, pin sides, layers, channels, clock balance, tile latency, the
+       top's routed logic cells)
+     - ``build/lp/targets/targets.txt``
+   * - ``spares-tile-lp``, ``spares-top-lp``
+     - the spare cells tied, open, off the clock and drawing leakage only
+     - the tables ``doc/spares_tile.rst`` and ``doc/spares_top.rst``
 
 Clocks
 ------

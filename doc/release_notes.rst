@@ -379,6 +379,10 @@ handoff-eco``).
   VSS strap beside it, with its input wire kept as routed,
   so that the per-instance drop report keeps the top grid within its 1.6%
   share (1.54% on VSS; design review R20).
+- ``make signoff`` runs from an empty build folder as well as after
+  ``make``: the top's GDS, views and drop report build the tile's final views
+  that they read, and the verdict of the target report names each miss with
+  its figure (integration notes, section Release sign-off).
 - Tried and dropped, each with its run in the run record: power priced in
   the top's repairs, twice the spacing on the long nets along the column,
   ``repair_timing -recover_power``, the repair on global routes without its

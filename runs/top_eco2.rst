@@ -343,3 +343,51 @@ lands on the rectangle that stayed (``lp-top-27``). Against ``lp-top-25``:
 
 Setup and the two powers differ from ``lp-top-25``'s in the sixth
 significant figure (1 fs and 0.2 uW); every other figure is equal or better.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` run alone in a clean checkout with an empty build folder
+builds each layout inside the first step that reads it. The top's layout reads
+the tile's views of the routed stage, and the top's GDS, views and drop report
+read the tile's final views, which are now prerequisites of their stamps.
+
+- ``clean-make-1`` (commit ``c741517``, ``make``): both layouts in 32 minutes;
+  the top's sign-off with ``--record`` OPEN with the figures of
+  ``top-lp-signoff-7``, and ``runs/signoff.csv`` unchanged. Stopped while its
+  release run waited.
+- ``clean-signoff-1`` (commit ``c741517``, ``make signoff``): the top's GDS
+  stamp found no ``build/lp/tile/views/hed_tile.lef`` and the step stopped
+  before its sign-off run (exit 2). The DEFs of both layouts equal
+  ``clean-make-1``'s.
+- ``lp-checks-6`` (commit ``84b34ab``, in the build folder of
+  ``clean-make-1``): the eleven check steps; every one passes but
+  ``targets-lp``, whose result line with the failed line's name the verdict
+  did not read. At ``ae8969e`` its verdict is the miss:
+  ``top.logic_cells 31267 routed logic cells ... (at most 28000)``.
+- ``clean-signoff-2`` (a clean checkout of ``84b34ab``, moved to ``ae8969e``
+  during the top's sign-off with ``--record``; the build folder of
+  ``clean-signoff-1``, whose layouts it kept; 10,591 s at four threads): the
+  tile's final views and the top's GDS were built inside the top's first
+  step, and every step ended with its verdict::
+
+    OPEN signoff-tile-lp: SIGNOFF OPEN hed_tile_lp (not signed off): 27 passed; open: mutants
+    OPEN signoff-top-lp-record: SIGNOFF OPEN hed_top_lp (not signed off): 27 passed; open: levels, goals
+    FAIL signoff-top-lp-release: SIGNOFF FAIL hed_top_lp (not signed off): 28 passed; failed: levels, goals
+    PASS flat-timing-lp: FLAT TIMING PASS: 8 checks met
+    PASS ir-lp: IR DROP PASS: 18 rows within the limits
+    PASS eq-final-tile-lp, eq-final-top-lp: EQUIVALENCE PASS
+    PASS scan-shift-tile-lp, scan-shift-top-lp: SCAN SHIFT PASS
+    PASS reset-x-tile-lp, reset-x-top-lp: RESET X PASS
+    FAIL targets-lp: build/lp/targets/targets.txt: 33 lines, 1 failed: top.logic_cells 31267
+         routed logic cells, 240 spare cells apart (...) (at most 28000)
+    PASS spares-tile-lp, spares-top-lp: SPARES PASS
+
+  (not-applicable lists and two pairs of lines shortened). The goals that
+  fail are ``own_power_mw`` 38.062 mW and ``placed_cells`` 31,507, both in
+  ``signoff/pending``; under the release bars an open item fails. The record
+  passed 20 of 20 items in the release run, and the run with ``--record``
+  left ``runs/signoff.csv`` unchanged. Flat timing: functional setup +4.9 ps
+  at SS and hold +6.4 ps at FF, shift-mode hold +4.1 ps at FF; the drop
+  report: the top grid at 1.44% on VDD and 1.54% on VSS. ``make signoff``
+  exited 2, since four steps do not pass.

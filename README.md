@@ -20,7 +20,9 @@ Runs are named as in the run table (`runs/runs.csv`); the records in `runs/`
 give the reports behind them. "Sign-off" means the installed `signoff` command.
 The figures are those of the layouts that `make` builds at commit `b218f29`:
 the tile `lp-tile-9` and the top `lp-top-27` (`lp-top-17` with ECO 2 and a
-last rail stage on its routed database), unless a row names another run.
+last rail stage on its routed database), unless a row names another run. The
+build of commits `c741517` and `ae8969e` from a clean checkout gave the same
+sign-off figures (`clean-make-1`, `clean-signoff-2`).
 Release 1.1's figures are in its release notes and run records.
 
 | Target (requirements, release 1.2) | Measured | Run |
@@ -78,6 +80,13 @@ Closed:
   at or above release 1.1's margin (`lp-flat-timing-8`); the per-instance
   drop report passes all 18 rows, the top grid at 1.44% on VDD and 1.54% on
   VSS (`lp-ir-5`);
+- `make signoff` in a clean checkout: each step builds what it reads and ends
+  with its verdict and result line. From an empty build folder, commit
+  `c741517` built both layouts and stopped at the top's GDS for want of the
+  tile's final views (`clean-signoff-1`); from that point, in that folder,
+  the fix ran every step (`clean-signoff-2`: commit `84b34ab`, the checkout
+  moved to `ae8969e` during the top's first sign-off run; see Open for the
+  misses that it lists);
 - spare cells at both levels, and the own checks on the low-power layouts:
   both final-netlist equivalences (the top against the RTL with both
   patches), scan shift of all 36 chains, four-state reset and spare checks
@@ -97,6 +106,18 @@ Open:
   attempts each (run record "Power recovery"): the broadcast's wires draw most
   of the top's own power, and the repeaters along the column make most of its
   cells;
+- `make signoff` exits non-zero while these misses stand. Its verdicts
+  (`clean-signoff-2`): the tile's sign-off OPEN on mutants; the top's OPEN on
+  `levels` and the goals `own_power_mw` (38.062 mW) and `placed_cells`
+  (31,507); the top's run under the release bars FAIL on those same items;
+  `targets-lp` FAIL on the top's routed logic cells (31,267 against 28,000);
+  the other ten steps PASS;
+- `runs/signoff.csv` also keeps rows that `make signoff` at this commit
+  neither renews nor compares: `hed_tile` and `hed_top_errcount`, which
+  release 1.1's `make signoff` met at commit `3e2d7f0` (`release-1.1`), and
+  release 1.0's top `hed_top` (`top-signoff-18`, commit `be3c4dd`). Their
+  configurations compare with them; their layouts are release 1.1's (see
+  below);
 - the tile's mutant check, 25 of 30 caught with 85% needed, a plain miss in
   `signoff/pending` (`tile-signoff-14`, `runs/tile_mutants.rst`); it holds the
   `levels` check of the top open, and so the release bars of both levels;
@@ -139,16 +160,18 @@ the reset runs at three threads and the bench of the design with both patches
 in sign-off. It ends with a line `N passed, N failed`.
 
 `make` rebuilds every result from the committed files: the low-power tile and
-top to GDS, views and pictures, then `make signoff` and the own checks on
-their bad inputs. `make signoff` runs the tile's sign-off
+top to GDS, views and pictures, then `make signoff` and the own checks on their
+bad inputs. `make signoff` runs the tile's sign-off
 (`signoff/hed_tile_lp.toml`), the top's (`signoff/hed_top_lp.toml`) with
-`--record` and then `--release`, the flat timing, the per-instance drop
-report, the final-netlist equivalences, scan shift, four-state reset, targets
-and spare-cell checks on the low-power layouts, and lists each verdict in
-`build/signoff/verdicts.txt`. `make views` builds the hand-off views of both
-low-power levels (integration notes). Release 1.1's layouts stay buildable by
-their own targets (`make handoff-tile handoff-eco`), and whole from commit
-`3e2d7f0`.
+`--record` and then `--release`, the flat timing, the per-instance drop report,
+the final-netlist equivalences, scan shift, four-state reset, targets and
+spare-cell checks on the low-power layouts, and lists each verdict in
+`build/signoff/verdicts.txt`. Each step builds what it reads, so `make signoff`
+also runs from an empty build folder; it fails unless every step passes, and an
+open item counts (integration notes, section Release sign-off). `make views`
+builds the hand-off views of both low-power levels (integration notes). Release
+1.1's layouts stay buildable by their own targets (`make handoff-tile
+handoff-eco`), and whole from commit `3e2d7f0`.
 
 ## Tools
 
